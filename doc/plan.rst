@@ -1,0 +1,420 @@
+Andkhoy-FDE specification
+=========================
+
+Andkhoy-FDE is the frequency-domain MIMO equalizer of an HSPA+ modem. It
+equalizes two 3.84 Mchip/s carriers received on two antennas by overlap-save
+on 256-point blocks. For each carrier, every 192 new chips and the 64 chips
+before them form a block. The block is transformed per antenna, each
+frequency bin is multiplied by its 2x2 MMSE weight matrix, and the two
+resulting streams are transformed back. The first 64 samples of each inverse
+transform are dropped and the other 192 leave the block as equalized chips.
+
+The block is hardened flat on IHP SG13G2 and closes at 115 MHz at the slow
+corner (1.08 V, 125 C). Its top module and sign-off level are both ``fde``.
+The port-level behaviour, the registers and the rules that a user of the
+block must follow are in the interface description. This document gives the
+function, the units, the pipeline and the layout plan.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Uncertainty (setup, hold)
+     - Notes
+   * - eq_clk
+     - 115 MHz (8.695 ns)
+     - 0.25 ns, 0.05 ns
+     - enters at the southwest corner
+   * - hclk
+     - 61.44 MHz (16.276 ns)
+     - 0.5 ns, 0.05 ns
+     - asynchronous to eq_clk, AHB fabric clock
+
+There are two modes. In ``func`` both clocks run at the frequencies above.
+In ``shift`` both clock ports carry 25 MHz (40 ns), scan_en and test_mode
+are 1, and only the scan chains are timed.
+
+Each domain has its own active-low reset, eq_rst_n and hresetn. Each is
+asserted asynchronously and released through a two-stage reset synchronizer
+(``fde_reset_sync``) in its own domain, which test_mode bypasses. The
+minimum length of each reset and the effect of each reset alone are given in
+the interface description.
+
+Number formats
+--------------
+
+Input chips are Q1.11. They are sign-extended into the 16-bit FFT word
+without a shift, which leaves four guard bits for the forward gain of 16.
+
+Twiddles are Q1.15 values of exp(-j 2 pi e / 256) for e = 0 to 127, with
+each part rounded to nearest (floor(x * 32768 + 0.5)) and then saturated to
+[-32768, 32767]. Only e = 0 saturates (its real part, +1.0, is stored as
+32767). The imaginary part of e = 64 is -32768.
+
+The butterfly takes two samples a and b and gives a + b and (a - b) W. The
+sum and the difference are formed at 17 bits.
+
+* Sum output: s = a + b per part. In a halving pass s is replaced by
+  (s + 1) >> 1 (arithmetic shift). The result saturates to 16 bits.
+* Difference output: d = a - b per part, then the complex product with the
+  twiddle (wr, wi). In a forward pass re = dr wr - di wi and
+  im = dr wi + di wr. In an inverse pass the conjugate twiddle is used,
+  re = dr wr + di wi and im = di wr - dr wi. The conjugate is applied by the
+  signs of the product terms, never by negating the stored 16-bit value, so
+  the conjugate of wi = -32768 acts as +32768 exactly. Each part is rounded
+  half up by (p + 2^(k-1)) >> k, with k = 15, or 16 in a halving pass, and
+  then saturates to 16 bits.
+
+Passes 2, 4, 6 and 8 of each transform halve, so each transform scales by
+1/16 and the pair scales by 1/256, which is 1/N.
+
+Weights are Q2.14. The weighted sum of a bin for stream s is
+w_s0 X0 + w_s1 X1, formed exactly, rounded half up by (p + 2^13) >> 14 and
+saturated to 16 bits, for each part.
+
+Output chips are 16-bit with the input's scale (one LSB is 2^-11). With
+identity weights (16384, 0 on the diagonal), the output equals the input
+chips apart from rounding, up to full scale for a single tone.
+
+The reference model (``model/fde_model.py``) implements these rules bit for
+bit, saturation included, and is the reference for every testbench check.
+
+Transforms
+----------
+
+Both transforms work in place on 256 samples. A sample's position is its
+index in the block's bank half. Word m of a half holds positions 2m (bits
+31:0) and 2m+1 (bits 63:32). A sample holds I in its low 16 bits and Q in
+its high 16 bits.
+
+The forward transform is decimation in frequency. Pass F_s (s = 1 to 8) has
+span h = 128 >> (s - 1). Its butterfly on positions (q, q + h), where bit h
+of q is 0, uses exponent e = (q mod h) (128 / h). The spectrum is left in
+bit-reversed order: position p holds bin bitrev8(p).
+
+The inverse transform uses the same butterfly on the bit-reversed spectrum.
+Pass I_s has span S = 1 << (s - 1), 1 to 128. Its butterfly on positions
+(q, q + S), where bit S of q is 0, uses the conjugate twiddle of exponent
+e = (bitrev8(q) mod (128 / S)) S. The result is in natural order. Note that
+the first inverse pass (S = 1) uses all 128 twiddles and the last (S = 128)
+uses only e = 0.
+
+The model checks both transforms against a floating-point DFT.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Input writer
+     - fde_input_writer
+     - registers the chip input, writes each chip into its carrier's ring,
+       counts 192 new chips a block, keeps each carrier's queue of ready
+       blocks and drops a block that its ring is about to overwrite
+   * - FFT lane (two copies)
+     - fde_fft_lane
+     - read pairing, butterfly, twiddle ROM, complex twiddle multiplier,
+       rounding, scaling and saturation, write re-pairing
+   * - Weight unit
+     - fde_weight_unit
+     - weight holding register and weight bank writes, WEIGHT_MULTIPLIERS
+       complex multipliers, bin sums, rounding and saturation
+   * - Output stage
+     - fde_output_stage
+     - reads samples 64 to 255 of each finished block, buffers a few words
+       and drives the valid/ready output
+   * - Sequencer
+     - fde_sequencer
+     - block order, pass schedule, read addressing, pass control, read
+       bubbles for the output stage, clock enables, block cycle counter
+   * - AHB registers
+     - fde_ahb_regs
+     - 32-bit AHB-Lite slave on hclk and the handshake crossing into eq_clk
+   * - Bank ports (eight)
+     - fde_bank_port
+     - request selection, address, enable and write data, and the read
+       capture register next to each SRAM wrapper
+   * - Wrappers
+     - fde_sram_512x64, fde_sram_256x64, fde_clock_gate, fde_sync,
+       fde_reset_sync
+     - kit cells behind project names
+
+WEIGHT_MULTIPLIERS is 2. The plan allowed 2 to 4. At 2 the first synthesis
+already exceeds the planned 32,000 cells (see the run records), and 4 would
+add eight real multipliers, so 2 is the value nearest the planned size.
+Other values stop elaboration.
+
+Data flow
+---------
+
+A block of one carrier is processed as 17 passes, one after the other, on
+both lanes in lockstep. Lane 0 holds antenna 0 in the forward transform and
+stream 0 in the inverse. Lane 1 holds antenna 1 and stream 1.
+
+1. F1 reads the carrier's ring. Each ring word holds one chip of both
+   antennas, so one read feeds both lanes. A butterfly needs two chips, so
+   F1 takes 256 reads.
+2. F2 to F8 complete the forward transforms, one butterfly per lane per
+   cycle.
+3. W reads bin k of both antennas and the bin's two weight rows, and writes
+   stream 0 into lane 0's other bank and stream 1 into lane 1's.
+4. I1 to I8 run the inverse transforms.
+5. The output stage reads positions 64 to 255 of both streams in natural
+   order and sends them east.
+
+Every pass reads one bank of a lane and writes the other. The 17 passes
+leave a block's results in the bank that its F1 wrote (bank X). The
+sequencer alternates X and the bank half from block to block: the first
+block after reset uses bank a and half 0, the next bank b and half 1, and
+so on. Dropped blocks do not count. The bank that holds the previous
+block's results is then idle for the whole of the next F1 and for three
+cycles in four of its W.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Role
+   * - u_ring0, u_ring1
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - overlap ring per carrier. Word (pointer mod 512) holds one chip of
+       both antennas in bits 47:0, as on chip_in_data. Bits 63:48 are
+       written as zero.
+   * - u_lane0_bank_a, u_lane0_bank_b, u_lane1_bank_a, u_lane1_bank_b
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - working banks. Address {half, word}, two samples a word.
+   * - u_weight_row0, u_weight_row1
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - one matrix row each. Address {carrier, bin}. Row r holds w_r0 in bits
+       31:0 and w_r1 in bits 63:32.
+
+Each SRAM wrapper ties A_DLY to 1, the BIST inputs to 0 and A_BM to all
+ones, drives A_REN with the read request, and holds A_MEN low while scan_en
+is 1. The macro keeps its last read data on A_DOUT.
+
+The bank port next to each wrapper selects one request a cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Requests, highest priority first
+   * - ring
+     - chip write from the input writer, F1 read from the sequencer
+   * - lane bank
+     - pass write (lane, or weight unit in W), pass read (sequencer),
+       output read (output stage, granted only when the bank is otherwise
+       idle)
+   * - weight row
+     - W read (sequencer), held weight write (weight unit, granted only when
+       the bank is otherwise idle)
+
+The sequencer never issues a pass read to a bank that the same cycle
+writes, and never issues an F1 read in a cycle that writes that carrier's
+ring. The bank port asserts this. Read data is captured into the bank
+port's capture register at the end of the cycle after the read.
+
+Pipeline
+--------
+
+A read is issued in cycle t: the sequencer drives the SRAM address pins from
+its registers through its address logic (stage A), and the macro samples
+them at the end of t. The data is captured at the end of t+1 (stage R).
+Stages B, M and C follow in t+2, t+3 and t+4, and stage C ends at the data
+pins of the destination SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Lane path
+     - Weight unit path
+   * - A
+     - sequencer address logic, pass permutation and bit reversal to the
+       SRAM address pins
+     - the same, and {carrier, bitrev8(position)} to the weight rows
+   * - R
+     - SRAM clock to output, to the capture register at the pins
+     - the same
+   * - B
+     - capture register, source select and pairing, sign extension,
+       transport to the lane, the 17-bit add and subtract, twiddle ROM read
+       in parallel
+     - operand select, transport from the banks, Booth recoding of the
+       weights and the first partial-product reduction levels
+   * - M
+     - the four 17x16 products of the twiddle multiply (partial products
+       and reduction)
+     - the rest of the reduction and the carry-propagate adders
+   * - C
+     - product sums, round-half-up with the pass's scale, saturation, write
+       re-pairing and transport to the SRAM data pins
+     - bin sums, rounding, saturation and transport to the lane banks' data
+       pins
+
+Each register stage R, B, M and C of both lanes and of the weight unit must
+use 55 to 92% of the period after route (4.8 to 8.0 ns). Stage A is
+reported too. Registers are named by stage so that the stage table can find
+them: the lane's and the weight unit's registers at the end of stage B
+begin with ``b_``, those at the end of stage M with ``m_``, and re-pairing
+registers in stage C with ``c_``. The capture register of each bank port is
+``read_data_q``.
+
+Pass order and pairing
+~~~~~~~~~~~~~~~~~~~~~~
+
+A pass with span S of 2 or more reads word pairs. For each position q with
+q even and bit S of q zero, in increasing order of q, it reads word q/2 and
+then word (q+S)/2. The lane forms the butterflies (q, q+S) and
+(q+1, q+S+1), one a cycle, and writes word q/2 = (sum of the first, sum of
+the second) and word (q+S)/2 = (difference of the first, difference of the
+second) back to the same word addresses of the other bank.
+
+A pass with span 1 reads word q/2 for q = 0, 2, ..., 254 and writes the same
+word with (sum, difference) of the butterfly (q, q+1).
+
+F1 reads chips. For j = 0 to 63 it reads chips 2j, 2j+128, 2j+1 and
+2j+129 of the block, in that order. The lane forms the butterflies
+(2j, 2j+128) and (2j+1, 2j+129) and writes word j = (sums) and word
+64+j = (differences). Chip i of a block is at ring address
+(block start + i) mod 512, where the block start is the ring pointer of its
+first previous chip. For the first block of a carrier after reset, chips 0
+to 63 are not read: the sequencer marks them as zero and the lane uses 0.
+
+A read bubble (a cycle without a read) may stand between any two reads.
+The lane forms a butterfly from the next valid reads, so a bubble never
+splits a pair. In F1 the sequencer skips the cycles in which the input
+writer writes the carrier's ring. In I1 to I8 it inserts bubbles of two
+cycles, between pairs, for the output stage (see below).
+
+The pass control (kind, span, halving, source bank, destination bank, half,
+ring carrier) is held stable for the whole pass and changes only while both
+lanes and the weight unit report that nothing is in flight. The bank ports
+and lanes keep registered local copies of it, so the sequencer leaves one
+cycle between the last write of a pass and the first read of the next.
+
+Weighting pass
+~~~~~~~~~~~~~~
+
+The weight unit has two complex multipliers. For each word m of the lanes'
+source banks it takes four cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Reads issued
+   * - 4m
+     - word m of both lanes' source banks, both weight rows at
+       {carrier, bitrev8(2m)}
+   * - 4m+1
+     - none
+   * - 4m+2
+     - both weight rows at {carrier, bitrev8(2m+1)}
+   * - 4m+3
+     - none
+
+It computes stream 0 and then stream 1 of bin bitrev8(2m), then of bin
+bitrev8(2m+1), one stream a cycle, and writes word m of lane 0's
+destination bank with stream 0 of both bins and word m of lane 1's with
+stream 1. A pass takes 512 cycles.
+
+The weight holding register accepts one bin's weights when it is empty.
+weight_in_ready is its registered empty flag. The held weight is written to
+both weight rows in one cycle in which the sequencer reads neither and its
+carrier is not in its weighting pass. The sequencer starts a carrier's W
+only when no held weight belongs to that carrier. A weight accepted before
+a carrier's W starts is therefore used by it, and one accepted during it is
+held until it ends.
+
+Output stage
+~~~~~~~~~~~~
+
+When I8 of a block has written its last word, the sequencer reports the
+block (carrier, bank X, half) to the output stage, which keeps up to two
+finished blocks. For the oldest it reads words 32 to 127 of the half from
+both lanes' bank X, in order, and sends each word as two transfers (the
+even position first). A read is granted only in a cycle in which the bank
+is otherwise idle. The output stage requests a read only when its buffer
+has room for the two transfers.
+
+While the output stage wants a read during I1 to I8, the sequencer inserts
+a bubble of two cycles into the running pass, at most once every eight
+cycles, so the read is granted. Each bubble counts in the block's cycles.
+
+The sequencer starts a new block only when at most one finished block still
+has words to read. Otherwise the new block's F1 would overwrite the oldest
+finished block.
+
+Block order
+~~~~~~~~~~~
+
+The input writer raises a block of a carrier when it has written the
+carrier's 192nd new chip. The sequencer serves ready blocks oldest first,
+one at a time. A queued block is dropped, and the carrier's overrun bit is
+set, when the carrier's write pointer comes within 16 chips of overwriting
+the block's first chip. At line rate 16 chips take about 480 cycles, more
+than F1's 265, so a block that has started is never overwritten.
+
+Cycle budget
+------------
+
+The round trip from a read to the write of its results is L = 7 cycles (A,
+R, B, M, C, one cycle of pairing and one of pass turnaround).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cycles
+   * - F1 (ring read)
+     - 256
+   * - F2 to F8
+     - 896
+   * - W
+     - 512
+   * - I1 to I8
+     - 1,024
+   * - 17 round trips at L = 7
+     - 119
+   * - ring write stalls during F1 (one chip in 30 cycles)
+     - 9
+   * - Total
+     - 2,816
+
+The limit is 2,875 cycles, the time in which both carriers deliver a block
+at line rate (192 chips at 115 / 3.84 = 29.95 cycles each, for two
+carriers). The latency from a block's last new chip to its first output
+chip is the block's processing plus a few cycles in the input writer and
+output stage, about 2,824 cycles against the limit of 3,000. When both
+carriers' blocks become ready together the second waits for the first, and
+its latency is about 5,650 cycles.
+
+Clock gating
+------------
+
+Clock gates (``fde_clock_gate`` on sg13g2_slgcp_1) stop each lane, the
+weight unit's pipeline and the output stage when idle. Their test enable is
+scan_en. The bank ports, the sequencer, the input writer and the weight
+holding register run on the free clock.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop. Chains 0 to 6 hold eq_clk flip-flops
+and chain 7 holds hclk flip-flops, so no chain crosses a clock domain.
+Chains are stitched by placement, and no chain ends on the first stage of a
+synchronizer. The RTL has the scan ports, with scan_out tied low, and the
+chains are inserted after synthesis.
