@@ -1,0 +1,639 @@
+Andkhoy-FDE interface
+=====================
+
+Andkhoy-FDE takes the chips of two carriers, each received on two antennas,
+on its west edge. It equalizes each carrier in blocks of 192 new chips with
+the 2x2 weights that you load on its south edge, and it sends the equalized
+chips east as two streams. An AHB-Lite slave on the south edge gives you
+status and block figures. Every data port is synchronous to eq_clk, and the
+AHB slave runs on hclk. The transforms, number formats and rounding are
+given in the specification, and the reference model follows them bit for
+bit, so every output chip can be compared with the model.
+
+Ports
+-----
+
+The external delay is the part of the clock period that is used outside the
+block, as input delay on inputs and output delay on outputs, in functional
+mode. In scan shift mode every port has 20 ns of the 40 ns period.
+
+Chip input, west edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 7 8 9 50
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - External delay
+     - Function
+   * - chip_in_data
+     - in
+     - 48
+     - eq_clk
+     - 3.5 ns
+     - one chip of both antennas
+   * - chip_in_carrier
+     - in
+     - 1
+     - eq_clk
+     - 3.5 ns
+     - carrier of the chip
+   * - chip_in_valid
+     - in
+     - 1
+     - eq_clk
+     - 3.5 ns
+     - a chip is present
+
+Weight input, south edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 7 8 9 50
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - External delay
+     - Function
+   * - weight_in_data
+     - in
+     - 128
+     - eq_clk
+     - 3.9 ns
+     - the 2x2 weight matrix of one bin
+   * - weight_in_addr
+     - in
+     - 9
+     - eq_clk
+     - 3.9 ns
+     - {carrier, bin}
+   * - weight_in_valid
+     - in
+     - 1
+     - eq_clk
+     - 3.9 ns
+     - a weight is offered
+   * - weight_in_ready
+     - out
+     - 1
+     - eq_clk
+     - 3.9 ns
+     - the block can take a weight
+
+Chip output, east edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 7 8 9 50
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - External delay
+     - Function
+   * - chip_out_data
+     - out
+     - 64
+     - eq_clk
+     - 4.35 ns
+     - one equalized chip of both streams
+   * - chip_out_carrier
+     - out
+     - 1
+     - eq_clk
+     - 4.35 ns
+     - carrier of the chip
+   * - chip_out_valid
+     - out
+     - 1
+     - eq_clk
+     - 4.35 ns
+     - a chip is offered
+   * - chip_out_ready
+     - in
+     - 1
+     - eq_clk
+     - 4.35 ns
+     - the despreader takes the chip
+
+AHB-Lite slave, south edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 7 8 9 50
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - External delay
+     - Function
+   * - hsel
+     - in
+     - 1
+     - hclk
+     - 8.1 ns
+     - slave select
+   * - haddr
+     - in
+     - 12
+     - hclk
+     - 8.1 ns
+     - byte address in the 4 KB window
+   * - htrans
+     - in
+     - 2
+     - hclk
+     - 8.1 ns
+     - transfer type
+   * - hwrite
+     - in
+     - 1
+     - hclk
+     - 8.1 ns
+     - write when 1
+   * - hsize
+     - in
+     - 3
+     - hclk
+     - 8.1 ns
+     - transfer size
+   * - hwdata
+     - in
+     - 32
+     - hclk
+     - 8.1 ns
+     - write data
+   * - hready
+     - in
+     - 1
+     - hclk
+     - 8.1 ns
+     - the previous transfer has ended
+   * - hrdata
+     - out
+     - 32
+     - hclk
+     - 8.1 ns
+     - read data
+   * - hreadyout
+     - out
+     - 1
+     - hclk
+     - 8.1 ns
+     - low while the slave inserts wait states
+   * - hresp
+     - out
+     - 1
+     - hclk
+     - 8.1 ns
+     - always 0 (OKAY)
+
+Clocks, resets and test, at the southwest corner (eq_clk, eq_rst_n) and on
+the south edge (the others):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 7 8 9 50
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - External delay
+     - Function
+   * - eq_clk
+     - in
+     - 1
+     -
+     -
+     - equalizer clock, 115 MHz (8.695 ns)
+   * - eq_rst_n
+     - in
+     - 1
+     - none
+     - 4.35 ns
+     - reset of the eq_clk domain, active low, asynchronous
+   * - hclk
+     - in
+     - 1
+     -
+     -
+     - AHB clock, 61.44 MHz (16.276 ns), asynchronous to eq_clk
+   * - hresetn
+     - in
+     - 1
+     - none
+     - 4.35 ns
+     - reset of the hclk domain, active low, asynchronous
+   * - scan_en
+     - in
+     - 1
+     - none
+     - 4.35 ns
+     - scan shift enable
+   * - test_mode
+     - in
+     - 1
+     - none
+     - 4.35 ns
+     - scan test, bypasses the reset synchronizers
+   * - scan_in
+     - in
+     - 8
+     - eq_clk, hclk
+     - 4.35 ns
+     - chain inputs, bit 7 on hclk and bits 6:0 on eq_clk
+   * - scan_out
+     - out
+     - 8
+     - eq_clk, hclk
+     - 4.35 ns
+     - chain outputs, bit 7 on hclk and bits 6:0 on eq_clk
+
+Chip input
+----------
+
+The block takes a chip at every rising edge of eq_clk at which chip_in_valid
+is high. The port has no backpressure, so every chip that you send is
+taken. chip_in_carrier names the carrier, and chip_in_data holds the chip of
+both antennas:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 11:0
+     - antenna 0, I
+   * - 23:12
+     - antenna 0, Q
+   * - 35:24
+     - antenna 1, I
+   * - 47:36
+     - antenna 1, Q
+
+Each part is Q1.11 in two's complement.
+
+The port carries at most one chip a cycle for both carriers together. Each
+carrier must not exceed the line rate of 3.84 Mchip/s on average, which is
+one chip in 29.95 cycles of eq_clk. The throughput of the block and the
+overrun guard (see Output stalls and overrun) rest on this rate.
+
+The block counts each carrier's chips from the end of an eq_clk reset.
+Chips 0 to 191 of a carrier form its first block, chips 192 to 383 its
+second, and so on. Each block is transformed together with the 64 chips
+before it, and for the first block after a reset these 64 chips are taken
+as zero. A block becomes ready when its 192nd chip is taken.
+
+Weight input
+------------
+
+A weight is taken at a rising edge of eq_clk at which weight_in_valid and
+weight_in_ready are both high. You may raise and drop weight_in_valid at any
+time. One transfer loads the 2x2 matrix of one bin of one carrier.
+weight_in_addr[8] is the carrier and weight_in_addr[7:0] the bin k, in
+natural order (bin k is the DFT term exp(-j 2 pi k n / 256) over the 256
+chips n of the block). weight_in_data holds the matrix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 15:0
+     - w00, I
+   * - 31:16
+     - w00, Q
+   * - 47:32
+     - w01, I
+   * - 63:48
+     - w01, Q
+   * - 79:64
+     - w10, I
+   * - 95:80
+     - w10, Q
+   * - 111:96
+     - w11, I
+   * - 127:112
+     - w11, Q
+
+Each part is Q2.14 in two's complement. Stream s of bin k is
+w_s0 X0(k) + w_s1 X1(k), where X0 and X1 are the spectra of antennas 0
+and 1. With w00 = w11 = 16384 and w01 = w10 = 0 in every bin, stream 0
+returns antenna 0 and stream 1 returns antenna 1, apart from rounding.
+
+weight_in_ready is the registered empty flag of a one-entry holding
+register, so it never depends on weight_in_valid or weight_in_addr in the
+same cycle. It falls after every transfer and rises again once the held
+weight has been written into the weight memories. Outside the carrier's
+weighting pass that takes one cycle, so the port takes at most one weight in
+two cycles, and a full table of 512 weights takes at least 1,024 cycles.
+
+A held weight is never written into a carrier while that carrier's
+weighting pass runs, and a carrier's weighting pass does not start while a
+weight for that carrier is held. A weight accepted before a carrier's
+weighting pass starts is therefore used by that pass. A weight accepted
+during the pass is held until the pass ends (up to 512 cycles), and
+weight_in_ready stays low meanwhile. A held weight for the other carrier is
+written in a free cycle of the pass. A table that you load while chips flow
+takes effect bin by bin, because each block uses, for every bin, the last
+weight accepted before its weighting pass started.
+
+After every eq_rst_n you must load the weights of both carriers before you
+send chips, because the reset leaves the weight memories undefined. The
+block does not check this.
+
+Chip output
+-----------
+
+A chip leaves at a rising edge of eq_clk at which chip_out_valid and
+chip_out_ready are both high. Once chip_out_valid is high it stays high, and
+chip_out_data and chip_out_carrier stay unchanged, until the chip is taken
+or an eq_clk reset is asserted. No path runs through the block from
+chip_out_ready to an output. chip_out_data holds one chip of both streams:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 15:0
+     - stream 0, I
+   * - 31:16
+     - stream 0, Q
+   * - 47:32
+     - stream 1, I
+   * - 63:48
+     - stream 1, Q
+
+Each part is 16-bit two's complement with the input's scale (one LSB is
+2^-11), saturated.
+
+Each block leaves as a burst of 192 transfers, one for each new chip of the
+block in the order in which the chips came in, and chip_out_carrier holds
+the block's carrier for the whole burst. Bursts never interleave, and blocks
+leave in the order in which they became ready. chip_out_valid may fall
+inside a burst while the next block keeps the memories busy, so do not
+expect the 192 transfers in consecutive cycles.
+
+During a burst the despreader must accept at least one transfer in every
+two cycles in which chip_out_valid is high. The output then drains in the
+cycles that the next block leaves free, and the block keeps its cycle
+budget. A slower despreader is allowed but costs throughput. For each word
+(two transfers) that is still unread when the next block's inverse passes
+run, the sequencer inserts a read bubble of two cycles, at most one in eight
+cycles, and every bubble cycle counts in the block's cycles
+(BLOCK_CYCLES). Once the blocks take longer than 2,875 cycles with both
+carriers at line rate, the rings fall behind and blocks are dropped.
+
+Latency and throughput
+----------------------
+
+Latency is counted from the rising edge that takes a block's 192nd new chip
+to the first rising edge at which chip_out_valid is high with the block's
+first chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Latency in eq_clk cycles
+   * - the lanes are idle when the block becomes ready
+     - about 2,824 (limit 3,000)
+   * - the other carrier's block became ready at the same time and is served
+       first
+     - about 5,650
+
+A block takes 2,816 cycles from the first read of its first forward pass to
+the last write of its last inverse pass. That is 256 cycles for the first
+forward pass, 896 for the other seven, 512 for the weighting pass, 1,024 for
+the eight inverse passes, 119 for the 17 pipeline round trips of 7 cycles
+and about 9 cycles in which the first pass yields to the carrier's own chip
+writes. The input writer and output stage add about 8 cycles. A block that
+finds the other carrier's block running waits for all of it, which gives
+the second figure. Read bubbles for a slow despreader add to both.
+
+Both carriers at line rate deliver one block each in 5,750 cycles, so the
+block must not take more than 2,875 cycles. BLOCK_CYCLES reports the
+longest and the latest block.
+
+Ready blocks are served oldest first and one at a time. Two blocks can
+never become ready in the same cycle, because the port carries one chip a
+cycle. The sequencer starts a new block only when at most one finished
+block still has reads outstanding, because the new block's first pass
+writes the memory half that holds the older finished block.
+
+Output stalls and overrun
+-------------------------
+
+chip_out_ready may stay low for up to about 6,800 cycles (59 µs) without an
+overrun, when the carriers are in phase. The figure follows from the ring.
+A block becomes ready when its 256 chips fill 256 of the ring's 512 words.
+The input writer drops it when the write pointer comes within 16 chips of
+its first chip, so the block must start within 512 - 256 - 16 = 240 chips
+of becoming ready, which is about 7,190 cycles at 29.95 cycles a chip.
+
+A stall does the most harm when it begins just as block A has finished and
+the next block B starts, while the other carrier's block C became ready
+together with B. This is the case when the carriers are in phase. B
+finishes 2,816 cycles later, and C then waits because A and B both have
+reads outstanding. When chip_out_ready rises, the 192 transfers of A take
+up to 384 cycles at the slowest allowed acceptance rate, and C starts after
+them. The stall must therefore end within about 7,190 - 384 = 6,800 cycles
+of its start. The blocks queued behind C each have 118 cycles more slack,
+because two blocks take 5,632 of the 5,750 cycles in which both carriers
+deliver one, so the sequencer catches up without a further drop. With the
+carriers offset by half a block period, C becomes ready 2,875 cycles after
+B starts, and the stall may be that much longer.
+
+A longer stall drops the block. Its 192 chips never leave the block, its
+carrier's OVERRUN bit in STATUS is set, BLOCKS does not count it, and the
+next blocks of both carriers are equalized as usual. A block whose first
+pass has started is never overwritten, because the pass reads its chips in
+about 265 cycles and 16 chips take about 480.
+
+Registers
+---------
+
+The registers sit in a 4 KB window (haddr[11:0]) and are 32 bits wide.
+hresp is always OKAY. A read of any size returns the whole register on
+hrdata. A write of a byte, halfword or word acts on the byte lanes written.
+Unmapped addresses read zero and ignore writes, and writes to read-only
+fields are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 8 8 8 54
+
+   * - Offset
+     - Name
+     - Domain
+     - Bits
+     - Access
+     - Content
+   * - 0x000
+     - ID
+     - hclk
+     - 31:0
+     - RO
+     - 32'h4644_4501
+   * - 0x004
+     - STATUS
+     - eq_clk
+     - 0
+     - W1C
+     - OVERRUN0, sticky, set when a block of carrier 0 is dropped, cleared
+       by writing 1
+   * -
+     -
+     -
+     - 1
+     - W1C
+     - OVERRUN1, the same for carrier 1
+   * -
+     -
+     -
+     - 4
+     - RO
+     - BUSY, a block is being processed
+   * -
+     -
+     -
+     - 5
+     - RO
+     - WEIGHT_HELD, the weight holding register is full
+   * -
+     -
+     -
+     - other
+     - RO
+     - 0
+   * - 0x008
+     - BLOCKS
+     - eq_clk
+     - 15:0
+     - RO
+     - blocks of carrier 0 finished (last inverse pass done), counted from 0
+       after an eq_clk reset and wrapping
+   * -
+     -
+     -
+     - 31:16
+     - RO
+     - the same for carrier 1
+   * - 0x00C
+     - BLOCK_CYCLES
+     - eq_clk
+     - 15:0
+     - RO
+     - longest block since the eq_clk reset, from the first read of its
+       first forward pass to the last write of its last inverse pass
+   * -
+     -
+     -
+     - 31:16
+     - RO
+     - the most recent block, counted in the same way
+
+Every eq_clk register is zero after an eq_clk reset. An access to an eq_clk
+register holds hreadyout low while a four-phase request and acknowledge
+handshake crosses into eq_clk and back, which takes a few cycles of each
+clock. The ID register and unmapped addresses answer without the crossing.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own clock domain. Both clocks must run while either
+reset is asserted. The domain leaves reset at the second rising edge of its
+clock after the reset pin rises, or at the third if the rise comes too close
+to the first, and its ports take transfers from the next edge on. test_mode
+bypasses the synchronizers, so that scan test controls the resets from the
+pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 35 35
+
+   * - Reset
+     - Minimum length
+     - Clears
+     - Ports while asserted
+   * - eq_rst_n
+     - at least 8 cycles of eq_clk and 8 of hclk
+     - the eq_clk domain: rings, block queues, lanes, weight unit, output
+       stage, STATUS, BLOCKS and BLOCK_CYCLES. The contents of all eight
+       memories become undefined.
+     - chip_in_valid is ignored, and weight_in_ready and chip_out_valid are
+       low. An access to an eq_clk register completes at once with OKAY,
+       reads zero and writes nothing. The ID register still answers.
+   * - hresetn
+     - at least 8 cycles of eq_clk and 8 of hclk
+     - the AHB slave and its half of the crossing only
+     - the AHB slave takes no transfer. Equalization and the chip and
+       weight ports go on, and the eq_clk registers keep their values.
+
+After eq_rst_n, the next block of each carrier is a first block with zero
+history, and you must load the weights of both carriers again before you
+send chips, because a reset near a clock edge can disturb a weight being
+written. Blocks that were queued, running or being sent are lost, so a burst
+can end early.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - chip write and first-pass read on one ring in the same cycle
+     - The write wins and the read waits one cycle. This costs about 9
+       cycles a block, which the budget includes.
+   * - output read and pass read or write on one lane memory
+     - The pass wins and the output read waits for an idle cycle. During
+       the inverse passes the sequencer makes room with a bubble of two
+       cycles, at most one in eight cycles, which counts in the block's
+       cycles.
+   * - held weight write and weighting-pass read on the weight memories
+     - The read wins. The weight is written in a cycle without a read, and
+       never into a carrier during its weighting pass. A weight accepted
+       before the pass starts is used by it, and one accepted during the
+       pass is held until the pass ends.
+   * - two blocks ready
+     - The older is served first. Two blocks cannot become ready in the
+       same cycle.
+   * - weight transfer and eq_rst_n
+     - No weight is taken while eq_rst_n is asserted, because
+       weight_in_ready falls as the reset is asserted. Whether a weight
+       taken in the last cycles before the reset reaches the memories is
+       free, and all weights must be loaded again in any case.
+   * - chip input or output and eq_rst_n
+     - Chips sent during the reset are ignored, and no chip taken before it
+       counts toward a block after it. chip_out_valid falls as the reset is
+       asserted, and the rest of the burst is lost.
+   * - AHB access to an eq_clk register and eq_rst_n
+     - The access completes with OKAY, reads zero and writes nothing, also
+       when it was already waiting on the crossing. The hclk side sees the
+       reset and its release through a synchronizer, so an access that
+       starts in the first few hclk cycles after the release is still
+       treated in this way.
+   * - AHB access and hresetn
+     - An access cut short by hresetn gets no response. Whether its write
+       takes effect is free. A new access after hresetn waits until the
+       eq_clk side has finished the old handshake.
+   * - weight or chip transfer and hresetn
+     - No effect on the transfer.
+   * - overrun and a write of 1 to the same STATUS bit in the same cycle
+     - The overrun wins and the bit stays set.
+   * - register read and an update of that register
+     - Whether the read returns the value before or after the update is
+       free.
