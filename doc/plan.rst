@@ -402,6 +402,104 @@ output stage, about 2,824 cycles against the limit of 3,000. When both
 carriers' blocks become ready together the second waits for the first, and
 its latency is about 5,650 cycles.
 
+Floorplan
+---------
+
+The die is sized by the starting utilization of 53%, counted as the
+standard cells of the scan netlist plus the macros over the core area, at an
+aspect ratio of 1.6:1 with the long side east-west. With 973,000 um2 of
+macros and about 610,000 um2 of cells the core is about 2,990,000 um2, which
+is 2,186 by 1,366 um. The flow computes the outline from the synthesized
+cell area, and the outline is frozen with the RTL.
+
+The eight macros sit unrotated in two columns of four. Every signal pin of
+both macro types lies on the south edge in R0, so a macro above a logic
+channel is placed in R0 (pins down) and a macro below it in MX (pins up).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region, south to north
+     - Height
+     - Contents
+   * - South strip
+     - 100 um
+     - AHB slave, hclk and scan pins, weight and AHB pins
+   * - Row 4
+     - 191.34 um
+     - u_ring0 (west), u_ring1 (east), MX
+   * - Channel B
+     - 175 um
+     - ring ports, weight-row ports, weight holding register
+   * - Row 3
+     - 191.34 um
+     - u_weight_row0 (west), u_weight_row1 (east), R0
+   * - Gap
+     - 30 um
+     - backs of rows 3 and 2
+   * - Row 2
+     - 118.78 um
+     - u_lane0_bank_b (west), u_lane1_bank_b (east), MX
+   * - Channel A
+     - 440 um
+     - lane 0 (west), weight unit (centre), lane 1 (east), lane bank ports
+   * - Row 1
+     - 118.78 um
+     - u_lane0_bank_a (west), u_lane1_bank_a (east), R0, at the north edge
+
+The columns are, west to east, a 250 um west column (input writer and chip
+input pins, at channel B height), the west macro column (784.48 um), a
+117 um spine (sequencer, vertical buses and the clock trunk), the east macro
+column and a 250 um east column (output stage and chip output pins, at
+channel A height). Only the ring data (48 bits) and the weight read data
+(128 bits) cross between the channels, through the spine. Channel A holds
+about 20,000 cells, so the lanes and the weight unit may spill into the side
+columns and the spine. Placement uses region guides for the lanes and the
+weight unit, and soft blockages keep the channel mouths free for the buses.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - West, at channel B
+     - chip_in_data, chip_in_carrier, chip_in_valid
+   * - South
+     - weight_in_*, the AHB slave, hclk, hresetn, scan_en, test_mode,
+       scan_in, scan_out
+   * - East, at channel A
+     - chip_out_data, chip_out_carrier, chip_out_valid, chip_out_ready
+   * - Southwest corner
+     - eq_clk, eq_rst_n
+
+Signals are routed on Metal1 to Metal5. TopMetal2 is left to the modem top.
+
+Clock tree
+~~~~~~~~~~
+
+eq_clk enters at the southwest corner. A buffered trunk on Metal4 and
+Metal5 runs along the south strip to the spine and up the spine to the
+centre of the macro field. From there a balanced tree feeds channel A,
+channel B and the side columns, with the eight SRAM clock pins balanced
+against the flip-flops. The insertion delay must stay within 2.7 ns and the
+skew within 0.6 ns at the slow corner. The far corner is about 1.9 mm of
+trunk and 1.7 mm of branch from the entry, which leaves about 0.8 ns for
+the leaf levels under the kit's fanout limit of 8. hclk feeds only the AHB
+slave and its half of the crossing, in the south strip.
+
+Power grid
+~~~~~~~~~~
+
+TopMetal1 straps run north-south over the whole die and are the block's
+supply pins, so the modem's TopMetal2 can drop onto them anywhere. Metal5
+straps run east-west and cross the SRAM supply pins on Metal4 in a macro
+grid. Standard-cell rails are on Metal1. The static IR drop must stay
+within 3% on each rail, with DC currents within the technology LEF's
+limits.
+
 Clock gating
 ------------
 
