@@ -9,6 +9,8 @@
     "rtl/fde_bank_port.sv",
     "rtl/fde_input_writer.sv",
     "rtl/fde_sequencer.sv",
+    "rtl/fde_twiddle_multiplier.sv",
+    "rtl/fde_twiddle_rom.sv",
     "rtl/fde_fft_lane.sv",
     "rtl/fde_weight_unit.sv",
     "rtl/fde_output_stage.sv",
@@ -17,24 +19,62 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "eq_clk", "period_ns": 8.695, "target_ns": 8.695},
-    {"port": "hclk", "period_ns": 16.276, "target_ns": 16.276}
+    {
+      "port": "eq_clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "hclk",
+      "period_ns": 16.276,
+      "target_ns": 16.276
+    }
   ],
-  "reset": {"port": "eq_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "eq_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "fde_tb",
-    "files": ["tb/fde_tb.sv"],
+    "files": [
+      "tb/fde_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/fde_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/fde_func.sdc"]},
-  "goal": {"figure": "bench_block_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/fde_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_block_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
