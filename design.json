@@ -12,6 +12,8 @@
     "rtl/fde_twiddle_multiplier.sv",
     "rtl/fde_twiddle_rom.sv",
     "rtl/fde_fft_lane.sv",
+    "rtl/fde_weight_multiplier.sv",
+    "rtl/fde_weight_tree.sv",
     "rtl/fde_weight_unit.sv",
     "rtl/fde_output_stage.sv",
     "rtl/fde_ahb_regs.sv",
