@@ -16,6 +16,7 @@
     "rtl/fde_weight_tree.sv",
     "rtl/fde_weight_unit.sv",
     "rtl/fde_output_stage.sv",
+    "rtl/fde_ahb_eq_regs.sv",
     "rtl/fde_ahb_regs.sv",
     "rtl/fde.sv"
   ],

@@ -567,7 +567,7 @@ pins.
      - Clears
      - Ports while asserted
    * - eq_rst_n
-     - at least 8 cycles of eq_clk and 8 of hclk
+     - at least 8 cycles of eq_clk and 5 of hclk
      - the eq_clk domain: rings, block queues, lanes, weight unit, output
        stage, STATUS, BLOCKS and BLOCK_CYCLES. The contents of all eight
        memories become undefined.
@@ -575,10 +575,21 @@ pins.
        low. An access to an eq_clk register completes at once with OKAY,
        reads zero and writes nothing. The ID register still answers.
    * - hresetn
-     - at least 8 cycles of eq_clk and 8 of hclk
+     - at least 3 cycles of hclk and 6 of eq_clk
      - the AHB slave and its half of the crossing only
      - the AHB slave takes no transfer. Equalization and the chip and
        weight ports go on, and the eq_clk registers keep their values.
+
+Both clocks must keep running during either reset. The eq_rst_n length
+lets the AHB side see the eq_clk reset through its two-stage synchronizer
+and drop a pending crossing request before the eq_clk side leaves reset,
+which would otherwise act on the same request twice. The hresetn length
+lets the eq_clk side lower an acknowledge for a request that the reset cut
+short before the AHB side samples it again. While the AHB side still sees
+the eq_clk domain in reset, up to about 5 hclk cycles after eq_rst_n rises,
+an access to an eq_clk register reads zero and writes nothing. An access in
+the first cycle after hresetn rises gets about one extra wait state. A write
+cut short by hresetn takes effect once or not at all.
 
 After eq_rst_n, the next block of each carrier is a first block with zero
 history, and you must load the weights of both carriers again before you
