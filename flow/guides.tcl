@@ -1,0 +1,190 @@
+# Blockages and region guides
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc box {x1 y1 x2 y2} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $dbu)} }
+}
+
+set west_x $::outline(west_macro_x)
+set east_x $::outline(east_macro_x)
+set spine_x [expr {$west_x + $::outline(macro_width)}]
+set core_x1 $::outline(margin_x)
+set core_x2 [expr {$::outline(margin_x) + $::outline(core_width)}]
+set channel_a_y1 [expr {$::outline(lane_b_y) + $::outline(narrow_height)}]
+set channel_a_y2 $::outline(lane_a_y)
+set gap_y1 [expr {$::outline(weight_y) + $::outline(wide_height)}]
+set gap_y2 $::outline(lane_b_y)
+set spine_centre [expr {($spine_x + $east_x) / 2}]
+
+# Block the gap between the backs of rows 3 and 2, which no pin faces
+foreach x [list $west_x $east_x] {
+    odb::dbBlockage_create $block {*}[box $x $gap_y1 [expr {$x + $::outline(macro_width)}] $gap_y2]
+}
+
+# Keep the spine free of logic where macros flank it on both sides
+# The ring and weight buses pass here between the channels. Soft blockages
+# still take buffers and the clock trunk.
+set mouths [list \
+    $::outline(ring_y) [expr {$::outline(ring_y) + $::outline(wide_height)}] \
+    $::outline(weight_y) [expr {$::outline(lane_b_y) + $::outline(narrow_height)}] \
+    $::outline(lane_a_y) [expr {$::outline(lane_a_y) + $::outline(narrow_height)}]]
+foreach {y1 y2} $mouths {
+    set blockage [odb::dbBlockage_create $block {*}[box $spine_x $y1 $east_x $y2]]
+    $blockage setSoft
+}
+
+# Keep the mouths where the spine opens into the channels free as well, so
+# that the vertical buses can fan out before they meet the channels' cells
+set mouth_depth 45.36
+set mouths [list \
+    [expr {$::outline(ring_y) + $::outline(wide_height)}] [expr {$::outline(ring_y) + $::outline(wide_height) + $mouth_depth}] \
+    [expr {$::outline(weight_y) - $mouth_depth}] $::outline(weight_y) \
+    $channel_a_y1 [expr {$channel_a_y1 + $mouth_depth}] \
+    [expr {$channel_a_y2 - $mouth_depth}] $channel_a_y2]
+foreach {y1 y2} $mouths {
+    set blockage [odb::dbBlockage_create $block {*}[box $spine_x $y1 $east_x $y2]]
+    $blockage setSoft
+}
+
+# Members of a guide by instance name, macros and those taken aside, and their area
+proc members {patterns {aside {}}} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set found {}
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [dict exists $aside $inst]} continue
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                lappend found $inst
+                set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+                break
+            }
+        }
+    }
+    list $found $area
+}
+
+# Registers by name, with the gates before them that feed nothing else
+proc registers_and_inputs {patterns} {
+    set block [ord::get_db_block]
+    set taken [dict create]
+    set waiting {}
+    foreach inst [$block getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                dict set taken $inst 1
+                lappend waiting $inst
+                break
+            }
+        }
+    }
+    while {[llength $waiting]} {
+        set waiting [lassign $waiting inst]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach driver [[$iterm getNet] getITerms] {
+                if {![$driver isOutputSignal]} continue
+                set source [$driver getInst]
+                if {[dict exists $taken $source] || [[$source getMaster] isBlock] || [regexp {_s?df|_dl|gcp_} [[$source getMaster] getName]]} continue
+                set private 1
+                foreach load [[$driver getNet] getITerms] {
+                    if {[$load isInputSignal] && ![dict exists $taken [$load getInst]]} {
+                        set private 0
+                    }
+                }
+                if {$private && [llength [[$driver getNet] getBTerms]] == 0} {
+                    dict set taken $source 1
+                    lappend waiting $source
+                }
+            }
+        }
+    }
+    return $taken
+}
+
+proc guide {name patterns x1 y1 x2 y2 {aside {}}} {
+    set block [ord::get_db_block]
+    lassign [members $patterns $aside] found area
+    if {![llength $found]} {
+        utl::warn FLW 902 "Region guide $name: no instance matches $patterns"
+        return
+    }
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[box $x1 $y1 $x2 $y2]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $found {
+        $group addInst $inst
+    }
+    puts [format "Region guide %-20s %5d cells %7.0f um2 in %4.0f x %3.0f um, %2.0f%% full" $name \
+        [llength $found] $area [expr {$x2 - $x1}] [expr {$y2 - $y1}] [expr {100 * $area / ($x2 - $x1) / ($y2 - $y1)}]]
+}
+
+# Bank ports in bands along the pin edge of their SRAMs
+# Each read is captured within the band, a few microns from the output
+# pins, and the write data leaves the band straight into the input pins.
+set halo 7.56
+set port_depth 22.68
+set width $::outline(macro_width)
+set ring_top [expr {$::outline(ring_y) + $::outline(wide_height) + $halo}]
+set weight_bottom [expr {$::outline(weight_y) - $halo}]
+set lane_b_top [expr {$channel_a_y1 + $halo}]
+set lane_a_bottom [expr {$channel_a_y2 - $halo}]
+foreach {unit x y1 y2} [list \
+    ring0        $west_x $ring_top [expr {$ring_top + $port_depth}] \
+    ring1        $east_x $ring_top [expr {$ring_top + $port_depth}] \
+    weight_row0  $west_x [expr {$weight_bottom - $port_depth}] $weight_bottom \
+    weight_row1  $east_x [expr {$weight_bottom - $port_depth}] $weight_bottom \
+    lane0_bank_b $west_x $lane_b_top [expr {$lane_b_top + $port_depth}] \
+    lane1_bank_b $east_x $lane_b_top [expr {$lane_b_top + $port_depth}] \
+    lane0_bank_a $west_x [expr {$lane_a_bottom - $port_depth}] $lane_a_bottom \
+    lane1_bank_a $east_x [expr {$lane_a_bottom - $port_depth}] $lane_a_bottom] {
+    guide ${unit}_port [list "u_${unit}_port.*" "u_$unit.*"] $x $y1 [expr {$x + $width}] $y2
+}
+
+# Datapath guides in channel A: lane 0 west, weight unit centre, lane 1 east
+# The placer keeps other cells out of a region, so the guides leave the
+# ports' bands free, and the output stage, which reads all four lane banks,
+# finds its own place. The weight unit is centred on the spine and the lanes
+# sit on either side, each sized for the given fill where the channel allows.
+set fill 0.6
+set output_column 150.0
+set guide_y1 [expr {$lane_b_top + $port_depth}]
+set guide_y2 [expr {$lane_a_bottom - $port_depth}]
+set height [expr {$guide_y2 - $guide_y1}]
+set weight_units {u_weight_unit.* u_weight_clock_gate.*}
+set holding [registers_and_inputs {u_weight_unit.held_* u_weight_unit.ready_q*}]
+set weight_half [expr {[lindex [members $weight_units $holding] 1] / $fill / $height / 2}]
+set lane_area [expr {max([lindex [members {u_lane0.* u_lane0_clock_gate.*}] 1], [lindex [members {u_lane1.* u_lane1_clock_gate.*}] 1])}]
+set lane_width [expr {min($lane_area / $fill / $height, $core_x2 - $output_column - $spine_centre - $weight_half)}]
+guide weight $weight_units [expr {$spine_centre - $weight_half}] $guide_y1 [expr {$spine_centre + $weight_half}] $guide_y2 $holding
+guide lane0 {u_lane0.* u_lane0_clock_gate.*} [expr {$spine_centre - $weight_half - $lane_width}] $guide_y1 \
+    [expr {$spine_centre - $weight_half}] $guide_y2
+guide lane1 {u_lane1.* u_lane1_clock_gate.*} [expr {$spine_centre + $weight_half}] $guide_y1 \
+    [expr {$spine_centre + $weight_half + $lane_width}] $guide_y2
+
+# Weight holding register in channel B, centred on the spine between the
+# weight input pins and the weight rows that it writes
+set hold_y1 [expr {$ring_top + $port_depth}]
+set hold_y2 [expr {$weight_bottom - $port_depth}]
+set hold_area 0.0
+foreach inst [dict keys $holding] {
+    set master [$inst getMaster]
+    set hold_area [expr {$hold_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set hold_half [expr {$hold_area / $fill / ($hold_y2 - $hold_y1) / 2}]
+set hold_box [list [expr {$spine_centre - $hold_half}] $hold_y1 [expr {$spine_centre + $hold_half}] $hold_y2]
+set region [odb::dbRegion_create $block weight_hold]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region {*}[box {*}$hold_box]
+set group [odb::dbGroup_create $region weight_hold]
+foreach inst [dict keys $holding] {
+    $group addInst $inst
+}
+puts [format "Region guide %-20s %5d cells %7.0f um2 in %4.0f x %3.0f um" weight_hold [dict size $holding] $hold_area \
+    [expr {2 * $hold_half}] [expr {$hold_y2 - $hold_y1}]]

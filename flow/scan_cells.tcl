@@ -1,0 +1,10 @@
+# Scan flip-flops of the kit
+
+# Each plain flip-flop and the scan flip-flop that replaces it
+set ::scan_twin {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+    sg13g2_dfbbp_1   sg13g2_sdfbbp_1
+}

@@ -1,0 +1,8 @@
+# Routing tracks
+
+# Put the tracks of Metal1 to Metal5 on the cells' grid, 0.48 across and
+# 0.42 up. The kit's own set misses the cell pins and slows the router.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
