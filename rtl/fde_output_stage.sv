@@ -66,10 +66,11 @@ module fde_output_stage (
     logic [COUNT_BITS-1:0]   reserved_q;
     logic                    odd_q;
 
-    // Output register
-    logic [63:0] out_data_q;
-    logic        out_carrier_q;
-    logic        out_valid_q;
+    // Output slots
+    logic [63:0] slot_data_q [2];
+    logic        slot_carrier_q [2];
+    logic [1:0]  slot_valid_q;
+    logic        head_slot_q;
     logic        active_q;
 
     // Next state
@@ -80,13 +81,14 @@ module fde_output_stage (
     logic                    head_from_second;
     logic                    head_from_input;
     logic                    second_from_input;
-    logic                    advance;
+    logic                    sent;
+    logic                    fill_slot;
+    logic [1:0]              slot_valid_next;
     logic                    load;
     logic                    pop;
     logic [COUNT_BITS-1:0]   reserved_next;
     logic [COUNT_BITS-1:0]   buffer_count_next;
     logic                    request_next;
-    logic                    out_valid_next;
     logic                    active_next;
     logic [127:0]            head_word;
     logic                    head_carrier;
@@ -147,17 +149,27 @@ module fde_output_stage (
     end
 
     // Output side of the buffer
-    assign advance = ~out_valid_q | chip_out_ready;
-    assign load = advance & (buffer_count_q != '0);
+    // Two output slots take turns, so chip_out_ready only moves the slot
+    // state. The 64-bit slot registers load from registered state alone,
+    // which keeps the port's late ready off their enables.
+    assign sent = slot_valid_q[head_slot_q] & chip_out_ready;
+    assign fill_slot = (slot_valid_q == 2'b00) ? head_slot_q : ~head_slot_q;
+    assign load = ~slot_valid_q[fill_slot] & (buffer_count_q != '0);
     assign pop = load & odd_q;
+
+    always_comb begin
+        for (int slot = 0; slot < 2; slot++) begin
+            slot_valid_next[slot] = (slot_valid_q[slot] & ~(sent & (head_slot_q == 1'(slot))))
+                                  | (load & (fill_slot == 1'(slot)));
+        end
+    end
 
     // Reserve a buffer word for every read from its request on, so a
     // granted read always finds room when its data arrives.
     assign reserved_next = reserved_q + COUNT_BITS'(grant) - COUNT_BITS'(pop);
     assign buffer_count_next = buffer_count_q + COUNT_BITS'(flight2_q) - COUNT_BITS'(pop);
     assign request_next = (queue_count_next != 2'd0) & (reserved_next < COUNT_BITS'(BUFFER_WORDS));
-    assign out_valid_next = (buffer_count_q != '0) | (out_valid_q & ~chip_out_ready);
-    assign active_next = (queue_count_next != 2'd0) | (reserved_next != '0) | out_valid_next;
+    assign active_next = (queue_count_next != 2'd0) | (reserved_next != '0) | (slot_valid_next != 2'b00);
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -169,7 +181,8 @@ module fde_output_stage (
             write_pointer_q <= '0;
             read_pointer_q <= '0;
             odd_q <= 1'b0;
-            out_valid_q <= 1'b0;
+            slot_valid_q <= 2'b00;
+            head_slot_q <= 1'b0;
             active_q <= 1'b0;
         end else begin
             request_q <= request_next;
@@ -186,7 +199,10 @@ module fde_output_stage (
             if (load) begin
                 odd_q <= ~odd_q;
             end
-            out_valid_q <= out_valid_next;
+            slot_valid_q <= slot_valid_next;
+            if (sent) begin
+                head_slot_q <= ~head_slot_q;
+            end
             active_q <= active_next;
         end
     end
@@ -227,15 +243,17 @@ module fde_output_stage (
     // Send the even positions of a word, then the odd ones
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            out_data_q <= 64'd0;
-            out_carrier_q <= 1'b0;
+            for (int slot = 0; slot < 2; slot++) begin
+                slot_data_q[slot] <= 64'd0;
+                slot_carrier_q[slot] <= 1'b0;
+            end
         end else if (load) begin
             if (odd_q) begin
-                out_data_q <= {head_word[127:96], head_word[63:32]};
+                slot_data_q[fill_slot] <= {head_word[127:96], head_word[63:32]};
             end else begin
-                out_data_q <= {head_word[95:64], head_word[31:0]};
+                slot_data_q[fill_slot] <= {head_word[95:64], head_word[31:0]};
             end
-            out_carrier_q <= head_carrier;
+            slot_carrier_q[fill_slot] <= head_carrier;
         end
     end
 
@@ -246,9 +264,9 @@ module fde_output_stage (
     assign read_request = request_q;
     assign read_bank = head_bank_q;
     assign read_address = {head_half_q, word_q};
-    assign chip_out_data = out_data_q;
-    assign chip_out_carrier = out_carrier_q;
-    assign chip_out_valid = out_valid_q;
+    assign chip_out_data = slot_data_q[head_slot_q];
+    assign chip_out_carrier = slot_carrier_q[head_slot_q];
+    assign chip_out_valid = slot_valid_q[head_slot_q];
     assign held_count = queue_count_q;
     assign active = active_q;
 
