@@ -1,0 +1,9 @@
+# Team simulator for the project's own checks
+
+# Four-state reset simulation of the RTL, and of netlists with the kit's cell
+# models and their specify blocks left out
+RESET_SIMULATOR = poppy sim --top fde_reset_tb --threads $(CHECK_THREADS) --seed 1
+RESET_GATE_SIMULATOR = $(RESET_SIMULATOR) -nospecify
+
+# Scan shift simulation of the stitched netlist
+SCAN_SIMULATOR = poppy sim --top fde_scan_tb --threads $(CHECK_THREADS) --seed 1 -nospecify
