@@ -119,3 +119,4 @@ check-floorplan: $(BUILD)/fde_place.def $(BUILD)/outline.tcl
 
 clean:
 	rm -rf $(BUILD)
+include scripts/checks.mk
