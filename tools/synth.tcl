@@ -41,6 +41,13 @@ read_rtl -top fde {*}$::env(RTL_FILES)
 set ::env(FDE_TEST_FREE) 1
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
+# Synthesis margin on eq_clk
+# Without it the mapper spends every stage's slack on area, and stage M of
+# the lanes and the weight unit then lands above 92% of the period after
+# placement. The margin stands for the wires and repair that follow.
+set synth_margin [expr {[info exists ::env(SYNTH_MARGIN)] ? $::env(SYNTH_MARGIN) : 1.5}]
+set_clock_uncertainty -setup [expr {0.25 + $synth_margin}] [get_clocks eq_clk]
+
 # Build
 synthesize -stages $out/stages
 report_results > $out/results.txt
