@@ -407,10 +407,11 @@ Floorplan
 
 The die is sized by the starting utilization of 53%, counted as the
 standard cells of the scan netlist plus the macros over the core area, at an
-aspect ratio of 1.6:1 with the long side east-west. With 973,000 um2 of
-macros and about 610,000 um2 of cells the core is about 2,990,000 um2, which
-is 2,186 by 1,366 um. The flow computes the outline from the synthesized
-cell area, and the outline is frozen with the RTL.
+aspect ratio of 1.6:1 with the long side east-west. The flow computes the
+outline from the synthesized cell area (``flow/outline.tcl``), and the
+outline is frozen with the RTL. With 556,700 um2 of scan cells and
+973,132 um2 of macros the core is 2,149.44 by 1,345.68 um (2,892,458 um2,
+1.597:1) inside a die of 2,168.64 by 1,360.80 um.
 
 The eight macros sit unrotated in two columns of four. Every signal pin of
 both macro types lies on the south edge in R0, so a macro above a logic
@@ -423,13 +424,13 @@ channel is placed in R0 (pins down) and a macro below it in MX (pins up).
      - Height
      - Contents
    * - South strip
-     - 100 um
+     - about 98 um
      - AHB slave, hclk and scan pins, weight and AHB pins
    * - Row 4
      - 191.34 um
      - u_ring0 (west), u_ring1 (east), MX
    * - Channel B
-     - 175 um
+     - about 170 um
      - ring ports, weight-row ports, weight holding register
    * - Row 3
      - 191.34 um
@@ -441,18 +442,23 @@ channel is placed in R0 (pins down) and a macro below it in MX (pins up).
      - 118.78 um
      - u_lane0_bank_b (west), u_lane1_bank_b (east), MX
    * - Channel A
-     - 440 um
+     - about 427 um
      - lane 0 (west), weight unit (centre), lane 1 (east), lane bank ports
    * - Row 1
      - 118.78 um
      - u_lane0_bank_a (west), u_lane1_bank_a (east), R0, at the north edge
 
-The columns are, west to east, a 250 um west column (input writer and chip
-input pins, at channel B height), the west macro column (784.48 um), a
-117 um spine (sequencer, vertical buses and the clock trunk), the east macro
-column and a 250 um east column (output stage and chip output pins, at
-channel A height). Only the ring data (48 bits) and the weight read data
-(128 bits) cross between the channels, through the spine. Channel A holds
+The columns are, west to east, a west column of about 190 um (input writer
+and chip input pins, at channel B height), the west macro column
+(784.48 um), a 200 um spine (sequencer, vertical buses and the clock trunk),
+the east macro column and an east column of about 190 um (output stage and
+chip output pins, at channel A height). About 350 nets cross between the
+channels through the spine: both rings' data go to both lanes, the weight
+read data go to the weight unit, and the pass control reaches every bank
+port. A spine of 117 um overflowed the global route (see the run records),
+so the spine takes the width from the side columns. The heights of the
+south strip and the channels follow the outline (about 98, 170 and 427 um
+for the south strip, channel B and channel A). Channel A holds
 about 20,000 cells, so the lanes and the weight unit may spill into the side
 columns and the spine. Placement uses region guides for the lanes and the
 weight unit, and soft blockages keep the channel mouths free for the buses.
