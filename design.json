@@ -56,7 +56,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=full_scale",
+      "+test=in_phase",
+      "+test=weight_race",
+      "+test=overrun",
+      "+test=line_rate_despreader",
+      "+test=eq_reset +seed=1",
+      "+test=ahb_reset +seed=2",
+      "+test=both_resets +seed=3",
+      "+test=both_resets +seed=5",
+      "+test=reset_sweep",
+      "+test=registers"
     ]
   },
   "spec": "doc/plan.rst",

@@ -554,7 +554,9 @@ Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own clock domain. Both clocks must run while either
 reset is asserted. The domain leaves reset at the second rising edge of its
 clock after the reset pin rises, or at the third if the rise comes too close
-to the first, and its ports take transfers from the next edge on. test_mode
+to the first, and its ports take transfers from the next edge on. The
+weight port is one edge later, because weight_in_ready is a registered flag
+that rises at that edge. test_mode
 bypasses the synchronizers, so that scan test controls the resets from the
 pins.
 
