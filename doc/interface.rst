@@ -386,10 +386,11 @@ expect the 192 transfers in consecutive cycles.
 During a burst the despreader must accept at least one transfer in every
 two cycles in which chip_out_valid is high. The output then drains in the
 cycles that the next block leaves free, and the block keeps its cycle
-budget. A slower despreader is allowed but costs throughput. For each word
-(two transfers) that is still unread when the next block's inverse passes
-run, the sequencer inserts a read bubble of two cycles, at most one in eight
-cycles, and every bubble cycle counts in the block's cycles
+budget. A slower despreader is allowed but costs throughput. While the output
+stage still has words to read of the previous block during the next
+block's inverse passes, the sequencer inserts a read bubble of two cycles,
+at most one in eight cycles. Each bubble lets up to two output reads
+through, and every bubble cycle counts in the block's cycles
 (BLOCK_CYCLES). Once the blocks take longer than 2,875 cycles with both
 carriers at line rate, the rings fall behind and blocks are dropped.
 
@@ -624,6 +625,10 @@ Where requests meet
    * - two blocks ready
      - The older is served first. Two blocks cannot become ready in the
        same cycle.
+   * - a block's first pass starts in the cycle in which a chip write
+       would drop it
+     - The start wins. The block is processed and sent, and the overrun
+       bit is not set.
    * - weight transfer and eq_rst_n
      - No weight is taken while eq_rst_n is asserted, because
        weight_in_ready falls as the reset is asserted. Whether a weight

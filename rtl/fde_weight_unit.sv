@@ -180,7 +180,9 @@ module fde_weight_unit #(
 
     // Check that weighting reads come at least two cycles apart
     always_ff @(posedge pipe_clk) begin
-        assert ((capture_valid_q && second_stream_q) !== 1'b1);
+        if (reset_n) begin
+            assert ((capture_valid_q && second_stream_q) !== 1'b1);
+        end
     end
 
     // Select the source words of both lanes

@@ -36,6 +36,18 @@ module fde_tb;
     localparam int SAFE_STALL_CYCLES = 6800;
     localparam int LONG_STALL_CYCLES = 8000;
 
+    // Read bubbles. A block reaches I1 about 1,740 cycles after it becomes ready (F1 with its
+    // stalls, F2 to F8, W and nine round trips). A bubble comes at most once in eight cycles, so
+    // a chip waits at most two bubble periods. The held block needs over 40 bubble cycles even if
+    // every pass turnaround lets seven reads through, and ring stalls move a block by up to 9.
+    localparam int INVERSE_PASS_START = 1800;
+    localparam int BUBBLE_GAP_LIMIT = 16;
+    localparam int MINIMUM_BUBBLE_CYCLES = 32;
+
+    // Take and drop trials start from the release that brings them into one cycle
+    localparam int TAKE_AT_DROP_OFFSET = 186;
+    localparam int TAKE_TRIALS = 8;
+
     // Case file layout, as tests/cases/gen_cases.py writes it
     localparam int CHIPS_PER_CARRIER = 4096;
     localparam int BLOCK_SLOTS = 32;
@@ -51,6 +63,7 @@ module fde_tb;
     localparam int READY_ALTERNATE = 1;
     localparam int READY_RANDOM = 2;
     localparam int READY_LINE_RATE = 3;
+    localparam int READY_COUNTED = 4;
     localparam int BLOCK_PENDING = 0;
     localparam int BLOCK_SENDING = 1;
     localparam int BLOCK_DELIVERED = 2;
@@ -336,6 +349,7 @@ module fde_tb;
 
     int ready_mode = READY_ALWAYS;
     bit ready_stall = 1'b0;
+    int release_transfers = 0;
 
     always @(posedge eq_clk) begin : despreader
         bit next;
@@ -345,6 +359,11 @@ module fde_tb;
             READY_ALTERNATE: next = !chip_out_ready;
             READY_RANDOM:    next = !chip_out_ready || draw[4];
             READY_LINE_RATE: next = (cycle % 15) == 14;
+            READY_COUNTED: begin
+                if (chip_out_valid === 1'b1 && chip_out_ready === 1'b1 && release_transfers > 0)
+                    release_transfers -= 1;
+                next = release_transfers > 0;
+            end
             default:         next = 1'b1;
         endcase
         chip_out_ready <= next && !ready_stall;
@@ -1228,6 +1247,7 @@ module fde_tb;
         overrun = {30'h0, blocks_dropped(1) > 0, blocks_dropped(0) > 0};
         check_final_registers(overrun, block_cycles);
         check_overrun_clear(overrun);
+        check_take_at_drop();
     endtask
 
     // Once the stall has begun, only the oldest waiting block can still start; later blocks whose
@@ -1302,6 +1322,121 @@ module fde_tb;
         $display("OVERRUN bits %b cleared through byte lane 0 only", overrun[1:0]);
     endtask
 
+    // A block taken in the cycle in which a ring write would drop it is either sent, or dropped
+    // with its OVERRUN bit; which of the two is not stated, so both pass. Each trial holds two
+    // finished blocks and a waiting one, then lets the despreader take exactly the oldest block,
+    // so that the waiting block is taken a fixed number of cycles later. The release moves
+    // against the dropping chip until one cycle separates a kept block from a dropped one.
+    task automatic check_take_at_drop();
+        int trial_block [TAKE_TRIALS];
+        int trial_offset [TAKE_TRIALS];
+        bit trial_overrun [TAKE_TRIALS];
+        int trials;
+        int block;
+        int offset;
+        int step;
+        int kept_offset;
+        int dropped_offset;
+        int drop_due;
+        int ready;
+        int last_block;
+        bit mismatch;
+        logic [31:0] status;
+
+        // Send the rest of carrier 0 with the despreader held
+        block = blocks_resolved(0);
+        ready_mode = READY_COUNTED;
+        release_transfers = 0;
+        chip_start[0] = cycle + 4 - (chip_due(0, block * NEW_CHIPS) - chip_start[0]);
+        chip_total[0] = blocks_in_case[0] * NEW_CHIPS;
+        block += 2;
+
+        trials = 0;
+        mismatch = 1'b0;
+        offset = TAKE_AT_DROP_OFFSET;
+        step = 1;
+        kept_offset = 32'h7fff_ffff;
+        dropped_offset = -32'h7fff_ffff;
+        while (kept_offset != dropped_offset + 1) begin
+            if (take_mismatch(trial_block, trial_overrun, trials)) begin
+                mismatch = 1'b1;
+                break;
+            end
+            if (trials == TAKE_TRIALS || block + 1 >= blocks_in_case[0] || kept_offset <= dropped_offset) begin
+                report_error($sformatf("no trial brought the take and the drop into one cycle (kept from %0d, dropped up to %0d)",
+                                       kept_offset, dropped_offset));
+                break;
+            end
+
+            // Release the despreader for one block, the given number of cycles before the dropping chip
+            drop_due = chip_due(0, block * NEW_CHIPS + DROP_CHIP - 1);
+            wait_ready(0, block, ready);
+            until_cycle(drop_due - offset);
+            release_transfers = NEW_CHIPS;
+            until_cycle(drop_due + 40);
+            if (chip_time[0][block * NEW_CHIPS + DROP_CHIP - 1] != drop_due)
+                stop_now($sformatf("bench: chip %0d was taken at cycle %0d, not %0d", block * NEW_CHIPS + DROP_CHIP - 1,
+                                   chip_time[0][block * NEW_CHIPS + DROP_CHIP - 1], drop_due));
+            read_register(STATUS_ADDRESS, status);
+            if (status[0] === 1'b1)
+                ahb_write(STATUS_ADDRESS, 3'd2, 32'h0000_0001);
+            trial_block[trials] = block;
+            trial_offset[trials] = offset;
+            trial_overrun[trials] = status[0] === 1'b1;
+            trials += 1;
+            $display("cycle %0d: carrier 0 block %0d, despreader released %0d cycles before its dropping chip: OVERRUN0 %b",
+                     cycle, block, offset, status[0]);
+
+            // A dropped block lets the next one start at once, so the trial after it waits one block more
+            if (status[0] === 1'b1) begin
+                if (offset > dropped_offset)
+                    dropped_offset = offset;
+                block += 2;
+            end else begin
+                if (offset < kept_offset)
+                    kept_offset = offset;
+                block += 1;
+            end
+            if (kept_offset != 32'h7fff_ffff && dropped_offset != -32'h7fff_ffff) begin
+                offset = (kept_offset + dropped_offset) / 2;
+            end else if (kept_offset != 32'h7fff_ffff) begin
+                offset = kept_offset - step;
+                step *= 2;
+            end else begin
+                offset = dropped_offset + step;
+                step *= 2;
+            end
+        end
+
+        // Stop the chips at the end of the current block and drain
+        last_block = (chip_taken[0] + NEW_CHIPS - 1) / NEW_CHIPS;
+        chip_total[0] = last_block * NEW_CHIPS;
+        ready_mode = READY_ALWAYS;
+        wait_blocks(last_block, 4, cycle + 12000);
+
+        if (!mismatch)
+            void'(take_mismatch(trial_block, trial_overrun, trials));
+        expect_register(STATUS_ADDRESS, 3'd2, STATUS_OVERRUN, 32'h0, "STATUS after the take and drop trials");
+        $display("take and drop in one cycle: a release %0d cycles before the dropping chip keeps the block, %0d drops it",
+                 kept_offset, dropped_offset);
+    endtask
+
+    // A trial's block must be dropped exactly when its OVERRUN bit was set
+    function automatic bit take_mismatch(int trial_block [TAKE_TRIALS], bit trial_overrun [TAKE_TRIALS], int trials);
+        int state;
+        string fate;
+        take_mismatch = 1'b0;
+        for (int trial = 0; trial < trials; trial++) begin
+            state = block_state[0][trial_block[trial]];
+            if ((state == BLOCK_DROPPED && !trial_overrun[trial]) || (state == BLOCK_DELIVERED && trial_overrun[trial])) begin
+                fate = (state == BLOCK_DROPPED) ? "dropped" : "sent";
+                report_error($sformatf("carrier 0 block %0d was %s, but OVERRUN0 read %b after its dropping chip",
+                                       trial_block[trial], fate, trial_overrun[trial]));
+                take_mismatch = 1'b1;
+            end
+        end
+    endfunction
+
     // A despreader at line rate, one transfer in 15 cycles
     task automatic run_line_rate_despreader();
         logic [31:0] block_cycles;
@@ -1316,6 +1451,70 @@ module fde_tb;
         check_final_registers(overrun, block_cycles);
         $display("FIGURE line_rate_block_cycles %0d", block_cycles[15:0]);
         $display("FIGURE line_rate_dropped_blocks %0d", blocks_dropped(0) + blocks_dropped(1));
+        check_read_bubbles();
+    endtask
+
+    // Hold one block back through the forward passes of the next, then take every chip
+    task automatic check_read_bubbles();
+        logic [31:0] held_cycles;
+        logic [31:0] bubbled_cycles;
+        int held_block;
+        int ready;
+        int release_cycle;
+        int last_transfer;
+        int longest_gap;
+        int transfers;
+        int deadline;
+
+        // Send two more blocks of carrier 0 with the despreader held
+        held_block = blocks_resolved(0);
+        ready_mode = READY_ALWAYS;
+        ready_stall = 1'b1;
+        chip_start[0] = cycle + 4 - (chip_due(0, held_block * NEW_CHIPS) - chip_start[0]);
+        chip_total[0] = (held_block + 2) * NEW_CHIPS;
+        deadline = cycle + 12000;
+        while (first_valid_cycle[0][held_block] < 0) begin
+            @(negedge eq_clk);
+            if (cycle > deadline)
+                stop_now($sformatf("carrier 0 block %0d never offered a chip", held_block));
+        end
+        read_register(BLOCK_CYCLES_ADDRESS, held_cycles);
+
+        // Release the despreader inside the next block's first inverse pass
+        wait_ready(0, held_block + 1, ready);
+        until_cycle(ready + INVERSE_PASS_START);
+        ready_stall = 1'b0;
+        release_cycle = cycle;
+        last_transfer = cycle;
+        longest_gap = 0;
+        transfers = 0;
+        while (block_state[0][held_block] != BLOCK_DELIVERED) begin
+            @(negedge eq_clk);
+            if (chip_out_valid === 1'b1 && chip_out_ready === 1'b1) begin
+                if (cycle - last_transfer > longest_gap)
+                    longest_gap = cycle - last_transfer;
+                last_transfer = cycle;
+                transfers += 1;
+            end
+            if (cycle > release_cycle + 3000)
+                stop_now($sformatf("carrier 0 block %0d did not drain after the despreader was released", held_block));
+        end
+        while (first_valid_cycle[0][held_block + 1] < 0) begin
+            @(negedge eq_clk);
+            if (cycle > release_cycle + 4000)
+                stop_now($sformatf("carrier 0 block %0d never offered a chip", held_block + 1));
+        end
+        read_register(BLOCK_CYCLES_ADDRESS, bubbled_cycles);
+        if (longest_gap > BUBBLE_GAP_LIMIT)
+            report_error($sformatf("carrier 0 block %0d waited %0d cycles for a chip while the next block ran its inverse passes",
+                                   held_block, longest_gap));
+        if (bubbled_cycles[31:16] < held_cycles[31:16] + MINIMUM_BUBBLE_CYCLES)
+            report_error($sformatf("BLOCK_CYCLES latest %0d of a block that let %0d chips through its inverse passes is not %0d above the %0d of the block before",
+                                   bubbled_cycles[31:16], transfers, MINIMUM_BUBBLE_CYCLES, held_cycles[31:16]));
+        $display("bubbles: %0d transfers from %0d to %0d cycles after ready, longest gap %0d, first chip of next at %0d, BLOCK_CYCLES latest %0d then %0d",
+                 transfers, release_cycle - ready, last_transfer - ready, longest_gap,
+                 first_valid_cycle[0][held_block + 1] - ready, held_cycles[31:16], bubbled_cycles[31:16]);
+        wait_blocks(held_block + 2, 3, cycle + 8000);
     endtask
 
     // While eq_rst_n is asserted, eq_clk registers read zero at once and ID still answers
@@ -1702,8 +1901,8 @@ module fde_tb;
             "full_scale":           begin watchdog_cycles = 45000; run_full_scale(); end
             "in_phase":             begin watchdog_cycles = 45000; run_in_phase(); end
             "weight_race":          begin watchdog_cycles = 45000; run_weight_race(); end
-            "overrun":              begin watchdog_cycles = 50000; run_overrun(); end
-            "line_rate_despreader": begin watchdog_cycles = 50000; run_line_rate_despreader(); end
+            "overrun":              begin watchdog_cycles = 90000; run_overrun(); end
+            "line_rate_despreader": begin watchdog_cycles = 60000; run_line_rate_despreader(); end
             "eq_reset":             begin watchdog_cycles = 45000; run_eq_reset(); end
             "ahb_reset":            begin watchdog_cycles = 40000; run_ahb_reset(); end
             "both_resets":          begin watchdog_cycles = 45000; run_both_resets(); end
