@@ -13,6 +13,11 @@ SYNTH_TOOL = env PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(abspath $(BUILD))/synt
 export OPENROAD_EXE := $(LAYPNR)
 LAYOUT_TOOL = $(LAYPNR) -exit -no_init -threads $(THREADS)
 
+# laypnr's own tree options, by their role in the clock tree hook: the
+# skew bound and the slew aim, whose values flow/config.mk sets, and trees of
+# buffers alone
+export FDE_CTS_OPTIONS := skew -max_skew slew -max_slew buffers_only -no_inverters
+
 # Equivalence: reference from the RTL without the scan outputs, then the job
 EQ_REFERENCE = $(GATESYN) ref --top fde --threads $(THREADS) \
     --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
