@@ -10,5 +10,84 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# Driver instance of a net, or NULL
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+# Net of an instance pin, or NULL
+proc pin_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}
+}
+
+# Net ahead of any chain of buffers
+proc root_net {net} {
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+        set net [pin_net $driver A]
+    }
+    return $net
+}
+
+# Two input nets carry the same value: one net behind buffers, or both tied high
+proc same_value {copy_net original_net} {
+    set copy_root [root_net $copy_net]
+    set original_root [root_net $original_net]
+    if {$copy_root eq "NULL" || $original_root eq "NULL"} {
+        return 0
+    }
+    if {$copy_root eq $original_root} {
+        return 1
+    }
+    set copy_driver [driver_of $copy_root]
+    set original_driver [driver_of $original_root]
+    expr {$copy_driver ne "NULL" && $original_driver ne "NULL" &&
+          [[$copy_driver getMaster] getName] eq "sg13g2_tiehi" &&
+          [[$original_driver getMaster] getName] eq "sg13g2_tiehi"}
+}
+
+# Fold register copies back into their originals
+# The placement stage copies registers for the fanout limit. A copy that has
+# its original's cell, data, clock and reset holds the original's value in
+# every cycle, so its loads move back to the original and the checker
+# compares the netlist as synthesized. Any other copy stops the job.
+set folded 0
+foreach copy [$block getInsts] {
+    set name [$copy getName]
+    if {![regexp {^(.*)_copy[0-9]+$} $name -> original_name]} continue
+    set original [$block findInst $original_name]
+    if {$original eq "NULL"} {
+        puts "FAIL: $name has no original $original_name"
+        exit 1
+    }
+    if {[[$copy getMaster] getName] ne [[$original getMaster] getName]} {
+        puts "FAIL: $name is not the cell of $original_name"
+        exit 1
+    }
+    foreach pin {D CLK RESET_B} {
+        if {![same_value [pin_net $copy $pin] [pin_net $original $pin]]} {
+            puts "FAIL: $name/$pin does not carry $original_name/$pin"
+            exit 1
+        }
+    }
+    set original_q [pin_net $original Q]
+    set copy_q [pin_net $copy Q]
+    foreach iterm [$copy_q getITerms] {
+        if {[$iterm getInst] eq $copy} continue
+        $iterm disconnect
+        $iterm connect $original_q
+    }
+    odb::dbInst_destroy $copy
+    incr folded
+}
+puts "equivalence netlist: $folded register copies folded into their originals"
+
 # Logic cells only, without supply pins
 write_verilog $::env(NETLIST)

@@ -126,6 +126,66 @@ proc scan_sink {port} {
     return [list bterm $bterm]
 }
 
+# Whether a reset pin is driven, past buffers, by a reset rather than a tie cell
+proc reset_driven {iterm} {
+    if {$iterm eq "NULL"} {
+        return 0
+    }
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return 1
+            }
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {![string match sg13g2_buf_* $master]} {
+            return [expr {![string match sg13g2_tie* $master]}]
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
+# Registers in the input cone of a register, or "data" where the cone reaches a macro
+proc cone {inst} {
+    set scan_masters [dict values $::scan_twin]
+    set sources {}
+    set seen [dict create]
+    set nets [list [[$inst findITerm D] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL" || [dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set source [$driver getInst]
+            if {[[$source getMaster] isBlock]} {
+                return data
+            }
+            if {[[$source getMaster] getName] in $scan_masters} {
+                lappend sources $source
+                continue
+            }
+            foreach input [$source getITerms] {
+                if {[$input isInputSignal]} {
+                    lappend nets [$input getNet]
+                }
+            }
+        }
+    }
+    return $sources
+}
+
 # Collect the scan flip-flops by clock
 set scan_masters [dict values $::scan_twin]
 set domains [dict create]
@@ -137,6 +197,37 @@ foreach inst [$block getInsts] {
     }
     set box [$inst getBBox]
     dict lappend domains $clock [list $inst [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# Whether SRAM data can reach a register, through any registers before it
+# A register with a reset can still take unknown data in functional mode (the
+# output slots load SRAM words), and its scan output is then unknown after
+# reset, so chains end only on registers that SRAM data never reaches.
+set ::cones [dict create]
+proc loads_data {inst} {
+    set waiting [list $inst]
+    set seen [dict create $inst 1]
+    while {[llength $waiting]} {
+        set waiting [lassign $waiting register]
+        if {![dict exists $::cones $register]} {
+            dict set ::cones $register [cone $register]
+        }
+        set sources [dict get $::cones $register]
+        if {$sources eq "data"} {
+            return 1
+        }
+        foreach source $sources {
+            if {![dict exists $seen $source]} {
+                dict set seen $source 1
+                lappend waiting $source
+            }
+        }
+    }
+    return 0
+}
+
+proc distance {from to} {
+    expr {abs([lindex $from 1] - [lindex $to 1]) + abs([lindex $from 2] - [lindex $to 2])}
 }
 
 # Stitch each chain from its scan input to its scan output
@@ -154,14 +245,34 @@ foreach {clock count} $chain_clocks {
             set order [lreverse $order]
         }
 
-        # End on no synchronizer's first stage
-        set last [expr {[llength $order] - 1}]
-        for {set at $last} {$at > 0} {incr at -1} {
-            if {![string match $first_stages [[lindex $order $at 0] getName]]} break
+        # End on a register that the reset clears and that loads no data, never
+        # on a synchronizer's first stage, taken from where it adds least wire
+        set last [lindex $order end]
+        set candidates {}
+        for {set at 0} {$at < [llength $order]} {incr at} {
+            set item [lindex $order $at]
+            set inst [lindex $item 0]
+            if {[string match $first_stages [$inst getName]] || ![reset_driven [$inst findITerm RESET_B]] ||
+                [reset_driven [$inst findITerm SET_B]]} continue
+            set added [distance $last $item]
+            if {$at > 0 && $at < [llength $order] - 1} {
+                set before [lindex $order $at-1]
+                set after [lindex $order $at+1]
+                set added [expr {$added + [distance $before $after] - [distance $before $item] - [distance $item $after]}]
+            }
+            lappend candidates [list $at $added]
         }
-        if {$at < $last} {
-            set order [concat [lreplace $order $at $at] [list [lindex $order $at]]]
+        set end ""
+        foreach candidate [lsort -real -index 1 $candidates] {
+            if {![loads_data [lindex $order [lindex $candidate 0] 0]]} {
+                set end [lindex $candidate 0]
+                break
+            }
         }
+        if {$end eq ""} {
+            utl::error FLW 913 "Scan chain $chain on $clock has no flip-flop that the reset clears to end on"
+        }
+        set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
 
         set net [scan_source "scan_in\[$chain\]"]
         foreach item $order {
