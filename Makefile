@@ -9,6 +9,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 EQ_DIR := $(realpath $(dir $(BUILD)))/$(notdir $(BUILD))/equivalence
+FDE_SDC := constraints/fde_func.sdc constraints/fde_shift.sdc
 
 include tools/tools.mk
 
@@ -24,9 +25,9 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
 FLOORPLAN_SCRIPTS := $(addprefix flow/,config.mk floorplan_post.tcl pins.tcl scan_cells.tcl scan_swap.tcl macros.tcl \
     guides.tcl rows.tcl pdn.tcl tracks.tcl fastroute.tcl)
-PLACE_SCRIPTS := $(addprefix flow/,place_post.tcl scan_stitch.tcl scan_enable_tree.tcl)
+PLACE_SCRIPTS := $(addprefix flow/,place_post.tcl register_copies.tcl scan_stitch.tcl scan_enable_tree.tcl)
 
-.PHONY: all synth floorplan place timing congestion eqcheck early check-floorplan clean
+.PHONY: all synth floorplan place cts route eco gds views timing congestion eqcheck early check-floorplan clean
 all: place
 
 # Synthesis, then the outline that follows its area
@@ -67,7 +68,16 @@ $(BUILD)/fde_floorplan.def: $(RESULTS)/2_floorplan.odb
 	    $(OPENROAD) flow/save_image.tcl
 
 # Placement: first global placement, scan chains, repair and legal placement
-place: $(BUILD)/fde_place.def $(BUILD)/timing/summary.txt
+place: $(BUILD)/fde_place.def $(BUILD)/place_check.txt $(BUILD)/timing/summary.txt
+
+# Stop on an illegal macro, an unconnected supply pin, a constraint that
+# matches nothing or an unconstrained endpoint, in each mode
+$(BUILD)/place_check.txt: $(BUILD)/fde_place.def flow/check_placed.tcl $(FDE_SDC) $(SRAM_VIEWS)
+	for mode in func shift; do \
+	    env MODE=$$mode DEF_FILE=$< FDE_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) LEFS="$(LEFS)" \
+	        SRAM_VIEWS="$(abspath $(SRAM_VIEWS))" $(OPENROAD) flow/check_placed.tcl || exit 1; \
+	done > $@.log 2>&1 || { grep -E 'FAIL|check' $@.log; exit 1; }
+	grep -E '^check|PASS' $@.log | tee $@
 
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
 	$(FLOW) do-place
@@ -76,6 +86,102 @@ $(BUILD)/fde_place.def: $(RESULTS)/3_place.odb
 	ODB_FILE=$< DEF_FILE=$@ $(LAYOUT_TOOL) $(FLOW_HOME)/scripts/write_def.tcl
 	LEFS="$(LEFS)" DEF_FILE=$@ IMAGE=$(BUILD)/fde_place.png QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) flow/save_image.tcl
+
+# DEF beside each database of the flow, for the open tools and sign-off
+.PRECIOUS: $(RESULTS)/%.def
+$(RESULTS)/%.def: $(RESULTS)/%.odb
+	ODB_FILE=$< DEF_FILE=$@ $(LAYOUT_TOOL) $(FLOW_HOME)/scripts/write_def.tcl
+
+# Clock tree: trunk, trees, then timing repair against the tree
+CTS_SCRIPTS := $(addprefix flow/,cts_pre.tcl cts_post.tcl stage_report.tcl modes.tcl) $(FDE_SDC) tools/tools.mk
+cts: $(BUILD)/fde_cts.def
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_SCRIPTS)
+	$(FLOW) do-cts
+
+$(BUILD)/fde_cts.def: $(RESULTS)/4_cts.def
+	cp $< $@
+	LEFS="$(LEFS)" DEF_FILE=$@ IMAGE=$(BUILD)/fde_cts.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) flow/save_image.tcl
+
+# Routing: global route without overflow, then detailed route, antennas and fill
+ROUTE_SCRIPTS := $(addprefix flow/,route_pre.tcl route_post.tcl fastroute.tcl modes.tcl stage_report.tcl)
+route: $(BUILD)/fde_route.def $(RESULTS)/5_1_grt.def
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
+	$(FLOW) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(BUILD)/fde_route.def: $(RESULTS)/5_route.def
+	cp $< $@
+
+# Nominal parasitics of a routed layout
+$(RESULTS)/5_route.spef: $(RESULTS)/5_route.odb flow/extract.tcl
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_route_extract FDE_STAGE=5_route
+
+# ECO: repair of what the routed layout still misses, on extracted parasitics
+ECO_SCRIPTS := $(addprefix flow/,eco.tcl parasitics.tcl modes.tcl stage_report.tcl)
+eco: $(BUILD)/fde_eco.def
+
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(RESULTS)/5_route.spef $(ECO_SCRIPTS)
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -s $(RESULTS)/5_4_eco.def
+
+$(BUILD)/fde_eco.def: $(RESULTS)/5_4_eco.odb
+	cp $(RESULTS)/5_4_eco.def $@
+
+# Final layout from the ECO's database, then the GDS merge
+$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_4_eco.odb
+	cp $(RESULTS)/5_4_eco.odb $@
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/6_1_fill.sdc
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_1_fill.odb
+	$(FLOW) do-6_final.sdc do-6_report do-gds
+
+# The sign-off configuration and the project's checks read the final layout
+# under build/flow/results
+gds: $(BUILD)/results/final.gds $(BUILD)/fde_final.png
+
+$(BUILD)/results/final.gds: $(RESULTS)/6_final.gds
+	@mkdir -p $(BUILD)/results
+	cp $(RESULTS)/6_final.def $(BUILD)/results/final.def
+	cp $(BUILD)/synth/fde.v $(BUILD)/results/synth.v
+	cp $< $@
+
+$(BUILD)/fde_final.png: $(BUILD)/results/final.gds flow/route_image.tcl
+	LEFS="$(LEFS)" DEF_FILE=$(BUILD)/results/final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) flow/route_image.tcl
+
+# Hand-off views: GDS, abstract, timing models and SPEF by corner, netlist,
+# and the constraints of each mode. Each corner is written in a session of
+# its own.
+VIEWS := build/views
+VIEW_FILES := fde.gds fde.lef fde_slow.lib fde_fast.lib fde.v fde_slow.spef fde_fast.spef fde_func.sdc fde_shift.sdc
+VIEW_RUN = $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl FDE_VIEWS=$(abspath $(VIEWS)) \
+    FDE_MODEL_SDC=$(abspath $(BUILD))/fde_model.sdc
+views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
+
+$(BUILD)/fde_model.sdc: constraints/fde_func.sdc
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(VIEWS)/fde_slow.lib $(VIEWS)/fde_slow.spef $(VIEWS)/fde.lef $(VIEWS)/fde_func.sdc $(VIEWS)/fde_shift.sdc &: \
+    $(RESULTS)/6_final.gds $(BUILD)/fde_model.sdc flow/views.tcl flow/parasitics.tcl $(FDE_SDC)
+	@mkdir -p $(VIEWS)
+	$(VIEW_RUN) CORNERS=slow RUN_LOG_NAME_STEM=views_slow
+
+$(VIEWS)/fde_fast.lib $(VIEWS)/fde_fast.spef &: $(RESULTS)/6_final.gds $(BUILD)/fde_model.sdc flow/views.tcl flow/parasitics.tcl
+	@mkdir -p $(VIEWS)
+	$(VIEW_RUN) CORNERS=fast RUN_LOG_NAME_STEM=views_fast
+
+$(VIEWS)/fde.gds: $(RESULTS)/6_final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/fde.v: $(RESULTS)/6_final.gds
+	@mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.v $@
 
 # Placed timing by mode and corner, and the worst paths by unit and stage
 timing: $(BUILD)/timing/summary.txt

@@ -49,3 +49,38 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FDE_FLOW)/place_post.tcl
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+# The eq_clk trunk is laid by script from the southwest pin along the south
+# strip and up the spine, and the tree builder builds on its tap, on each
+# gated clock and on hclk. Skew is bounded so that the builder does not spend
+# it on data paths, and the slew aim keeps clock pins near 120 ps at the
+# typical corner. Clusters stay within the kit's fanout limit of 8. The
+# builder's own options are in tools/tools.mk.
+export PRE_CTS_TCL = $(FDE_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(FDE_FLOW)/cts_post.tcl
+export FDE_CLOCK_TRUNK_CELL = sg13g2_buf_16
+export FDE_CLOCK_TRUNK_STEP = 300
+export CTS_CLUSTER_SIZE = 8
+export FDE_CTS_MAX_SKEW = 0.2
+export FDE_CTS_MAX_SLEW = 0.2
+
+# Timing repair behind the tree, in both modes at both corners
+# The post-tree hook reads the constraints again, so that the port delays
+# follow the tree, and repairs there. Hold into the SRAMs needs the margin.
+export SKIP_CTS_REPAIR_TIMING = 1
+export FDE_SDC_FILE = $(FDE_ROOT)/constraints/fde_func.sdc
+export FDE_SHIFT_SDC_FILE = $(FDE_ROOT)/constraints/fde_shift.sdc
+export HOLD_SLACK_MARGIN = 0.1
+
+# Global routing
+# Signals and clocks on Metal2 to Metal5 (fastroute.tcl). The router lets
+# edges pass their adjusted capacity where real tracks are free, so the
+# post-route hook stops the flow on any overflow before detailed routing.
+export PRE_GLOBAL_ROUTE_TCL = $(FDE_FLOW)/route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FDE_FLOW)/route_post.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+
+# Detailed routing, antennas and fill
+# Fill cells only: the kit's decap cells break rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -16,9 +16,9 @@ proc span {from to} {
     format "%.2f-%.2f" $from $to
 }
 
-# Clock and reset enter at the southwest corner
-place_pin -pin_name eq_clk -layer Metal2 -location {19.92 0} -pin_size {0.2 1.0}
-place_pin -pin_name eq_rst_n -layer Metal2 -location {24.72 0} -pin_size {0.2 1.0}
+# Clock and reset enter at the southwest corner, inside the die edge
+place_pin -pin_name eq_clk -layer Metal2 -location {19.92 0.5} -pin_size {0.2 1.0}
+place_pin -pin_name eq_rst_n -layer Metal2 -location {24.72 0.5} -pin_size {0.2 1.0}
 
 # Chip input on the west edge, at channel B height beside the rings
 set channel_b_bottom [expr {$::outline(ring_y) + $::outline(wide_height)}]

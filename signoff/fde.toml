@@ -27,3 +27,43 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["eq_rst_n", "hresetn"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["eq_rst_n", "hresetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so that scan controls the resets from the pins"
+
+# AHB register crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.cross_request_q", "u_ahb_regs.u_eq_regs.cross_ack_q", "u_ahb_regs.u_eq_regs.eq_alive_q"]
+reason = "four-phase request and acknowledge, and the eq_clk reset state seen from hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.cross_select_q", "u_ahb_regs.cross_clear_q", "u_ahb_regs.u_eq_regs.cross_read_data_q"]
+reason = "held stable while the request or acknowledge that qualifies them crosses"
+
+# Ports that the register map does not use
+[[allow]]
+what = "constant_output"
+names = ["hresp"]
+reason = "every transfer completes with OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["hwdata[31:2]", "htrans[0]"]
+reason = "only STATUS bits 1:0 are writable, and NONSEQ and SEQ are treated alike"
+
+# SRAM read data pins
+[[timing.macro_pin]]
+name = ["*.u_macro/A_DOUT"]
+reason = "the kit's SRAM views give these pins a capacitance limit of 6.4e-14 pF, which no load meets; the SDC holds them to 0.064 pF, the end of their delay tables"

@@ -1,0 +1,46 @@
+# Timing repair behind the clock tree
+
+# Read the constraints again now that the tree is built, in both modes
+# The port delays then count from the mean clock arrival at the registers,
+# as the sign-off timing does. The flow has dropped SDC_FILE by this step.
+source $::env(FDE_ROOT)/flow/modes.tcl
+estimate_parasitics -placement
+
+# Report insertion delay and skew of the built tree
+source $::env(FDE_ROOT)/flow/stage_report.tcl
+clock_tree_report $::env(REPORTS_DIR)/4_clock_tree.txt
+
+# Give each output port that a register or gate drives a buffer of its own
+# The scan chains are stitched after the ports got their buffers, so a chain
+# can end on a register whose output also feeds logic.
+set block [ord::get_db_block]
+set port_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+    set drivers [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }]
+    if {![llength $drivers]} continue
+    set driver [[lindex $drivers 0] getInst]
+    if {[regexp {^sg13g2_(buf|tie)} [[$driver getMaster] getName]]} continue
+    set name port_buffer_[$bterm getId]
+    set buffer [odb::dbInst_create $block $port_buffer $name]
+    set port_net [odb::dbNet_create $block ${name}_net]
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $port_net
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    puts "Port buffer: [$bterm getName] was driven by [$driver getName]"
+}
+detailed_placement
+
+# Repair setup and hold in both modes at both corners, then legalize
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+clock_tree_report $::env(REPORTS_DIR)/4_clock_tree.txt
+slack_report $::env(REPORTS_DIR)/4_slack.txt
+report_design_area

@@ -1,0 +1,63 @@
+# Timing ECO on the routed layout
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+source $::env(FDE_ROOT)/flow/modes.tcl
+source $::env(FDE_ROOT)/flow/parasitics.tcl
+source $::env(FDE_ROOT)/flow/stage_report.tcl
+set reports $::env(REPORTS_DIR)
+set results $::env(RESULTS_DIR)
+
+# Time the routed layout on its extracted parasitics
+read_corner_parasitics $results/5_route.spef $::env(OBJECTS_DIR)
+slack_report $reports/5_4_eco_before.txt
+
+# Count what is left to repair in either mode
+proc misses {} {
+    set count 0
+    foreach scene [lmap scene [sta::scenes] { $scene name }] {
+        foreach side {max min} {
+            incr count [llength [find_timing_paths -scenes $scene -path_delay $side -group_path_count 100000 \
+                -endpoint_path_count 1 -slack_max 0]]
+        }
+    }
+    incr count [sta::max_slew_violation_count]
+    incr count [sta::max_capacitance_violation_count]
+    incr count [sta::max_fanout_violation_count]
+    return $count
+}
+set before [misses]
+puts "ECO: $before setup, hold, slew, capacitance and fanout misses"
+
+# Repair, legalize and route the changed nets again
+# Fillers come out first so that new cells find room, and go back at the end.
+if {$before} {
+    remove_fillers
+    global_route -start_incremental
+    repair_design_helper
+    repair_timing_helper
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental -congestion_report_file $reports/5_4_eco_congestion.rpt
+    detailed_route -output_drc $reports/5_4_eco_drc.rpt -verbose 1
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    check_antennas -report_file $reports/5_4_eco_antennas.log
+}
+
+# Save the database and its DEF before any extraction, which drops the
+# router's patches
+orfs_write_db $results/5_4_eco.odb
+orfs_write_sdc $results/5_4_eco.sdc
+write_def $results/5_4_eco.def
+
+# Time the result on fresh parasitics
+if {$before} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $results/5_4_eco.spef
+    read_corner_parasitics $results/5_4_eco.spef $::env(OBJECTS_DIR)
+}
+slack_report $reports/5_4_eco_after.txt
+puts "ECO: [misses] misses left of $before"
+report_design_area

@@ -1,0 +1,89 @@
+Runs
+====
+
+Each row is a run of the flow that decided something. Slack is that of the
+functional mode: setup at the slow corner and hold at the fast corner, on
+placement estimates up to the clock tree, global routes at global route and
+extracted parasitics from the ECO on. Area is the area of all cells and
+macros as the flow reports it (macros 973,132 um2). The records beside this
+table give the paths and the figures behind each change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 03-cts-gated-trees
+     - clock tree, stopped
+     - -1.78
+     - -1,322
+     - +0.10
+     - 
+     - 
+     - 
+   * - 05-cts-test-modes (before)
+     - clock tree
+     - -0.19
+     - -29.5
+     - +0.10
+     - 
+     - 
+     - 
+   * - 05-cts-test-modes (after)
+     - clock tree
+     - +0.68
+     - 0
+     - +0.10
+     - 
+     - 
+     - 
+   * - 06-cts-inverter-copies
+     - clock tree
+     - +0.82
+     - 0
+     - +0.10
+     - 
+     - 
+     - 1,559,798
+   * - 07-grt-overflow (first)
+     - global route, stopped
+     - +1.07
+     - 0
+     - +0.10
+     - 1
+     - 
+     - 1,568,710
+   * - 07-grt-overflow (last)
+     - global route
+     - +1.07
+     - 0
+     - +0.04
+     - 0
+     - 
+     - 1,568,710
+   * - 08-route-eco-views (routed)
+     - detailed route, fill
+     - +0.84
+     - 0
+     - -0.003
+     - 0
+     - 0
+     - 1,568,868
+   * - 08-route-eco-views (final)
+     - ECO, GDS, views
+     - +0.84
+     - 0
+     - +0.117
+     - 0
+     - 0
+     - 1,570,220
+
+The sign-off timing of the final layout (slack, electrical and clocks) read
++0.962 ns of setup slack and +0.124 ns of hold slack, with all three groups
+passing.
