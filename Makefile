@@ -226,3 +226,25 @@ check-floorplan: $(BUILD)/fde_place.def $(BUILD)/outline.tcl
 clean:
 	rm -rf $(BUILD)
 include scripts/checks.mk
+
+# Reference model tests
+.PHONY: model-test bench ci signoff
+model-test:
+	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider model
+
+# Testbench, coverage and mutants on the RTL
+bench:
+	signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(dir $(BUILD))signoff-bench
+
+# Continuous integration: model, bench and mutants, the flow to global
+# placement with its gate, equivalence of the placed netlist, the early
+# sign-off run and the floorplan and scan targets
+ci: model-test bench
+	$(MAKE) place eqcheck early check-floorplan
+
+# Every level from a clean build to GDS, the whole sign-off run and the
+# project's own checks
+signoff:
+	$(MAKE) place gds views
+	signoff run signoff/fde.toml -j $(THREADS) --out $(dir $(BUILD))signoff/fde
+	$(MAKE) checks
