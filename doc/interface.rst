@@ -412,12 +412,12 @@ first chip.
        first
      - about 5,650
 
-A block takes 2,816 cycles from the first read of its first forward pass to
-the last write of its last inverse pass. That is 256 cycles for the first
-forward pass, 896 for the other seven, 512 for the weighting pass, 1,024 for
-the eight inverse passes, 119 for the 17 pipeline round trips of 7 cycles
-and about 9 cycles in which the first pass yields to the carrier's own chip
-writes. The input writer and output stage add about 8 cycles. A block that
+A block takes 2,815 cycles from the first read of its first forward pass to
+the last write of its last inverse pass, plus one cycle for each cycle in
+which the first pass yields to the carrier's own chip writes (about 8 at
+line rate). That is 256 cycles for the first forward pass, 896 for the
+other seven, 512 for the weighting pass, 1,024 for the eight inverse passes
+and 127 for the 17 pipeline round trips and pass turnarounds. The input writer and output stage add about 8 cycles. A block that
 finds the other carrier's block running waits for all of it, which gives
 the second figure. Read bubbles for a slow despreader add to both.
 

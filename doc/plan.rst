@@ -394,6 +394,10 @@ R, B, M, C, one cycle of pairing and one of pass turnaround).
    * - Total
      - 2,816
 
+As built, the pass turnarounds take 6 to 8 cycles depending on the pass's
+last pairing, and a block takes 2,815 cycles plus one for each F1 cycle that
+yields to a ring write (2,823 in the workload run of the testbench).
+
 The limit is 2,875 cycles, the time in which both carriers deliver a block
 at line rate (192 chips at 115 / 3.84 = 29.95 cycles each, for two
 carriers). The latency from a block's last new chip to its first output
