@@ -36,7 +36,7 @@ A test or run stays open until it has been run and has passed.
        the pins face the channel.
      - floorplan check in CI, on each macro's orientation and the side its
        pins face
-     - open
+     - passed (floorplan check in CI)
    * - R2
      - With every chip at 0.5 and identity weights, the planned input shift
        of 4 makes the first pass saturate, and every output chip comes out
@@ -49,7 +49,7 @@ A test or run stays open until it has been run and has passed.
      - testbench runs with full-scale DC, tone and QPSK under identity
        weights, bit-exact against the model, and a model test that
        identity weights return the input within rounding
-     - open
+     - passed (model tests; bench run full_scale)
    * - R3
      - The results of a block end in the bank that its first pass wrote,
        and the next block's first pass wrote the same single-port macro
@@ -61,7 +61,7 @@ A test or run stays open until it has been run and has passed.
      - bank port assertion that no cycle carries two requests, and a
        testbench run of back-to-back blocks of both carriers with the
        despreader always ready
-     - open
+     - passed (bank-port assertion; bench run in_phase)
    * - R4
      - The inverse passes were planned as decimation in time, but the
        datapath computes (a + b, (a - b) W) with no adder after the
@@ -73,7 +73,7 @@ A test or run stays open until it has been run and has passed.
        exponent is as corrected under S1.
      - model test of both transforms against a direct DFT, and the
        bit-exact testbench runs
-     - open
+     - passed (model tests; every bench run)
    * - R5
      - A weight for bin 0 accepted in the cycle before its carrier's
        weighting pass starts mixed old and new rows in every stream 0 chip
@@ -87,7 +87,7 @@ A test or run stays open until it has been run and has passed.
      - testbench run that sends weights for the carrier about to be
        weighted in each of the ten cycles before and after its pass
        starts, checked against the model
-     - open
+     - passed (bench run weight_race)
    * - R6
      - With the carriers in phase, the second block waits for the first and
        its latency is about 5,650 cycles, so the latency figure failed
@@ -99,7 +99,7 @@ A test or run stays open until it has been run and has passed.
        document gives both.
      - sustained workload run, which prints both figures, and a run with
        the carriers in phase
-     - open
+     - passed (bench runs workload and in_phase)
    * - R7
      - The first block after reset read 64 ring words that nothing had
        written. Its output was unknown after power-up and held stale chips
@@ -110,7 +110,7 @@ A test or run stays open until it has been run and has passed.
      - testbench run with an eq_clk reset in mid-traffic, whose next block
        is compared with the model from zero history, and gate-level runs
        from random memory contents
-     - open
+     - passed on RTL (bench run eq_reset); gate-level runs in the sign-off run
    * - R8
      - With chip_out_ready held low, the input writer overwrote the oldest
        queued block after about 7,400 cycles, and that block was
@@ -121,7 +121,7 @@ A test or run stays open until it has been run and has passed.
        interface document gives the longest safe stall.
      - testbench run that holds chip_out_ready low past that time and
        checks the dropped block, the status bit and the blocks after it
-     - open
+     - passed (bench run overrun)
    * - R9
      - The weight operands travel about 1.35 mm from the weight banks to
        the multipliers. Capture, mux, wire and setup fill only 21% of the
@@ -132,7 +132,7 @@ A test or run stays open until it has been run and has passed.
        stage M the rest of the reduction and the final adders.
      - per-stage table after route, for every stage R, B, M and C of both
        lanes and of the weight unit
-     - open
+     - passed at placement (runs/02-place-margin.rst); after route in the sign-off stage table
    * - R10
      - A despreader that accepts at line rate drains about 51 of a block's
        192 transfers in the idle cycles. The next block was then held for
@@ -144,7 +144,7 @@ A test or run stays open until it has been run and has passed.
      - sustained workload with a despreader at the stated rate, and a run
        with a line-rate despreader that records the block cycles and the
        overrun state
-     - open
+     - passed (bench run line_rate_despreader)
    * - R11
      - By the plan's own counts channel A was 74% full, and a realistic
        weight unit took it to about 83%, because the kit has no full-adder
@@ -155,7 +155,7 @@ A test or run stays open until it has been run and has passed.
        corrects every count before the outline is frozen.
      - placed density map of the first placement, with the utilization of
        each channel in the run records
-     - open
+     - passed (runs/01-place-spine.rst)
    * - S1
      - The plan's inverse twiddle exponent (bitrev(p) mod S)(128/S) has its
        factors swapped. A spectrum with only bin 1 gives output sample 2
@@ -164,7 +164,7 @@ A test or run stays open until it has been run and has passed.
      - The specification uses (bitrev8(q) mod (128/S)) S.
      - model test against a floating-point inverse DFT, and the bit-exact
        testbench runs
-     - open
+     - passed (model tests; every bench run)
    * - S2
      - An asynchronous eq_clk reset near a clock edge can disturb a weight
        being written, and nothing required the weights to be loaded again,
@@ -174,7 +174,7 @@ A test or run stays open until it has been run and has passed.
        must be loaded again after it.
      - reset runs of the testbench, which reload the weights after every
        eq_clk reset
-     - open
+     - passed (bench runs eq_reset and both_resets reload the weights)
    * - S3
      - The inverse passes need the conjugate of twiddle 64, whose imaginary
        part is +1.0 and does not fit Q1.15. Negating the stored -32768
@@ -183,4 +183,4 @@ A test or run stays open until it has been run and has passed.
      - The conjugate is applied by the signs of the product terms, so it
        acts as +32768 exactly.
      - directed model test, and the lanes' bit-exact runs
-     - open
+     - passed (model test; lane unit runs)

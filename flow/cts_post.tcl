@@ -34,6 +34,29 @@ foreach bterm [$block getBTerms] {
     $buffer setPlacementStatus PLACED
     puts "Port buffer: [$bterm getName] was driven by [$driver getName]"
 }
+
+# Give each input port that meets logic a buffer of its own
+# The scan inputs are joined to their chains after the flow buffered the
+# ports, so they reach the first flip-flop of a chain directly.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} continue
+    if {[$bterm getName] in {eq_clk hclk}} continue
+    set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+    if {![llength $loads]} continue
+    if {[llength $loads] == 1 && [regexp {^sg13g2_buf} [[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    set name port_buffer_[$bterm getId]
+    set buffer [odb::dbInst_create $block $port_buffer $name]
+    set port_net [odb::dbNet_create $block ${name}_net]
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $net
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    puts "Port buffer: [$bterm getName] met [llength $loads] loads"
+}
 detailed_placement
 
 # Repair setup and hold in both modes at both corners, then legalize

@@ -63,7 +63,7 @@ for {set stage 0} {$stage <= $stages} {incr stage} {
     set name eq_clk_trunk_$stage
     set buffer [odb::dbInst_create $block $trunk_master $name]
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block [expr {$stage == $stages ? "eq_clk_tap" : $name}]]
+    set net [odb::dbNet_create $block [expr {$stage == $stages ? "eq_clk_tap" : "${name}_net"}]]
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
     set width [$trunk_master getWidth]
@@ -78,7 +78,7 @@ foreach iterm $loads {
     $iterm connect $net
 }
 foreach name [lrange $names 0 end-1] {
-    assign_ndr -ndr clock_trunk -net $name
+    assign_ndr -ndr clock_trunk -net ${name}_net
 }
 set_dont_touch [get_cells $names]
 puts [format "Clock trunk: %d buffers over %.0f um, %d loads moved to eq_clk_tap" [llength $names] $length [llength $loads]]

@@ -60,7 +60,7 @@ while {[llength $sinks] > $fanout} {
     foreach group [groups $items [expr {([llength $items] + $fanout - 2) / ($fanout - 1)}]] {
         set name "scan_en_tree_${level}_$made"
         set buffer [odb::dbInst_create $block $buffer_master $name]
-        set branch [odb::dbNet_create $block $name]
+        set branch [odb::dbNet_create $block ${name}_net]
         [$buffer findITerm X] connect $branch
         set x 0
         set y 0

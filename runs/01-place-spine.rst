@@ -33,3 +33,22 @@ corner, on one endpoint: chip_out_ready into the enables of the 65-bit output
 register. The RTL now keeps that port off the register enables (see the
 output stage's two slots). The columns shrink to about 190 um to keep the
 outline at 53%.
+
+The placed density of that run, with the 200 um spine, by region:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Cell area over region area
+   * - Channel A
+     - 48%
+   * - Channel B
+     - 22%
+   * - South strip
+     - 10%
+   * - Whole core (cells and macros)
+     - 53.1%
+
+Channel A, which the review of the plan found over-full at 74% of cells, sits
+at 48% with the side columns and the spine taking the spill.

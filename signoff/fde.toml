@@ -3,10 +3,13 @@
 include = "signoff/fde.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/results/synth.v"
-def = "build/flow/results/final.def"
-gds = "build/flow/results/final.gds"
+synth = "$build/results/synth.v"
+def = "$build/results/final.def"
+gds = "$build/results/final.gds"
 
 [[mode]]
 name = "func"
