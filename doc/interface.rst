@@ -282,9 +282,11 @@ both antennas:
 Each part is Q1.11 in two's complement.
 
 The port carries at most one chip a cycle for both carriers together. Each
-carrier must not exceed the line rate of 3.84 Mchip/s on average, which is
-one chip in 29.95 cycles of eq_clk. The throughput of the block and the
-overrun guard (see Output stalls and overrun) rest on this rate.
+carrier must keep to the line rate of 3.84 Mchip/s, one chip in 29.95
+cycles of eq_clk, over every window: in any n consecutive cycles it may send
+at most n / 29.95 + 1 chips, rounded up. A burst beyond this bound can
+overwrite a block that has just started. The throughput of the block and
+the overrun guard (see Output stalls and overrun) rest on this rate.
 
 The block counts each carrier's chips from the end of an eq_clk reset.
 Chips 0 to 191 of a carrier form its first block, chips 192 to 383 its
@@ -407,7 +409,7 @@ first chip.
    * - Case
      - Latency in eq_clk cycles
    * - the lanes are idle when the block becomes ready
-     - about 2,824 (limit 3,000)
+     - about 2,831 (limit 3,000)
    * - the other carrier's block became ready at the same time and is served
        first
      - about 5,650
@@ -444,13 +446,18 @@ of becoming ready, which is about 7,190 cycles at 29.95 cycles a chip.
 A stall does the most harm when it begins just as block A has finished and
 the next block B starts, while the other carrier's block C became ready
 together with B. This is the case when the carriers are in phase. B
-finishes 2,816 cycles later, and C then waits because A and B both have
+finishes about 2,823 cycles later, and C then waits because A and B both have
 reads outstanding. When chip_out_ready rises, the 192 transfers of A take
 up to 384 cycles at the slowest allowed acceptance rate, and C starts after
 them. The stall must therefore end within about 7,190 - 384 = 6,800 cycles
-of its start. The blocks queued behind C each have 118 cycles more slack,
-because two blocks take 5,632 of the 5,750 cycles in which both carriers
-deliver one, so the sequencer catches up without a further drop. With the
+of its start. The blocks queued behind C each have 104 cycles more slack,
+because two blocks take about 5,646 of the 5,750 cycles in which both
+carriers deliver one, so the sequencer catches up without a further drop.
+It catches up slowly, by 104 cycles for every pair of blocks. The figure of
+6,800 cycles therefore holds from steady state, and a second stall soon
+after the first must be shorter: 2,650 cycles if it starts one block after
+the first ends, with the full allowance back after about 42 block pairs
+(about 2.1 ms). With the
 carriers offset by half a block period, C becomes ready 2,875 cycles after
 B starts, and the stall may be that much longer.
 
@@ -590,8 +597,16 @@ which would otherwise act on the same request twice. The hresetn length
 lets the eq_clk side lower an acknowledge for a request that the reset cut
 short before the AHB side samples it again. While the AHB side still sees
 the eq_clk domain in reset, up to about 5 hclk cycles after eq_rst_n rises,
-an access to an eq_clk register reads zero and writes nothing. An access in
-the first cycle after hresetn rises gets about one extra wait state. A write
+an access to an eq_clk register reads zero and writes nothing. Because the
+AHB side learns of the eq_clk reset two or three hclk edges late, a read
+that completes within three hclk cycles after eq_rst_n falls returns
+either the value before the reset or zero, and which one is free. The
+eq_clk side's read data register has no reset, so the value is never a mix
+of the two. hreadyout is high while hresetn is asserted, from the second
+hclk edge of the reset on. The slave takes address phases from the
+edge after its domain leaves reset, as for every reset. The first access
+to an eq_clk register then gets about one wait state more than usual while
+the crossing's synchronizers settle. A write
 cut short by hresetn takes effect once or not at all.
 
 After eq_rst_n, the next block of each carrier is a first block with zero

@@ -147,6 +147,45 @@ Units
        fde_reset_sync
      - kit cells behind project names
 
+The first synthesis with every unit at full size counted these cells at the
+slow corner, without buffers and ties (35,611 cells in all, 33,605 without
+them, 3,608 flip-flops, by the synthesis run behind the run records):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Planned
+     - Synthesized
+   * - Weight unit
+     - 9,500
+     - 11,204
+   * - FFT lanes (each)
+     - 5,800
+     - 7,328 and 7,367
+   * - Bank ports (eight)
+     - 3,000
+     - 2,470
+   * - Output stage
+     - 1,500
+     - 2,269
+   * - Wrappers and clock gates
+     - 300
+     - 984
+   * - Input writer
+     - 900
+     - 786
+   * - Sequencer
+     - 2,600
+     - 620
+   * - AHB registers
+     - 1,700
+     - 566
+
+The kit has no full-adder cell, and each real multiplier with its pipeline
+registers and adders came to about 1,100 cells against the planned 800.
+The wrappers hold the tie cells of the SRAMs' unused and constant pins.
+
 WEIGHT_MULTIPLIERS is 2. The plan allowed 2 to 4. At 2 the first synthesis
 already exceeds the planned 32,000 cells (see the run records), and 4 would
 add eight real multipliers, so 2 is the value nearest the planned size.
@@ -350,6 +389,12 @@ even position first). A read is granted only in a cycle in which the bank
 is otherwise idle. The output stage requests a read only when its buffer
 has room for the two transfers.
 
+The output stage holds three words (six transfers) and two output slots.
+A word is reserved from the cycle its read is granted, so a read is
+requested only while fewer than three words are buffered or in flight. The
+slots take turns: chip_out_ready moves only the slot valid bits and the
+head pointer, and the 64-bit slot registers load from registered state.
+
 While the output stage wants a read during I1 to I8, the sequencer inserts
 a bubble of two cycles into the running pass, at most once every eight
 cycles, so the read is granted. Each bubble counts in the block's cycles.
@@ -402,7 +447,7 @@ The limit is 2,875 cycles, the time in which both carriers deliver a block
 at line rate (192 chips at 115 / 3.84 = 29.95 cycles each, for two
 carriers). The latency from a block's last new chip to its first output
 chip is the block's processing plus a few cycles in the input writer and
-output stage, about 2,824 cycles against the limit of 3,000. When both
+output stage, about 2,831 cycles as built against the limit of 3,000. When both
 carriers' blocks become ready together the second waits for the first, and
 its latency is about 5,650 cycles.
 
@@ -509,6 +554,19 @@ straps run east-west and cross the SRAM supply pins on Metal4 in a macro
 grid. Standard-cell rails are on Metal1. The static IR drop must stay
 within 3% on each rail, with DC currents within the technology LEF's
 limits.
+
+Register fanout
+---------------
+
+No sequencer register and no operand register drives more than 24 loads
+after route. Loads are the sinks reached through buffers and inverters, so
+a buffer tree does not hide them. The registers that count are every
+register of the sequencer, the lanes, the weight unit and the bank ports:
+the stage registers (``b_``, ``m_`` and ``c_``), the capture registers and
+the local copies of pass control that select the 64-bit buses. Copies are made from placed timing after
+the first global placement and before the scan chains are stitched, so
+every copy is a scan flip-flop. Each copy keeps its original's name with a
+suffix (``_copy1``, ``_copy2``) and is placed at the centre of its loads.
 
 Clock gating
 ------------

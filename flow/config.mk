@@ -72,6 +72,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FDE_SDC_FILE = $(FDE_ROOT)/constraints/fde_func.sdc
 export FDE_SHIFT_SDC_FILE = $(FDE_ROOT)/constraints/fde_shift.sdc
 export HOLD_SLACK_MARGIN = 0.1
+# Repair clones no gates. A clone's inputs add loads to the registers that
+# the placement stage has just split into copies of at most 24 loads, and
+# after route the sequencer's pass_source_bank drove 30 of them.
+export SKIP_GATE_CLONING = 1
 
 # Global routing
 # Signals and clocks on Metal2 to Metal5 (fastroute.tcl). The router lets

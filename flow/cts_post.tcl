@@ -22,13 +22,17 @@ foreach bterm [$block getBTerms] {
     if {![llength $drivers]} continue
     set driver [[lindex $drivers 0] getInst]
     if {[regexp {^sg13g2_(buf|tie)} [[$driver getMaster] getName]]} continue
+    # The port keeps its net, and the driver and its other loads move to a
+    # new net, so that no inner net carries a port's name
     set name port_buffer_[$bterm getId]
     set buffer [odb::dbInst_create $block $port_buffer $name]
-    set port_net [odb::dbNet_create $block ${name}_net]
-    $bterm disconnect
-    $bterm connect $port_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $port_net
+    set inner_net [odb::dbNet_create $block ${name}_net]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner_net
+    }
+    [$buffer findITerm A] connect $inner_net
+    [$buffer findITerm X] connect $net
     set box [[lindex [$bterm getBPins] 0] getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
@@ -44,14 +48,18 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getName] in {eq_clk hclk}} continue
     set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
     if {![llength $loads]} continue
-    if {[llength $loads] == 1 && [regexp {^sg13g2_buf} [[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    set first_master [[[lindex $loads 0] getInst] getMaster]
+    if {[llength $loads] == 1 && [regexp {^sg13g2_buf} [$first_master getName]]} continue
+    # The port keeps its net, and the loads move to the buffer's output
     set name port_buffer_[$bterm getId]
     set buffer [odb::dbInst_create $block $port_buffer $name]
-    set port_net [odb::dbNet_create $block ${name}_net]
-    $bterm disconnect
-    $bterm connect $port_net
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm X] connect $net
+    set load_net [odb::dbNet_create $block ${name}_net]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $load_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $load_net
     set box [[lindex [$bterm getBPins] 0] getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED

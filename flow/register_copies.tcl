@@ -13,14 +13,13 @@ foreach cell [get_lib_cells */*] {
     }
 }
 
-# Sequencer registers and operand registers: stage registers of the lanes and
-# the weight unit, and the bank ports' capture registers
+# Sequencer registers and operand registers: every register of the
+# sequencer, the lanes, the weight unit and the bank ports, which covers the
+# stage registers, the capture registers and the local pass-control copies
 proc judged {name} {
     set unit [lindex [split $name .] 0]
     set leaf [lindex [split [regsub -all {\[[^\]]*\]} $name ""] .] end]
-    expr {$unit eq "u_sequencer" ||
-          ($unit in {u_lane0 u_lane1 u_weight_unit} && [regexp {^[bmc]_} $leaf]) ||
-          ([string match *_port $unit] && [string match read_data_q* $leaf])}
+    expr {$unit in {u_sequencer u_lane0 u_lane1 u_weight_unit} || [string match *_port $unit]}
 }
 
 # Loads of a net as {pin inverted}, through buffer and inverter trees, and the
@@ -90,135 +89,152 @@ proc place_at {inst items group} {
 # Each register and each copy will also drive one scan input once the chains
 # are stitched, so a part holds at most one load less than the limit.
 set share [expr {$limit - 1}]
-set over {}
-foreach inst [$block getInsts] {
-    if {![string match sg13g2_*df* [[$inst getMaster] getName]] || ![judged [string map {\\ {}} [$inst getName]]]} continue
-    set ::passed {}
-    set found {}
-    foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend found {*}[loads [$output getNet] [string match *_N [[$output getMTerm] getName]]]
-        }
-    }
-    if {[llength $found] > $share} {
-        lappend over [list $inst $found $::passed]
-    }
-}
-
-# Copy each register, split its loads by location and give each part a driver
 set report [open $::env(REPORTS_DIR)/register_copies.txt w]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set copies 0
 set buffers 0
 set inverters 0
 set removed 0
-foreach entry $over {
-    lassign $entry inst found passed
-    set name [$inst getName]
-    set master [$inst getMaster]
-    set group [$inst getGroup]
-    set q [$inst findITerm Q]
-    set net [$q getNet]
+set registers 0
 
-    # Take the loads off the old tree, then remove its buffers and inverters
-    set inverter_master ""
-    foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && $output ne $q} {
-            $output disconnect
-        }
-    }
-    foreach item $found {
-        [lindex $item 0] disconnect
-    }
-    foreach repeater $passed {
-        if {[dict get $::repeaters [[$repeater getMaster] getName]]} {
-            set inverter_master [$repeater getMaster]
-        }
-        set outputs [lmap output [$repeater getITerms] {
-            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-            $output getNet
-        }]
-        odb::dbInst_destroy $repeater
-        foreach old $outputs {
-            odb::dbNet_destroy $old
-        }
-        incr removed
-    }
-
-    # Parts by location, the one nearest the register kept by it
-    set items [lmap item $found { concat $item [centre [lindex $item 0]] }]
-    set parts [split_loads $items [expr {([llength $items] + $share - 1) / $share}]]
-    lassign [centre $q] register_x register_y
-    set parts [lsort -integer -index 0 [lmap part $parts {
-        set x [expr {[tcl::mathop::+ 0.0 {*}[lmap item $part { lindex $item 2 }]] / [llength $part]}]
-        set y [expr {[tcl::mathop::+ 0.0 {*}[lmap item $part { lindex $item 3 }]] / [llength $part]}]
-        list [expr {round(abs($x - $register_x) + abs($y - $register_y))}] $part
-    }]]
-
-    set index 0
-    set made {}
-    foreach part [lmap part $parts { lindex $part 1 }] {
-        set driver $inst
-        set part_net $net
-
-        # Copy with the same master, data, clock and reset
-        if {$index > 0} {
-            set driver [odb::dbInst_create $block $master "${name}_copy$index"]
-            foreach iterm [$inst getITerms] {
-                if {![$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                    [$driver findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-                }
+# Copy in rounds until no register is over
+# A copy's data input adds a load to the register that drives it, so a
+# register feeding copied registers can pass the limit only after they are
+# copied.
+for {set round 1} {$round <= 4} {incr round} {
+    set over {}
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_*df* [[$inst getMaster] getName]] || ![judged [string map {\\ {}} [$inst getName]]]} continue
+        set ::passed {}
+        set found {}
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend found {*}[loads [$output getNet] [string match *_N [[$output getMTerm] getName]]]
             }
-            set part_net [odb::dbNet_create $block "[$net getName]_copy$index"]
-            [$driver findITerm Q] connect $part_net
-            place_at $driver $part $group
-            lappend made $driver
-            incr copies
         }
+        if {[llength $found] > $share} {
+            lappend over [list $inst $found $::passed]
+        }
+    }
 
-        # Connect the loads, those of inverted polarity through one inverter
-        set inverted [lmap item $part { if {![lindex $item 1]} continue; set item }]
-        if {[llength $inverted]} {
-            set inverter [odb::dbInst_create $block $inverter_master "[$driver getName]_inverter"]
-            set inverted_net [odb::dbNet_create $block "[$part_net getName]_inverted"]
-            foreach iterm [$inverter getITerms] {
-                if {[$iterm isInputSignal]} {
-                    $iterm connect $part_net
-                } elseif {[$iterm isOutputSignal]} {
-                    $iterm connect $inverted_net
-                }
+    # Copy each register, split its loads by location and give each part a driver
+    foreach entry $over {
+        lassign $entry inst found passed
+        set name [$inst getName]
+        set master [$inst getMaster]
+        set group [$inst getGroup]
+        set q [$inst findITerm Q]
+        set net [$q getNet]
+
+        # Take the loads off the old tree, then remove its buffers and inverters
+        set inverter_master ""
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && $output ne $q} {
+                $output disconnect
             }
-            set first [lindex $inverted 0 0]
-            place_at $inverter $inverted [expr {[string match *dbBTerm* $first] ? "NULL" : [[$first getInst] getGroup]}]
-            incr inverters
         }
-        foreach item $part {
-            [lindex $item 0] connect [expr {[lindex $item 1] ? $inverted_net : $part_net}]
+        foreach item $found {
+            [lindex $item 0] disconnect
         }
-        incr index
-    }
+        foreach repeater $passed {
+            if {[dict get $::repeaters [[$repeater getMaster] getName]]} {
+                set inverter_master [$repeater getMaster]
+            }
+            set outputs [lmap output [$repeater getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                $output getNet
+            }]
+            odb::dbInst_destroy $repeater
+            foreach old $outputs {
+                odb::dbNet_destroy $old
+            }
+            incr removed
+        }
 
-    # Drive the copies' data inputs through one buffer beside the data source
-    # The copies stand up to a few hundred microns from the source, and the
-    # repair at placement buffers only nets that break a limit, which leaves a
-    # small gate to drive the whole wire.
-    set data [[$inst findITerm D] getNet]
-    set source [lindex [lmap iterm [$data getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
-    if {$source ne ""} {
-        set buffer [odb::dbInst_create $block $buffer_master "${name}_copies_data"]
-        set copies_data [odb::dbNet_create $block "[$data getName]_copies"]
-        [$buffer findITerm A] connect $data
-        [$buffer findITerm X] connect $copies_data
-        foreach copy $made {
-            set pin [$copy findITerm D]
-            $pin disconnect
-            $pin connect $copies_data
+        # Parts by location, the one nearest the register kept by it
+        set items [lmap item $found { concat $item [centre [lindex $item 0]] }]
+        set parts [split_loads $items [expr {([llength $items] + $share - 1) / $share}]]
+        lassign [centre $q] register_x register_y
+        set parts [lsort -integer -index 0 [lmap part $parts {
+            set x [expr {[tcl::mathop::+ 0.0 {*}[lmap item $part { lindex $item 2 }]] / [llength $part]}]
+            set y [expr {[tcl::mathop::+ 0.0 {*}[lmap item $part { lindex $item 3 }]] / [llength $part]}]
+            list [expr {round(abs($x - $register_x) + abs($y - $register_y))}] $part
+        }]]
+
+        set index 0
+        set made {}
+        foreach part [lmap part $parts { lindex $part 1 }] {
+            set driver $inst
+            set part_net $net
+
+            # Copy with the same master, data, clock and reset
+            if {$index > 0} {
+                set suffix $index
+                while {[$block findInst "${name}_copy$suffix"] ne "NULL"} {
+                    incr suffix
+                }
+                set driver [odb::dbInst_create $block $master "${name}_copy$suffix"]
+                foreach iterm [$inst getITerms] {
+                    if {![$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                        [$driver findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+                    }
+                }
+                set part_net [odb::dbNet_create $block "[$net getName]_copy$suffix"]
+                [$driver findITerm Q] connect $part_net
+                place_at $driver $part $group
+                lappend made $driver
+                incr copies
+            }
+
+            # Connect the loads, those of inverted polarity through one inverter
+            set inverted [lmap item $part { if {![lindex $item 1]} continue; set item }]
+            if {[llength $inverted]} {
+                set inverter [odb::dbInst_create $block $inverter_master "[$driver getName]_inverter"]
+                set inverted_net [odb::dbNet_create $block "[$part_net getName]_inverted"]
+                foreach iterm [$inverter getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        $iterm connect $part_net
+                    } elseif {[$iterm isOutputSignal]} {
+                        $iterm connect $inverted_net
+                    }
+                }
+                set first [lindex $inverted 0 0]
+                place_at $inverter $inverted [expr {[string match *dbBTerm* $first] ? "NULL" : [[$first getInst] getGroup]}]
+                incr inverters
+            }
+            foreach item $part {
+                [lindex $item 0] connect [expr {[lindex $item 1] ? $inverted_net : $part_net}]
+            }
+            incr index
         }
-        place_at $buffer [list [concat $source 0 [centre $source]]] [[$source getInst] getGroup]
-        incr buffers
+
+        # Drive the copies' data inputs through one buffer beside the data source
+        # The copies stand up to a few hundred microns from the source, and the
+        # repair at placement buffers only nets that break a limit, which leaves a
+        # small gate to drive the whole wire.
+        set data [[$inst findITerm D] getNet]
+        set source [lindex [lmap iterm [$data getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
+        if {$source ne ""} {
+            set buffer [odb::dbInst_create $block $buffer_master "${name}_copies_data"]
+            set copies_data [odb::dbNet_create $block "${name}_copies_data_net"]
+            [$buffer findITerm A] connect $data
+            [$buffer findITerm X] connect $copies_data
+            foreach copy $made {
+                set pin [$copy findITerm D]
+                $pin disconnect
+                $pin connect $copies_data
+            }
+            place_at $buffer [list [concat $source 0 [centre $source]]] [[$source getInst] getGroup]
+            incr buffers
+        }
+        puts $report "[string map {\\ {}} $name] [llength $found] [expr {$index - 1}]"
     }
-    puts $report "[string map {\\ {}} $name] [llength $found] [expr {$index - 1}]"
+    incr registers [llength $over]
+    if {![llength $over]} break
+}
+if {[llength $over]} {
+    error "register copies: [llength $over] registers still over $share loads after four rounds"
 }
 close $report
-puts "Register copies: [llength $over] registers over $share loads besides the scan output, $copies copies,\
+puts "Register copies: $registers registers over $share loads besides the scan output, $copies copies,\
     $inverters inverters and $buffers buffers added, $removed buffers and inverters removed"

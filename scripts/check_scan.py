@@ -49,7 +49,7 @@ def read_netlist(path):
 
 
 def trace_chains(cells, aliases):
-    """Follow each chain from scan_in through SCD and Q to scan_out, past buffers."""
+    """Follow each chain from scan_in through SCD and Q to scan_out, past buffers, delay cells and inverter pairs."""
     def find(net):
         while net in aliases and aliases[net] != net:
             net = aliases[net]
@@ -62,16 +62,18 @@ def trace_chains(cells, aliases):
                 sinks.setdefault(find(net), []).append((instance, pin))
     outputs = {find(f"scan_out[{chain}]"): chain for chain in range(CHAINS)}
 
-    def next_stops(net, depth=0):
+    def next_stops(net, depth=0, inverted=False):
         stops = []
-        if net in outputs:
+        if net in outputs and not inverted:
             stops.append(("port", outputs[net]))
         for instance, pin in sinks.get(net, []):
             master, pins = cells[instance]
-            if pin == "SCD":
+            if pin == "SCD" and not inverted:
                 stops.append(("flop", instance))
-            elif re.match(r"sg13g2_buf_", master) and depth < 8:
-                stops.extend(next_stops(find(pins["X"]), depth + 1))
+            elif pin == "A" and depth < 8 and re.match(r"sg13g2_(buf_|dlygate)", master):
+                stops.extend(next_stops(find(pins["X"]), depth + 1, inverted))
+            elif pin == "A" and depth < 8 and re.match(r"sg13g2_inv_", master):
+                stops.extend(next_stops(find(pins["Y"]), depth + 1, not inverted))
         return stops
 
     chains = []

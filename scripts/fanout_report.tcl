@@ -49,14 +49,13 @@ proc loads {net depth} {
     list $count $repeaters
 }
 
-# Sequencer registers and operand registers: stage registers of the lanes and
-# the weight unit, and the bank ports' capture registers
+# Sequencer registers and operand registers: every register of the
+# sequencer, the lanes, the weight unit and the bank ports, which covers the
+# stage registers, the capture registers and the local pass-control copies
 proc judged {name} {
     set unit [lindex [split $name .] 0]
     set leaf [lindex [split [regsub -all {\[[^\]]*\]} $name ""] .] end]
-    expr {$unit eq "u_sequencer" ||
-          ($unit in {u_lane0 u_lane1 u_weight_unit} && [regexp {^[bmc]_} $leaf]) ||
-          ([string match *_port $unit] && [string match read_data_q* $leaf])}
+    expr {$unit in {u_sequencer u_lane0 u_lane1 u_weight_unit} || [string match *_port $unit]}
 }
 
 set rows {}
