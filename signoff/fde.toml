@@ -38,12 +38,6 @@ from = ["eq_rst_n", "hresetn"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["eq_rst_n", "hresetn"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so that scan controls the resets from the pins"
-
 # AHB register crossing
 [[crossing]]
 scheme = "synchroniser"
@@ -63,7 +57,13 @@ reason = "every transfer completes with OKAY"
 
 [[allow]]
 what = "unread_input"
-names = ["hwdata[31:2]", "htrans[0]"]
+names = ["hwdata[2]", "hwdata[3]", "hwdata[4]", "hwdata[5]", "hwdata[6]",
+    "hwdata[7]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]",
+    "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]",
+    "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]",
+    "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]",
+    "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]",
+    "htrans[0]"]
 reason = "only STATUS bits 1:0 are writable, and NONSEQ and SEQ are treated alike"
 
 # SRAM read data pins
