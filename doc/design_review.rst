@@ -1,18 +1,19 @@
 Andkhoy-FDE design review
 =========================
 
-The architecture plan was reviewed before any design work by reviewers who
-had no part in it and were given only the requirements and the plan. They
-worked concrete cases through it step by step, recomputed its budgets, and
-reported only faults that they could show with a failing case. Findings R1
-to R11 come from that review. A second reading of the plan against the
-requirements found S1 to S3. Every fault was fixed in the specification, and no
-requirement was eased.
+The review of the architecture plan, made before any design work against
+the requirements and the plan alone, worked concrete cases through the plan
+step by step, recomputed its budgets, and kept only faults that a failing
+case shows. Findings R1 to R11 come from that review. A second reading of
+the plan against the requirements found S1 to S3. Every fault was fixed in
+the specification, and no requirement was eased. Rows C1 to C7 are the
+changes that design and layout made to the plan later, each with the case
+that called for it.
 
-The reviewers also checked the cycle arithmetic, the macro area against the
-outline at 53% utilization, the pin counts on each edge, the vertical tracks
-through the spine, the clock trunk delay, the ring's margin and the pairing
-of two samples a word for every span, and found them sound.
+The same review found the cycle arithmetic, the macro area against the
+outline at 53% utilization, the pin counts on each edge, the clock trunk
+delay, the ring's margin and the pairing of two samples a word for every
+span sound. Its count of the nets through the spine was not: see C1.
 
 A test or run stays open until it has been run and has passed.
 
@@ -172,9 +173,15 @@ A test or run stays open until it has been run and has passed.
      - serious
      - eq_rst_n invalidates the weights, and the weights of both carriers
        must be loaded again after it.
-     - reset runs of the testbench, which reload the weights after every
-       eq_clk reset
-     - passed (bench runs eq_reset and both_resets reload the weights)
+     - reset runs of the testbench, which load a different weight set
+       after every eq_clk reset, so that any weight kept from before the
+       reset shows as an output mismatch against the model. The bench may
+       not reach into the design, so it cannot disturb a stored word
+       itself; a disturbed word that the reload overwrites is covered by
+       the same runs, and one that it would not overwrite cannot occur,
+       since the reload writes every bin of both carriers.
+     - passed (bench runs eq_reset, both_resets and reset_sweep load
+       weight set 1 after the reset, set 0 before)
    * - S3
      - The inverse passes need the conjugate of twiddle 64, whose imaginary
        part is +1.0 and does not fit Q1.15. Negating the stored -32768
@@ -184,3 +191,82 @@ A test or run stays open until it has been run and has passed.
        acts as +32768 exactly.
      - directed model test, and the lanes' bit-exact runs
      - passed (model test; lane unit runs)
+   * - C1
+     - The plan counted 176 nets between the channels. Both lanes take
+       both rings' data and the pass control runs to every bank port, so
+       about 350 cross, and with the 117 um spine the first trial global
+       route after placement overflowed 1,936 tracks.
+     - serious
+     - The spine is 200 um wide and takes the width from the side columns
+       (about 190 um each), which keeps the outline at 53%.
+     - trial global routes at 117, 154 and 200 um, the flow's overflow
+       stop before detailed routing, and the sign-off routing check
+     - passed (runs/01-place-spine.rst, runs/07-grt-overflow.rst; sign-off
+       routing)
+   * - C2
+     - chip_out_ready drove the enables of the 65-bit output register,
+       which the east column puts 190 um from the pin: placed slack
+       -0.434 ns on that one endpoint.
+     - moderate
+     - The output stage has two output slots that take turns.
+       chip_out_ready moves only their valid bits and the head pointer, and
+       the slot registers load from registered state.
+     - placed timing, and the bench runs with a stalling and a line-rate
+       despreader against the model
+     - passed (runs/01-place-spine.rst; bench runs overrun and
+       line_rate_despreader)
+   * - C3
+     - The first placement put stage M of lane 1 at 94.6% and of the
+       weight unit at 92.9% of the period, above the 92% bound, because
+       synthesis spent every stage's slack on area.
+     - moderate
+     - Synthesis keeps a setup margin of 1.5 ns on eq_clk (1,225 cells
+       more). The RTL's stages stay as planned.
+     - per-stage table at placement and after route
+     - passed (runs/02-place-margin.rst; stage table on the routed layout)
+   * - C4
+     - A stage or operand register drives the 64-bit buses of up to eight
+       bank ports and the 32 operand bits of a multiplier, so the
+       synthesized netlist had registers far above 24 loads. A copy's data input adds a load to the register that
+       feeds it, so one round of copies left pass_source_bank at 30.
+     - serious
+     - Every register of the sequencer, the lanes, the weight unit and the
+       bank ports is copied from placed timing, in rounds until none
+       exceeds 24 loads counted through buffers. Each copy is a scan
+       flip-flop placed at the centre of its loads, and the equivalence
+       check folds the copies onto their originals after a structural
+       check.
+     - fanout report after route, and equivalence of the placed netlist
+       with the RTL
+     - passed (fanout report on the routed layout; equivalence in CI)
+   * - C5
+     - The clock tree as first built balanced each gated clock on its own
+       below the trunk's tap: 3.66 ns of insertion and 2.28 ns of skew at
+       the slow corner, and -1.78 ns of setup slack after repair.
+     - serious
+     - The gated trees and the hclk tree are built first with buffers
+       alone, the region guides are dropped before the tree, and the tap's
+       tree then sees each gate as one sink.
+     - the project's clock report and the sign-off clock checks on the
+       routed layout
+     - passed (runs/03 to 06; clock report on the routed layout)
+   * - C6
+     - The pass turnaround of the plan's L = 7 does not hold for every
+       pass: as built the turnarounds take 6 to 8 cycles depending on the
+       pass's last pairing, and the block takes 2,815 cycles plus one for each F1 cycle
+       that yields to a ring write, against the plan's 2,816.
+     - minor
+     - The specification gives the cycles as built. The block stays within
+       the 2,875-cycle limit with 52 cycles to spare in the workload.
+     - sustained workload run, which prints the block cycles
+     - passed (bench run workload: 2,823 cycles)
+   * - C7
+     - The kit has no full-adder cell, and each real multiplier with its
+       pipeline registers and adders came to about 1,100 cells against the
+       planned 800, so at WEIGHT_MULTIPLIERS = 2 the first synthesis
+       already exceeded the planned 32,000 cells.
+     - minor
+     - WEIGHT_MULTIPLIERS is 2, the allowed value nearest the planned
+       size, and the unit table gives the measured counts.
+     - the sign-off size check and the cell counts of the synthesis run
+     - passed (sign-off size check)
