@@ -243,8 +243,12 @@ ci: model-test bench
 	$(MAKE) place eqcheck early check-floorplan
 
 # Every level from a clean build to GDS, the whole sign-off run and the
-# project's own checks
+# project's own checks. The checks run even when the sign-off run fails, and
+# the stage table and fanout report join the hand-off views.
 signoff:
 	$(MAKE) place gds views
-	signoff run signoff/fde.toml -j $(THREADS) --out $(dir $(BUILD))signoff/fde
-	$(MAKE) checks
+	status=0; \
+	signoff run signoff/fde.toml -j $(THREADS) --out $(dir $(BUILD))signoff/fde || status=1; \
+	$(MAKE) -k checks || status=1; \
+	cp $(BUILD)/results/stage_table.csv $(BUILD)/results/fanout_report.txt $(VIEWS)/ || status=1; \
+	exit $$status
