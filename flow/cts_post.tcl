@@ -36,12 +36,15 @@ foreach bterm [$block getBTerms] {
     set box [[lindex [$bterm getBPins] 0] getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
     puts "Port buffer: [$bterm getName] was driven by [$driver getName]"
 }
 
 # Give each input port that meets logic a buffer of its own
 # The scan inputs are joined to their chains after the flow buffered the
-# ports, so they reach the first flip-flop of a chain directly.
+# ports, so they reach the first flip-flop of a chain directly. Setup repair
+# removed two of these buffers again, so every port buffer is kept from
+# repair.
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} continue
@@ -63,6 +66,7 @@ foreach bterm [$block getBTerms] {
     set box [[lindex [$bterm getBPins] 0] getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
     puts "Port buffer: [$bterm getName] met [llength $loads] loads"
 }
 detailed_placement

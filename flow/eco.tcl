@@ -26,6 +26,29 @@ proc misses {} {
     incr count [sta::max_fanout_violation_count]
     return $count
 }
+# Write the constraints as read, ahead of the repair margin below
+orfs_write_sdc $results/5_4_eco.sdc
+
+# Take the input ports' early arrival 0.15 ns sooner while repairing
+# The sign-off times one corner at a time, and its port budgets count from
+# the register nearest that corner's own mean clock arrival. With both
+# corners loaded the reference register can be a later one at the fast
+# corner, which hid a 7 ps hold miss from scan_in[1].
+proc port_min_delays {delay} {
+    foreach mode {func shift} {
+        set_mode $mode
+        set eq_reference [at_mean_arrival eq_clk]
+        set hclk_reference [at_mean_arrival hclk]
+        set eq_inputs [get_ports {chip_in_data[*] chip_in_carrier chip_in_valid weight_in_data[*] weight_in_addr[*]
+            weight_in_valid chip_out_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+        set hclk_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready scan_in[7]}]
+        set_input_delay {*}$eq_reference -min $delay -add_delay $eq_inputs
+        set_input_delay {*}$hclk_reference -min $delay -add_delay $hclk_inputs
+    }
+    set_mode func
+}
+port_min_delays -0.15
+
 set before [misses]
 puts "ECO: $before setup, hold, slew, capacitance and fanout misses"
 
@@ -46,10 +69,10 @@ if {$before} {
     check_antennas -report_file $reports/5_4_eco_antennas.log
 }
 
-# Save the database and its DEF before any extraction, which drops the
-# router's patches
+# Set the port budgets back, and save the database and its DEF before any
+# extraction, which drops the router's patches
+port_min_delays 0.0
 orfs_write_db $results/5_4_eco.odb
-orfs_write_sdc $results/5_4_eco.sdc
 write_def $results/5_4_eco.def
 
 # Time the result on fresh parasitics
