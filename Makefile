@@ -38,8 +38,11 @@ $(BUILD)/synth/fde.v: $(RTL_FILES) constraints/fde_func.sdc tools/synth.tcl
 	$(SYNTH_TOOL) > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
 	@grep -E 'FLOW-040|FLOW-042' $(BUILD)/synth/synth.log || true
 
-$(BUILD)/outline.tcl: $(BUILD)/synth/fde.v flow/outline.tcl flow/scan_cells.tcl
-	env NETLIST=$(BUILD)/synth/fde.v DESIGN_NAME=fde TECH_LEF=$(word 1,$(LEFS)) SC_LEF=$(word 2,$(LEFS)) \
+# Core width and height, frozen with the RTL
+FROZEN_CORE := 2149.44 1345.68
+
+$(BUILD)/outline.tcl: $(BUILD)/synth/fde.v flow/outline.tcl flow/scan_cells.tcl Makefile
+	env FROZEN_CORE="$(FROZEN_CORE)" NETLIST=$(BUILD)/synth/fde.v DESIGN_NAME=fde TECH_LEF=$(word 1,$(LEFS)) SC_LEF=$(word 2,$(LEFS)) \
 	    ADDITIONAL_LEFS="$(wordlist 3,4,$(LEFS))" OUTLINE_MK=$(BUILD)/outline.mk OUTLINE_TCL=$@ \
 	    $(OPENROAD) flow/outline.tcl | tee $(BUILD)/outline.txt
 

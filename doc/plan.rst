@@ -456,11 +456,12 @@ Floorplan
 
 The die is sized by the starting utilization of 53%, counted as the
 standard cells of the scan netlist plus the macros over the core area, at an
-aspect ratio of 1.6:1 with the long side east-west. The flow computes the
-outline from the synthesized cell area (``flow/outline.tcl``), and the
-outline is frozen with the RTL. With 556,700 um2 of scan cells and
-973,132 um2 of macros the core is 2,149.44 by 1,345.68 um (2,892,458 um2,
-1.597:1) inside a die of 2,168.64 by 1,360.80 um.
+aspect ratio of 1.6:1 with the long side east-west. With 556,700 um2 of
+scan cells and 973,132 um2 of macros the core is 2,149.44 by 1,345.68 um
+(2,892,458 um2, 1.597:1) inside a die of 2,168.64 by 1,360.80 um
+(2,951,085 um2). This outline is frozen with the RTL. The flow
+(``flow/outline.tcl``) takes the frozen core and stops when the scan
+netlist would fill it to less than 52% or more than 54%.
 
 The eight macros sit unrotated in two columns of four. Every signal pin of
 both macro types lies on the south edge in R0, so a macro above a logic
@@ -473,29 +474,30 @@ channel is placed in R0 (pins down) and a macro below it in MX (pins up).
      - Height
      - Contents
    * - South strip
-     - about 98 um
+     - 96.30 um
      - AHB slave, hclk and scan pins, weight and AHB pins
    * - Row 4
      - 191.34 um
      - u_ring0 (west), u_ring1 (east), MX
    * - Channel B
-     - about 170 um
+     - 172.80 um
      - ring ports, weight-row ports, weight holding register
    * - Row 3
      - 191.34 um
      - u_weight_row0 (west), u_weight_row1 (east), R0
    * - Gap
-     - 30 um
+     - 28.28 um
      - backs of rows 3 and 2
    * - Row 2
      - 118.78 um
      - u_lane0_bank_b (west), u_lane1_bank_b (east), MX
    * - Channel A
-     - about 427 um
+     - 424.80 um
      - lane 0 (west), weight unit (centre), lane 1 (east), lane bank ports
    * - Row 1
      - 118.78 um
-     - u_lane0_bank_a (west), u_lane1_bank_a (east), R0, at the north edge
+     - u_lane0_bank_a (west), u_lane1_bank_a (east), R0, 3.26 um below
+       the core's north edge
 
 The columns are, west to east, a west column of about 190 um (input writer
 and chip input pins, at channel B height), the west macro column
@@ -506,8 +508,11 @@ channels through the spine: both rings' data go to both lanes, the weight
 read data go to the weight unit, and the pass control reaches every bank
 port. A spine of 117 um overflowed the global route (see the run records),
 so the spine takes the width from the side columns. The heights of the
-south strip and the channels follow the outline (about 98, 170 and 427 um
-for the south strip, channel B and channel A). Channel A holds
+south strip and the channels follow the outline in the proportions
+100 : 175 : 440. Every macro's pin edge then lies on a boundary of the
+global router's 7.2 um grid, counted from the die's origin, because a
+gcell that a pin edge cuts loses the tracks under the macro's obstruction.
+That moves each row by at most 3.6 um. Channel A holds
 about 20,000 cells, so the lanes and the weight unit may spill into the side
 columns and the spine. Placement uses region guides for the lanes and the
 weight unit, and soft blockages keep the channel mouths free for the buses.
@@ -551,7 +556,9 @@ Power grid
 TopMetal1 straps run north-south over the whole die and are the block's
 supply pins, so the modem's TopMetal2 can drop onto them anywhere. Metal5
 straps run east-west and cross the SRAM supply pins on Metal4 in a macro
-grid. Standard-cell rails are on Metal1. The static IR drop must stay
+grid. Standard-cell rails are on Metal1, joined to the TopMetal1 straps
+by via stacks two cuts wide, so that the stacks leave most of the Metal2
+to Metal4 tracks under a strap free. The static IR drop must stay
 within 3% on each rail, with DC currents within the technology LEF's
 limits.
 
@@ -584,3 +591,9 @@ and chain 7 holds hclk flip-flops, so no chain crosses a clock domain.
 Chains are stitched by placement, and no chain ends on the first stage of a
 synchronizer. The RTL has the scan ports, with scan_out tied low, and the
 chains are inserted after synthesis.
+
+scan_en reaches every scan flip-flop through a buffer tree of fanout 8,
+built after global placement by bisection of the flip-flops' positions.
+Its leaf groups lie wholly west of the spine, in it or east of it, so that
+no leaf net crosses the spine's edges where the buses turn into the
+channels.

@@ -59,6 +59,17 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 
+# Take the frozen core once the RTL is frozen, and stop if the netlist has
+# moved more than a point of utilization away from it
+if {[info exists ::env(FROZEN_CORE)] && [llength $::env(FROZEN_CORE)] == 2} {
+    lassign $::env(FROZEN_CORE) core_width core_height
+    set utilization [expr {($cell_area + $macro_area) / $core_width / $core_height}]
+    puts [format "Outline: frozen core, %.2f%% utilization" [expr {100 * $utilization}]]
+    if {abs($utilization - 0.53) > 0.01} {
+        error "the netlist gives [format %.2f [expr {100 * $utilization}]]% in the frozen core, not 53 +-1%"
+    }
+}
+
 # Die margin for the pins and their buffers
 set margin_x [expr {20 * $site_width}]
 set margin_y [expr {2 * $row_height}]
@@ -92,6 +103,23 @@ set ring_y [expr {$margin_y + $south_strip}]
 set weight_y [expr {$ring_y + $wide_height + $channel_b}]
 set lane_b_y [expr {$weight_y + $wide_height + $back_gap}]
 set lane_a_y [expr {$die_height - $margin_y - $narrow_height}]
+
+# Put every macro's pin edge on a boundary of the global-route grid
+# A gcell that a pin edge cuts loses the tracks under the macro's
+# obstruction, and the routes that turn into the lane bank b pins at the
+# spine's mouths overflowed in exactly those gcells. The grid is 7.2 um
+# from the die's origin. The top row moves down, off the core's edge.
+set gcell 7.2
+proc on_grid {value step} {
+    expr {round($value / $step) * $step}
+}
+set ring_y [expr {[on_grid [expr {$ring_y + $wide_height}] $gcell] - $wide_height}]
+set weight_y [on_grid $weight_y $gcell]
+set lane_b_y [expr {[on_grid [expr {$lane_b_y + $narrow_height}] $gcell] - $narrow_height}]
+set lane_a_y [expr {floor($lane_a_y / $gcell) * $gcell}]
+set south_strip [expr {$ring_y - $margin_y}]
+set channel_b [expr {$weight_y - $ring_y - $wide_height}]
+set back_gap [expr {$lane_b_y - $weight_y - $wide_height}]
 set channel_a [expr {$lane_a_y - $lane_b_y - $narrow_height}]
 
 # Write the settings for make and for the hooks

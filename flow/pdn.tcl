@@ -16,7 +16,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.2 -pitch 50.4 -spacing 22.0 -offset 10.0 -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# Keep the via stacks to the rails two cuts wide
+# A stack as wide as the 3.2 um strap took about a quarter of the vertical
+# tracks on Metal2 and Metal4 in every gcell column under a strap, and
+# global routes overflowed there in lane 1's twiddle ROM. The rails carry
+# little current, and the static drop stays under 0.1%.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 
 # SRAM grid
 # Metal5 straps run east-west across the SRAM supply pins on Metal4 and

@@ -215,8 +215,15 @@ for {set round 1} {$round <= 4} {incr round} {
         set data [[$inst findITerm D] getNet]
         set source [lindex [lmap iterm [$data getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
         if {$source ne ""} {
-            set buffer [odb::dbInst_create $block $buffer_master "${name}_copies_data"]
-            set copies_data [odb::dbNet_create $block "${name}_copies_data_net"]
+            # A register copied again in a later round gets a second buffer
+            set buffer_name "${name}_copies_data"
+            set suffix 1
+            while {[$block findInst $buffer_name] ne "NULL"} {
+                incr suffix
+                set buffer_name "${name}_copies_data$suffix"
+            }
+            set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
+            set copies_data [odb::dbNet_create $block "${buffer_name}_net"]
             [$buffer findITerm A] connect $data
             [$buffer findITerm X] connect $copies_data
             foreach copy $made {

@@ -10,10 +10,12 @@ source $::env(FDE_ROOT)/flow/modes.tcl
 # router stops once every such edge has free tracks, so only the share held
 # back for detailed routing decides the overflow; average use is under 27%.
 # Metal4 keeps nothing back: its last over-full edges lie in the gcells that
-# the macros' obstructions cut at those corners. Metal3 keeps 0.35: at 0.4 a
-# later netlist left one horizontal edge a track over in lane 0's twiddle
-# ROM, with Metal3 at 23% average use.
+# the macros' obstructions cut at those corners. Metal3 keeps 0.25 and
+# Metal5 nothing: the horizontal edges over the lane bank b corners where
+# the spine opens into channel A were one track over in several netlists,
+# with Metal3 at 23% average use. A lower share only in that region gave
+# its boundary gcells a capacity of 2 and was dropped.
 set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.0
-set_global_routing_layer_adjustment Metal5 0.1
+set_global_routing_layer_adjustment Metal5 0.0

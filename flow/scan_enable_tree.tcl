@@ -4,7 +4,8 @@ source [file dirname [info script]]/scan_cells.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set buffer_master [$db findMaster sg13g2_buf_4]
-set fanout 8
+set ::fanout 8
+set fanout $::fanout
 
 # The net that the scan_en port drives, past its port buffer
 set net [[$block findBTerm scan_en] getNet]
@@ -51,13 +52,43 @@ proc groups {items parts} {
     concat [groups [lrange $sorted 0 $cut-1] $low] [groups [lrange $sorted $cut end] [expr {$parts - $low}]]
 }
 
+# Split the leaves at the spine's edges
+# Leaf groups that straddled the west edge of the spine took 7 of the 27
+# tracks of the over-full gcell edge where the spine opens into channel A.
+# Each leaf group now lies west of the spine, in it, or east of it.
+source $::env(FDE_OUTLINE)
+set dbu [$block getDbUnitsPerMicron]
+set ::spine_x1 [expr {round(($::outline(west_macro_x) + $::outline(macro_width)) * $dbu)}]
+set ::spine_x2 [expr {round($::outline(east_macro_x) * $dbu)}]
+proc band {x} {
+    expr {$x < $::spine_x1 ? 0 : ($x < $::spine_x2 ? 1 : 2)}
+}
+proc leaf_groups {items} {
+    set bands [dict create 0 {} 1 {} 2 {}]
+    foreach item $items {
+        dict lappend bands [band [lindex $item 1]] $item
+    }
+    set found {}
+    dict for {side members} $bands {
+        if {[llength $members]} {
+            lappend found {*}[groups $members [expr {([llength $members] + $::fanout - 2) / ($::fanout - 1)}]]
+        }
+    }
+    return $found
+}
+
 # Build the tree level by level, each buffer at the centre of its group
 set level 0
 set made 0
 while {[llength $sinks] > $fanout} {
     set items [lmap iterm $sinks { concat [list $iterm] [centre $iterm] }]
     set sinks {}
-    foreach group [groups $items [expr {([llength $items] + $fanout - 2) / ($fanout - 1)}]] {
+    if {$level == 0} {
+        set level_groups [leaf_groups $items]
+    } else {
+        set level_groups [groups $items [expr {([llength $items] + $fanout - 2) / ($fanout - 1)}]]
+    }
+    foreach group $level_groups {
         set name "scan_en_tree_${level}_$made"
         set buffer [odb::dbInst_create $block $buffer_master $name]
         set branch [odb::dbNet_create $block ${name}_net]
