@@ -60,7 +60,7 @@ module fde_input_writer (
     logic       first_pending [2];
     logic [1:0] queue_count [2];
     logic [8:0] queue_start [2][2];
-    logic [1:0] queue_first [2];
+    logic       queue_first [2][2];
 
     logic [1:0] carrier_write;
     logic [1:0] carrier_ready;
