@@ -209,7 +209,9 @@ $(BUILD)/timing/congestion.log: $(RESULTS)/3_place.odb flow/report_congestion.tc
 	@grep -iE 'overflow|usage' $@ | tail -20
 
 # Equivalence of the placed netlist with the RTL, scan held off
-eqcheck: $(RESULTS)/3_place.odb
+# EQ_ODB names another database, such as the final one.
+EQ_ODB ?= $(RESULTS)/3_place.odb
+eqcheck: $(EQ_ODB)
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	env ODB_FILE=$< NETLIST=$(EQ_DIR)/in/fde.v $(LAYOUT_TOOL) flow/equivalence_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1
 	$(EQ_REFERENCE) > $(EQ_DIR)/reference.log 2>&1
