@@ -36,6 +36,10 @@ module fde_tb;
     localparam int SAFE_STALL_CYCLES = 6800;
     localparam int LONG_STALL_CYCLES = 8000;
 
+    // The last chips of a burst are held until this long after the third block behind it is ready
+    localparam int HELD_TAIL_CHIPS = 3;
+    localparam int HELD_TAIL_MARGIN = 2900;
+
     // Read bubbles. A block reaches I1 about 1,740 cycles after it becomes ready (F1 with its
     // stalls, F2 to F8, W and nine round trips). A bubble comes at most once in eight cycles, so
     // a chip waits at most two bubble periods. The held block needs over 40 bubble cycles even if
@@ -43,6 +47,9 @@ module fde_tb;
     localparam int INVERSE_PASS_START = 1800;
     localparam int BUBBLE_GAP_LIMIT = 16;
     localparam int MINIMUM_BUBBLE_CYCLES = 32;
+
+    // The middle of a block's W pass, which runs from about 1,220 to 1,730 cycles after it becomes ready
+    localparam int WEIGHTING_MIDDLE = 1480;
 
     // Take and drop trials start from the release that brings them into one cycle
     localparam int TAKE_AT_DROP_OFFSET = 186;
@@ -1121,6 +1128,56 @@ module fde_tb;
         check_final_registers(32'h0, block_cycles);
         $display("FIGURE contended_latency_cycles %0d", contended_latency);
         $display("in phase: longest latency of a block served first %0d cycles", idle_latency);
+        check_held_tail();
+    endtask
+
+    // Hold the last chips of one burst until two more blocks have finished behind it. The
+    // held burst has all its words read, so the next block of the other carrier and then
+    // the next of its own carrier both finish and wait. The block after them must not start
+    // before the despreader moves, so BLOCKS counts exactly those two.
+    task automatic check_held_tail();
+        logic [31:0] block_cycles;
+        logic [31:0] blocks;
+        logic [31:0] expected;
+        int first_block;
+        int ready;
+        int stall_begin;
+
+        // Send two more blocks of each carrier, offset by half a block period
+        first_block = blocks_resolved(0);
+        for (int carrier = 0; carrier < 2; carrier++) begin
+            chip_start[carrier] = cycle + 4 + carrier * HALF_BLOCK_PERIOD
+                                  - (chip_due(carrier, first_block * NEW_CHIPS) - chip_start[carrier]);
+            chip_total[carrier] = (first_block + 2) * NEW_CHIPS;
+        end
+        release_transfers = NEW_CHIPS - HELD_TAIL_CHIPS;
+        ready_mode = READY_COUNTED;
+
+        // Stop the despreader a few chips before the end of the first burst
+        while (out_block[0] == first_block && out_index[0] < NEW_CHIPS - HELD_TAIL_CHIPS)
+            @(negedge eq_clk);
+        stall_begin = cycle;
+        if (out_block[0] != first_block)
+            report_error($sformatf("carrier 0 block %0d left whole, though its last %0d chips were held", first_block,
+                                   HELD_TAIL_CHIPS));
+
+        // Hold it until the block after the two would have finished had it started when ready
+        wait_ready(1, first_block + 1, ready);
+        until_cycle(ready + HELD_TAIL_MARGIN);
+        read_register(BLOCKS_ADDRESS, blocks);
+        expected = {16'(blocks_delivered(1) + 1), 16'(blocks_delivered(0) + 2)};
+        if (blocks !== expected)
+            report_error($sformatf("BLOCKS %h with the last %0d chips of carrier 0 block %0d held for %0d cycles, expected %h",
+                                   blocks, HELD_TAIL_CHIPS, first_block, cycle - stall_begin, expected));
+        $display("cycle %0d: last %0d chips of carrier 0 block %0d held for %0d cycles, BLOCKS %h", cycle,
+                 HELD_TAIL_CHIPS, first_block, cycle - stall_begin, blocks);
+
+        // Take the rest in order
+        ready_mode = READY_ALWAYS;
+        wait_blocks(first_block + 2, first_block + 2, cycle + 12000);
+        if (blocks_dropped(0) + blocks_dropped(1) != 0)
+            report_error("holding the tail of a burst dropped a block");
+        check_final_registers(32'h0, block_cycles);
     endtask
 
     // Weight writes around each W pass, in race blocks and quiet blocks
@@ -1578,6 +1635,30 @@ module fde_tb;
         check_after_eq_reset(1'b1);
         wait_blocks(2, 2, cycle + 20000);
         check_final_registers(32'h0, block_cycles);
+        reset_in_weighting();
+    endtask
+
+    // An eq_clk reset in the middle of a weighting pass, then one block of each carrier
+    task automatic reset_in_weighting();
+        logic [31:0] block_cycles;
+        logic [31:0] status;
+        int ready;
+
+        // Send one more block of carrier 0 and assert the reset in the middle of its W pass
+        chip_start[0] = cycle + 4 - (chip_due(0, 2 * NEW_CHIPS) - chip_start[0]);
+        chip_total[0] = 3 * NEW_CHIPS;
+        wait_ready(0, 2, ready);
+        until_cycle(ready + WEIGHTING_MIDDLE - 100);
+        read_register(STATUS_ADDRESS, status);
+        if (status[4] !== 1'b1)
+            report_error($sformatf("STATUS %h does not show BUSY in the weighting pass of carrier 0 block 2", status));
+        until_cycle(ready + WEIGHTING_MIDDLE);
+        wait_reset_window(1'b1, 1'b0);
+        $display("cycle %0d: eq_rst_n asserted %0d cycles after carrier 0 block 2 became ready", cycle, cycle - ready);
+        pulse_resets(1'b1, 1'b0, 0, 1);
+        check_after_eq_reset(1'b1);
+        wait_blocks(1, 1, cycle + 15000);
+        check_final_registers(32'h0, block_cycles);
     endtask
 
     // An access in the first hclk cycles after hresetn: the domain takes transfers from the third edge
@@ -1899,11 +1980,11 @@ module fde_tb;
         case (test_name)
             "workload":             begin watchdog_cycles = 45000; run_workload(); end
             "full_scale":           begin watchdog_cycles = 45000; run_full_scale(); end
-            "in_phase":             begin watchdog_cycles = 45000; run_in_phase(); end
+            "in_phase":             begin watchdog_cycles = 60000; run_in_phase(); end
             "weight_race":          begin watchdog_cycles = 45000; run_weight_race(); end
             "overrun":              begin watchdog_cycles = 90000; run_overrun(); end
             "line_rate_despreader": begin watchdog_cycles = 60000; run_line_rate_despreader(); end
-            "eq_reset":             begin watchdog_cycles = 45000; run_eq_reset(); end
+            "eq_reset":             begin watchdog_cycles = 60000; run_eq_reset(); end
             "ahb_reset":            begin watchdog_cycles = 40000; run_ahb_reset(); end
             "both_resets":          begin watchdog_cycles = 45000; run_both_resets(); end
             "reset_sweep":          begin watchdog_cycles = 45000; run_reset_sweep(); end
