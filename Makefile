@@ -150,6 +150,7 @@ gds: $(BUILD)/results/final.gds $(BUILD)/fde_final.png
 $(BUILD)/results/final.gds: $(RESULTS)/6_final.gds
 	@mkdir -p $(BUILD)/results
 	cp $(RESULTS)/6_final.def $(BUILD)/results/final.def
+	cp $(RESULTS)/6_final.spef $(BUILD)/results/final.spef
 	cp $(BUILD)/synth/fde.v $(BUILD)/results/synth.v
 	cp $< $@
 

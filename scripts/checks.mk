@@ -14,11 +14,13 @@ SYNTH_NETLIST ?= $(BUILD)/synth/fde.v
 PLACED_DEF ?= $(BUILD)/fde_place.def
 CTS_DEF ?= $(BUILD)/fde_cts.def
 ROUTED_DEF ?= $(BUILD)/results/final.def
+ROUTED_SPEF ?= $(BUILD)/results/final.spef
 LAYOUT_DEF ?= $(lastword $(wildcard $(PLACED_DEF)) $(wildcard $(CTS_DEF)) $(wildcard $(ROUTED_DEF)))
 SCAN_REPORT ?= $(BUILD)/orfs/reports/ihp-sg13g2/fde/base/scan_chains.txt
 CURRENT_DIR ?= build/signoff/fde/ir
 
-CHECK_ENV = env CHECKS_DIR=$(CHECKS_DIR) LEFS="$(CHECK_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) FDE_ROOT=$(CURDIR)
+CHECK_ENV = env CHECKS_DIR=$(CHECKS_DIR) LEFS="$(CHECK_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) FDE_ROOT=$(CURDIR) \
+    SPEF_FILE=$(abspath $(ROUTED_SPEF))
 CHECK_OPENROAD = openroad -exit -no_init -threads $(CHECK_THREADS)
 
 .PHONY: checks check-reset check-scan stage-table fanout-report clock-report check-outline check-current

@@ -91,8 +91,29 @@ foreach net [$block getNets] {
     }
 }
 if {$routed} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    set layout_stage "routed, parasitics extracted"
+    # Read the flow's own extraction of the routed database, with the
+    # capacitance scaled for the corner as the sign-off does. Extraction from
+    # the DEF drops the clock nets, whose wires carry non-default rules.
+    if {![info exists ::env(SPEF_FILE)] || ![file exists $::env(SPEF_FILE)]} {
+        puts "FAIL: $def_file is routed, and no extracted parasitics were given (SPEF_FILE)"
+        exit 1
+    }
+    set scale [dict get {slow 1.12 fast 0.88} $corner]
+    set spef_in [open $::env(SPEF_FILE)]
+    set spef_text [read $spef_in]
+    close $spef_in
+    if {[string first "*C_UNIT 1 PF" $spef_text] < 0} {
+        puts "FAIL: $::env(SPEF_FILE) has no capacitance unit of 1 PF to scale"
+        exit 1
+    }
+    set scaled_spef [file join [expr {[info exists ::env(CHECKS_DIR)] ? $::env(CHECKS_DIR) : "/tmp"}] layout_$corner.spef]
+    file mkdir [file dirname $scaled_spef]
+    set spef_out [open $scaled_spef w]
+    puts -nonewline $spef_out [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $spef_text]
+    close $spef_out
+    unset spef_text
+    read_spef $scaled_spef
+    set layout_stage "routed, parasitics from [file tail $::env(SPEF_FILE)] with capacitance x $scale"
 } else {
     estimate_parasitics -placement
     set layout_stage "placed, parasitics estimated from placement"
