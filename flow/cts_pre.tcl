@@ -83,28 +83,34 @@ foreach name [lrange $names 0 end-1] {
 set_dont_touch [get_cells $names]
 puts [format "Clock trunk: %d buffers over %.0f um, %d loads moved to eq_clk_tap" [llength $names] $length [llength $loads]]
 
-# Put each clock gate at the centre of the registers that it drives
+# Put each clock gate beside the register nearest the centre of those it drives
 # The placer leaves the gates by their enable logic, at the edge of their
 # units, which makes the gated trees deeper on one side than on the other.
+# The centre itself of a unit spread over two channels can lie in a macro
+# row: the output stage's gate landed between the rows there and drove its
+# tree through 0.66 ns instead of 0.33 ns, which the whole tree then matched.
 set gated_nets {}
 foreach iterm [$net getITerms] {
     set gate [$iterm getInst]
     if {![string match *gcp* [[$gate getMaster] getName]]} continue
     set gated [[$gate findITerm GCLK] getNet]
-    set x 0.0
-    set y 0.0
-    set count 0
+    set points {}
     foreach load [$gated getITerms] {
         if {![$load isInputSignal]} continue
         set box [[$load getInst] getBBox]
-        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
-        incr count
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
     }
-    $gate setLocation [expr {round($x / $count)}] [expr {round($y / $count)}]
+    set count [llength $points]
+    set x [expr {[tcl::mathop::+ 0.0 {*}[lmap point $points { lindex $point 0 }]] / $count}]
+    set y [expr {[tcl::mathop::+ 0.0 {*}[lmap point $points { lindex $point 1 }]] / $count}]
+    set nearest [lindex [lsort -real -index 0 [lmap point $points {
+        list [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}] {*}$point
+    }]] 0]
+    $gate setLocation [expr {round([lindex $nearest 1])}] [expr {round([lindex $nearest 2])}]
     lappend gated_nets [$gated getName]
-    puts [format "Clock gate %s moved to (%.1f, %.1f), %d registers on %s" [$gate getName] \
-        [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}] $count [$gated getName]]
+    puts [format "Clock gate %s moved to (%.1f, %.1f), %d registers on %s, centre (%.1f, %.1f)" [$gate getName] \
+        [expr {[lindex $nearest 1] / $dbu}] [expr {[lindex $nearest 2] / $dbu}] $count [$gated getName] \
+        [expr {$x / $dbu}] [expr {$y / $dbu}]]
 }
 
 # Build the gated trees and the hclk tree first
