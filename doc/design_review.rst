@@ -6,7 +6,7 @@ the requirements and the plan alone, worked concrete cases through the plan
 step by step, recomputed its budgets, and kept only faults that a failing
 case shows. Findings R1 to R11 come from that review. A second reading of
 the plan against the requirements found S1 to S3. Every fault was fixed in
-the specification, and no requirement was eased. Rows C1 to C7 are the
+the specification, and no requirement was eased. Rows C1 to C9 are the
 changes that design and layout made to the plan later, each with the case
 that called for it.
 
@@ -270,3 +270,28 @@ A test or run stays open until it has been run and has passed.
        size, and the unit table gives the measured counts.
      - the sign-off size check and the cell counts of the synthesis run
      - passed (sign-off size check)
+   * - C8
+     - The register netlist after the freeze left one to five gcell edges
+       over capacity where the spine opens into channel A and under the
+       TopMetal1 straps. Macro pin edges cut gcells, scan enable leaf nets
+       straddled the spine's edges, and via stacks as wide as the straps
+       took a quarter of the vertical tracks under them.
+     - moderate
+     - Every macro pin edge lies on the router's 7.2 um grid, scan enable
+       leaves are split at the spine's edges, the via stacks are two cuts
+       wide, and Metal3 and Metal5 keep less back.
+     - the flow's overflow stop before detailed routing, the sign-off
+       routing, grid and IR checks, and the current density check
+     - passed (runs/10-grt-mouth.rst; sign-off run of the final layout)
+   * - C9
+     - The output stage spreads over both channels and the east column, so
+       the centre of its registers lay between macro rows. Its clock gate,
+       put there, drove its tree through 0.66 ns, and the whole eq_clk tree
+       was matched to it: 2.755 ns of insertion delay against 2.7 ns.
+     - serious
+     - Each clock gate stands beside the register nearest the centre of
+       the registers it drives.
+     - the project's clock report on the routed layout, timed on the
+       flow's own extraction
+     - passed (runs/11-clock-insertion.rst: 2.184 ns, skew 0.259 ns)
+

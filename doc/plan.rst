@@ -580,7 +580,9 @@ Clock gating
 
 Clock gates (``fde_clock_gate`` on sg13g2_slgcp_1) stop each lane, the
 weight unit's pipeline and the output stage when idle. Their test enable is
-scan_en. The bank ports, the sequencer, the input writer and the weight
+scan_en. Each gate stands beside the register nearest the centre of the
+registers that it drives, since the centre of a unit spread over two
+channels can lie in a macro row. The bank ports, the sequencer, the input writer and the weight
 holding register run on the free clock.
 
 Scan
@@ -597,3 +599,15 @@ built after global placement by bisection of the flip-flops' positions.
 Its leaf groups lie wholly west of the spine, in it or east of it, so that
 no leaf net crosses the spine's edges where the buses turn into the
 channels.
+
+RTL freeze
+----------
+
+The RTL is frozen. Its content is that of commit b1e88e1, and rtl/ has the
+same content at every later commit (a change of the input writer's queue
+flags was tried and taken back, see the run records). The outline frozen
+with it is the one given under Floorplan: a core of 2,149.44 by 1,345.68 um
+in a die of 2,168.64 by 1,360.80 um, 2,951,085 um2, from 556,700 um2 of
+scan cells and 973,132 um2 of macros at 53% and 1.6:1. The sign-off
+configuration holds die_area_um2 to it. After the freeze an RTL change
+needs a reason from a report, a review or a failing test.

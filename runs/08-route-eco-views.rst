@@ -56,7 +56,8 @@ figures of that run: clock latency 1.834 ns, clock skew 0.277 ns, clock
 slew 124 ps at the typical corner, port skew 0.167 ns. The project's own
 clock report on the final layout read an insertion delay of 1.611 ns and a
 skew of 0.405 ns at the slow corner (SRAM clock pins 1.21 ns, the weight
-unit's last registers 1.61 ns).
+unit's last registers 1.61 ns). These two figures are too low: that report
+extracted the DEF without the clock nets' wires (see record 11).
 
 The trunk was not bound to layers: the router put the south-strip runs on
 Metal5 and the spine on Metal4, as the specification draws it. No signal

@@ -1,5 +1,5 @@
 Global route at the spine's mouth and under the straps
-=====================================================
+======================================================
 
 The RTL change of the queue flags (record 09) moved the placement, and the
 global route of the new netlist stopped with one gcell edge a track over,

@@ -4,7 +4,9 @@ Runs
 Each row is a run of the flow that decided something. Slack is that of the
 functional mode: setup at the slow corner and hold at the fast corner, on
 placement estimates up to the clock tree, global routes at global route and
-extracted parasitics from the ECO on. Area is the area of all cells and
+extracted parasitics from the ECO on. Rows marked sign-off give the sign-off
+command's slack, which times each corner alone; their area is the sign-off
+cell area plus the macros. Area is the area of all cells and
 macros as the flow reports it (macros 973,132 um2). The records beside this
 table give the paths and the figures behind each change.
 
@@ -83,7 +85,39 @@ table give the paths and the figures behind each change.
      - 0
      - 0
      - 1,570,220
+   * - 09-signoff-whole (sign-off)
+     - whole sign-off run, 5 checks failed
+     - +0.636
+     - 0
+     - -0.007
+     - 0
+     - 0
+     - 1,571,547
+   * - 09-signoff-whole (flow fixed)
+     - ECO, GDS; slack, electrical, clocks
+     - +0.677
+     - 0
+     - +0.124
+     - 0
+     - 0
+     - 1,575,271
+   * - 10-grt-mouth (first)
+     - global route, stopped
+     - 
+     - 
+     - 
+     - 1
+     - 
+     - 
+   * - 10-grt-mouth (last)
+     - ECO, GDS, views
+     - +1.040
+     - 0
+     - +0.114
+     - 0
+     - 0
+     - 1,580,660
 
-The sign-off timing of the final layout (slack, electrical and clocks) read
+The sign-off timing of the layout of record 08 (slack, electrical and clocks) read
 +0.962 ns of setup slack and +0.124 ns of hold slack, with all three groups
 passing.
