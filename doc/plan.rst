@@ -603,9 +603,9 @@ channels.
 RTL freeze
 ----------
 
-The RTL is frozen. Its content is that of commit b1e88e1, and rtl/ has the
-same content at every later commit (a change of the input writer's queue
-flags was tried and taken back, see the run records). The outline frozen
+The RTL is frozen. Its content is that of commit b1e88e1. A change of the
+input writer's queue flags was made after it and taken back (see the run
+records), so rtl/ has that content again. The outline frozen
 with it is the one given under Floorplan: a core of 2,149.44 by 1,345.68 um
 in a die of 2,168.64 by 1,360.80 um, 2,951,085 um2, from 556,700 um2 of
 scan cells and 973,132 um2 of macros at 53% and 1.6:1. The sign-off

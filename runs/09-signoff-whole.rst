@@ -51,9 +51,15 @@ Causes and fixes:
   single bits, which the sign-off's reading of the RTL and the synthesis
   name differently (queue_first[2] against queue_first[1][0]), so four
   registers had no partner and three registers behind them could not be
-  proved. The flags are now one two-bit vector per carrier, as the queue's
-  start addresses already were. This is an RTL change with no change of
-  function.
+  proved. The flags were made one two-bit vector per carrier, as the
+  queue's start addresses already were, with no change of function. The
+  check then read queue_first[1] and queue_first[3] against
+  queue_first[c][i] and still left four unpaired. A second form, separate
+  head and next flags, left 12 registers of the RTL and 238 of the netlist
+  unpaired, queue_first_next[0] among them on both sides under the same
+  name, and 2,061 registers unproved. The RTL went back to its frozen form,
+  the item stands in signoff/pending as a fault of the command, and the
+  equivalence checker's proof on the final netlist stands in for it.
 
 .. list-table::
    :header-rows: 1

@@ -117,6 +117,30 @@ table give the paths and the figures behind each change.
      - 0
      - 0
      - 1,580,660
+   * - 11-clock-insertion (gate at centre)
+     - ECO, GDS; own clock report failed
+     - +0.972
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - 
+   * - 11-clock-insertion (gate beside a register)
+     - ECO, GDS, views
+     - +0.776
+     - 0
+     - +0.123
+     - 0
+     - 0
+     - 1,583,432
+   * - 12-signoff-final (sign-off)
+     - whole sign-off run, OPEN on rtl
+     - +0.802
+     - 0
+     - +0.131
+     - 0
+     - 0
+     - 1,583,433
 
 The sign-off timing of the layout of record 08 (slack, electrical and clocks) read
 +0.962 ns of setup slack and +0.124 ns of hold slack, with all three groups
