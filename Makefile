@@ -27,7 +27,7 @@ FLOORPLAN_SCRIPTS := $(addprefix flow/,config.mk floorplan_post.tcl pins.tcl sca
     guides.tcl rows.tcl pdn.tcl tracks.tcl fastroute.tcl)
 PLACE_SCRIPTS := $(addprefix flow/,place_post.tcl register_copies.tcl scan_stitch.tcl scan_enable_tree.tcl)
 
-.PHONY: all synth floorplan place cts route eco gds views timing congestion eqcheck early check-floorplan clean
+.PHONY: all synth floorplan place cts route eco gds views timing congestion equivalence early check-floorplan clean
 all: place
 
 # Synthesis, then the outline that follows its area
@@ -39,9 +39,9 @@ $(BUILD)/synth/fde.v: $(RTL_FILES) constraints/fde_func.sdc tools/synth.tcl
 	@grep -E 'FLOW-040|FLOW-042' $(BUILD)/synth/synth.log || true
 
 # Core width and height, frozen with the RTL
-FROZEN_CORE := 2149.44 1345.68
+include flow/frozen_outline.mk
 
-$(BUILD)/outline.tcl: $(BUILD)/synth/fde.v flow/outline.tcl flow/scan_cells.tcl Makefile
+$(BUILD)/outline.tcl: $(BUILD)/synth/fde.v flow/outline.tcl flow/scan_cells.tcl flow/frozen_outline.mk
 	env FROZEN_CORE="$(FROZEN_CORE)" NETLIST=$(BUILD)/synth/fde.v DESIGN_NAME=fde TECH_LEF=$(word 1,$(LEFS)) SC_LEF=$(word 2,$(LEFS)) \
 	    ADDITIONAL_LEFS="$(wordlist 3,4,$(LEFS))" OUTLINE_MK=$(BUILD)/outline.mk OUTLINE_TCL=$@ \
 	    $(OPENROAD) flow/outline.tcl | tee $(BUILD)/outline.txt
@@ -212,7 +212,7 @@ $(BUILD)/timing/congestion.log: $(RESULTS)/3_place.odb flow/report_congestion.tc
 # Equivalence of the placed netlist with the RTL, scan held off
 # EQ_ODB names another database, such as the final one.
 EQ_ODB ?= $(RESULTS)/3_place.odb
-eqcheck: $(EQ_ODB)
+equivalence: $(EQ_ODB)
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	env ODB_FILE=$< NETLIST=$(EQ_DIR)/in/fde.v $(LAYOUT_TOOL) flow/equivalence_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1
 	$(EQ_REFERENCE) > $(EQ_DIR)/reference.log 2>&1
@@ -246,7 +246,7 @@ bench:
 # placement with its gate, equivalence of the placed netlist, the early
 # sign-off run and the floorplan and scan targets
 ci: model-test bench
-	$(MAKE) place eqcheck early check-floorplan
+	$(MAKE) place equivalence early check-floorplan
 
 # Every level from a clean build to GDS, the whole sign-off run and the
 # project's own checks. The checks run even when the sign-off run fails, and
