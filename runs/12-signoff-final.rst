@@ -2,7 +2,7 @@ Whole sign-off run on the final layout
 ======================================
 
 The layout was rebuilt from a clean build folder at commit 3c2ddba (later
-commits change documents only), and the whole sign-off run was made on it
+commits change documents and make target names, not the layout), and the whole sign-off run was made on it
 with both modes at the slow, typical and fast corners. It ended OPEN: every
 check passed but the comparison of the final netlist with the RTL, which
 signoff/pending lists as a fault of the command.
