@@ -249,12 +249,15 @@ ci: model-test bench
 	$(MAKE) place equivalence early check-floorplan
 
 # Every level from a clean build to GDS, the whole sign-off run and the
-# project's own checks. The checks run even when the sign-off run fails, and
-# the stage table and fanout report join the hand-off views.
+# project's own checks, with the equivalence of the final netlist, which
+# stands in for the sign-off's comparison with the RTL. The checks run even
+# when the sign-off run fails, and the stage table and fanout report join the
+# hand-off views.
 signoff:
 	$(MAKE) place gds views
 	status=0; \
 	signoff run signoff/fde.toml -j $(THREADS) --out $(dir $(BUILD))signoff/fde || status=1; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) equivalence EQ_ODB=$(RESULTS)/6_final.odb || status=1; \
 	cp $(BUILD)/results/stage_table.csv $(BUILD)/results/fanout_report.txt $(VIEWS)/ || status=1; \
 	exit $$status
