@@ -189,8 +189,11 @@ A test or run stays open until it has been run and has passed.
      - moderate
      - The conjugate is applied by the signs of the product terms, so it
        acts as +32768 exactly.
-     - directed model test, and the lanes' bit-exact runs
-     - passed (model test; lane unit runs)
+     - directed model test, and the full_scale bench run, whose carrier 1
+       sends a full-scale tone in bin 64 and so gives I1 its largest
+       difference at exponent 64. With +32767 in place of +32768 the model
+       changes 71 of that block's 192 output words (195 over the run).
+     - passed (model test; bench run full_scale)
    * - C1
      - The plan counted 176 nets between the channels. Both lanes take
        both rings' data and the pass control runs to every bank port, so

@@ -83,6 +83,13 @@ def full_scale_block(kind, rng):
             second = -2 * math.pi * 17 * n / fde.POINTS
             chips.append(((clip12(2047 * math.cos(first)), clip12(2047 * math.sin(first))),
                           (clip12(2047 * math.cos(second)), clip12(2047 * math.sin(second)))))
+        elif kind == "tone64":
+            # A full-scale tone in bin 64 gives inverse pass I1 its largest
+            # difference at exponent 64, where the conjugate twiddle is +1.0
+            first = 2 * math.pi * 64 * n / fde.POINTS
+            second = -2 * math.pi * 17 * n / fde.POINTS
+            chips.append(((clip12(2047 * math.cos(first)), clip12(2047 * math.sin(first))),
+                          (clip12(2047 * math.cos(second)), clip12(2047 * math.sin(second)))))
         elif kind == "qpsk":
             chips.append(tuple((rng.choice((-2048, 2047)), rng.choice((-2048, 2047))) for _ in range(2)))
         elif kind == "nyquist":
@@ -173,7 +180,7 @@ def traffic_case(directory, blocks_per_carrier):
 
 def full_scale_case(directory):
     rng = random.Random(23)
-    orders = (("dc", "tone", "qpsk", "nyquist"), ("qpsk", "tone", "nyquist", "dc"))
+    orders = (("dc", "tone", "qpsk", "nyquist"), ("qpsk", "tone64", "nyquist", "dc"))
     streams = []
     for order in orders:
         streams.append([chip for kind in order for chip in full_scale_block(kind, rng)])
