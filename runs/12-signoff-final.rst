@@ -70,3 +70,11 @@ with the 228 register copies folded.
 
 Not run: DRC density (the command leaves it out), the inside of the SRAMs
 (black boxes in DRC and LVS).
+
+After this run the full_scale case gained a full-scale tone in bin 64
+(commit "Send a full-scale bin 64 tone in the full_scale run"). Bench,
+coverage and mutants (26 of 30, 19 of 20, the same five survivors) and the
+gate-level runs (24 of 24 on the synthesized and final netlists) passed
+again on it in runs of their own; the rest of the run does not read the
+bench's inputs.
+
