@@ -608,6 +608,6 @@ input writer's queue flags was made after it and taken back (see the run
 records), so rtl/ has that content again. The outline frozen
 with it is the one given under Floorplan: a core of 2,149.44 by 1,345.68 um
 in a die of 2,168.64 by 1,360.80 um, 2,951,085 um2, from 556,700 um2 of
-scan cells and 973,132 um2 of macros at 53% and 1.6:1. The sign-off
-configuration holds die_area_um2 to it. After the freeze an RTL change
+scan cells and 973,132 um2 of macros at 53% and 1.6:1. The limits
+hold die_area_um2 to it as a goal. After the freeze an RTL change
 needs a reason from a report, a review or a failing test.

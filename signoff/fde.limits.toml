@@ -100,3 +100,8 @@ max = 2875
 [[goal]]
 figure = "bench_latency_cycles"
 max = 3000
+
+# Outline frozen with the RTL: die of 2,168.64 by 1,360.80 um, 1.6:1 at 53%
+[[goal]]
+figure = "die_area_um2"
+max = 2951086

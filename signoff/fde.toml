@@ -71,7 +71,3 @@ reason = "only STATUS bits 1:0 are writable, and NONSEQ and SEQ are treated alik
 name = ["*.u_macro/A_DOUT"]
 reason = "the kit's SRAM views give these pins a capacitance limit of 6.4e-14 pF, which no load meets; the SDC holds them to 0.064 pF, the end of their delay tables"
 
-# Outline frozen with the RTL: die of 2,168.64 by 1,360.80 um
-[[goal]]
-figure = "die_area_um2"
-max = 2951086
