@@ -25,3 +25,6 @@ EQ_REFERENCE = $(GATESYN) ref --top fde --threads $(THREADS) \
     --remove-port scan_out --findings $(EQ_DIR)/in/reference.found -o $(EQ_DIR)/in/reference.v $(RTL_FILES)
 EQ_JOB = sed -e 's|@PLATFORM_DIR@|$(PLATFORM_DIR)|g' -e 's|@THREADS@|$(THREADS)|g' tools/eqcheck_job.yaml
 EQ_RUN = cd $(EQ_DIR) && $(EQCHECK) --config job.yaml
+
+# Equivalence job in a folder of its own, such as a probe's
+EQ_RUN_IN = cd $(1) && $(EQCHECK) --config job.yaml
