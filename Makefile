@@ -25,9 +25,9 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
 FLOORPLAN_SCRIPTS := $(addprefix flow/,config.mk floorplan_post.tcl pins.tcl scan_cells.tcl scan_swap.tcl macros.tcl \
     guides.tcl rows.tcl pdn.tcl tracks.tcl fastroute.tcl)
-PLACE_SCRIPTS := $(addprefix flow/,place_post.tcl register_copies.tcl scan_stitch.tcl scan_enable_tree.tcl)
+PLACE_SCRIPTS := $(addprefix flow/,place_post.tcl register_copies.tcl register_classes.tcl scan_stitch.tcl scan_enable_tree.tcl)
 
-.PHONY: all synth floorplan place cts route eco gds views timing congestion equivalence early check-floorplan clean
+.PHONY: all synth floorplan place cts route eco gds views timing congestion equivalence equivalence-probe early check-floorplan clean
 all: place
 
 # Synthesis, then the outline that follows its area
@@ -219,6 +219,28 @@ equivalence: $(EQ_ODB)
 	cp -r $(abspath $(BUILD))/synth/stages $(EQ_DIR)/in/stages
 	$(EQ_JOB) > $(EQ_DIR)/job.yaml
 	$(EQ_RUN)
+
+# The final netlist's proof reaches the registers that the sign-off's RTL
+# comparison cannot pair: a copy of the netlist with one such register's data
+# input inverted must be found different (exit 1). Run after make equivalence.
+PROBE_REGISTERS := u_input_writer.queue_first[0][0] u_input_writer.queue_first[0][1] \
+    u_input_writer.queue_first[1][0] u_input_writer.queue_first[1][1] \
+    u_input_writer.first_pending[0] u_input_writer.first_pending[1] u_sequencer.block_first
+PROBE_DIR := $(EQ_DIR)_probe
+equivalence-probe:
+	@test -s $(EQ_DIR)/in/fde.v -a -s $(EQ_DIR)/job.yaml || { echo "equivalence probe: FAIL, no equivalence run in $(EQ_DIR)"; exit 1; }
+	@set -f; status=0; n=0; rm -rf $(PROBE_DIR); \
+	for register in $(PROBE_REGISTERS); do \
+	    n=$$((n + 1)); dir=$(PROBE_DIR)/$$n; mkdir -p $$dir/in; \
+	    cp -r $(EQ_DIR)/in/reference.v $(EQ_DIR)/in/reference.v.boxes $(EQ_DIR)/in/stages $(EQ_DIR)/job.yaml $$dir/in/; \
+	    mv $$dir/in/job.yaml $$dir/; \
+	    python3 scripts/invert_register.py $(EQ_DIR)/in/fde.v $$dir/in/fde.v "$$register" > $$dir/invert.log 2>&1 \
+	        || { cat $$dir/invert.log; status=1; continue; }; \
+	    ( $(call EQ_RUN_IN,$$dir) ) > $$dir/run.log 2>&1; rc=$$?; \
+	    if [ $$rc -eq 1 ]; then echo "equivalence probe: $$register inverted, found different"; \
+	    else echo "equivalence probe: FAIL, $$register inverted, exit $$rc (1 expected)"; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "equivalence probe: PASS, $$n of $$n"; else exit 1; fi
 
 # Constraints and taps of the placed design against the limits
 early: $(BUILD)/fde_place.def

@@ -233,9 +233,11 @@ A test or run stays open until it has been run and has passed.
        synthesized netlist had registers far above 24 loads. A copy's data input adds a load to the register that
        feeds it, so one round of copies left pass_source_bank at 30.
      - serious
-     - Every register of the sequencer, the lanes, the weight unit and the
-       bank ports is copied from placed timing, in rounds until none
-       exceeds 24 loads counted through buffers. Each copy is a scan
+     - Every register of every unit but the synchronizer stages is copied
+       from placed timing, in rounds until none exceeds 24 loads counted
+       through buffers. The output stage's bank select and slot pointer
+       and the input writer's input enable (257, 139 and 113 loads when the
+       rule left those units out) are held to it too. Each copy is a scan
        flip-flop placed at the centre of its loads, and the equivalence
        check folds the copies onto their originals after a structural
        check.

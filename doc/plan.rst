@@ -565,15 +565,25 @@ limits.
 Register fanout
 ---------------
 
-No sequencer register and no operand register drives more than 24 loads
-after route. Loads are the sinks reached through buffers and inverters, so
-a buffer tree does not hide them. The registers that count are every
-register of the sequencer, the lanes, the weight unit and the bank ports:
-the stage registers (``b_``, ``m_`` and ``c_``), the capture registers and
-the local copies of pass control that select the 64-bit buses. Copies are made from placed timing after
-the first global placement and before the scan chains are stitched, so
-every copy is a scan flip-flop. Each copy keeps its original's name with a
-suffix (``_copy1``, ``_copy2``) and is placed at the centre of its loads.
+No register drives more than 24 loads after route. Loads are the sinks
+reached through buffers and inverters, so a buffer tree does not hide them.
+The rule holds every register of every unit, the output stage and the input
+writer included: the sequencer's and the output stage's pass control, the
+bank and carrier selects (such as the output stage's ``flight2_bank_q``,
+which selects bank a or bank b for the 64-bit read data of both lanes), the
+buffer and ring pointers (such as ``head_slot_q``), the enables of the
+64-bit multiplexers (such as the input writer's ``input_valid_q``), and the
+stage (``b_``, ``m_`` and ``c_``), capture and operand registers. The one
+class left out is the synchronizer stages (``u_*sync``): a copy of a
+synchronizer stage would resolve the asynchronous input a second time, so
+the copies could disagree. None of them drives more than four loads. The
+fanout report lists every register above the limit by name with its class,
+and the flow's copy step and the report read the classes from one file.
+
+Copies are made after the first global placement and before the scan chains
+are stitched, so every copy is a scan flip-flop. Each copy keeps its
+original's name with a suffix (``_copy1``, ``_copy2``) and is placed at the
+centre of its loads.
 
 Clock gating
 ------------

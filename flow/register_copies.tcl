@@ -13,13 +13,10 @@ foreach cell [get_lib_cells */*] {
     }
 }
 
-# Sequencer registers and operand registers: every register of the
-# sequencer, the lanes, the weight unit and the bank ports, which covers the
-# stage registers, the capture registers and the local pass-control copies
+# Registers held to the limit: every register but the synchronizer stages
+source [file dirname [info script]]/register_classes.tcl
 proc judged {name} {
-    set unit [lindex [split $name .] 0]
-    set leaf [lindex [split [regsub -all {\[[^\]]*\]} $name ""] .] end]
-    expr {$unit in {u_sequencer u_lane0 u_lane1 u_weight_unit} || [string match *_port $unit]}
+    register_judged $name
 }
 
 # Loads of a net as {pin inverted}, through buffer and inverter trees, and the

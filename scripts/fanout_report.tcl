@@ -1,4 +1,4 @@
-# Fanout of sequencer and operand registers, through buffers and inverters
+# Fanout of every register, through buffers and inverters
 
 set platform $::env(PLATFORM_DIR)
 set def_file $::env(DEF_FILE)
@@ -49,18 +49,13 @@ proc loads {net depth} {
     list $count $repeaters
 }
 
-# Sequencer registers and operand registers: every register of the
-# sequencer, the lanes, the weight unit and the bank ports, which covers the
-# stage registers, the capture registers and the local pass-control copies
-proc judged {name} {
-    set unit [lindex [split $name .] 0]
-    set leaf [lindex [split [regsub -all {\[[^\]]*\]} $name ""] .] end]
-    expr {$unit in {u_sequencer u_lane0 u_lane1 u_weight_unit} || [string match *_port $unit]}
-}
+# Classes of the fanout rule, shared with the flow's register copy step:
+# every register is held to the limit but the synchronizer stages
+source $::env(FDE_ROOT)/flow/register_classes.tcl
 
 set rows {}
 set others {}
-set counted 0
+set units [dict create]
 foreach inst [$block getInsts] {
     if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
     set name [string map {\\ {}} [$inst getName]]
@@ -72,33 +67,65 @@ foreach inst [$block getInsts] {
         incr total $count
         incr through $repeaters
     }
-    if {[judged $name]} {
-        lappend rows [list $name $total $through]
-        incr counted
+    set class [register_class $name]
+    set row [list $name $total $through $class]
+    if {[register_judged $name]} {
+        lappend rows $row
     } else {
-        lappend others [list $name $total $through]
+        lappend others $row
     }
+    set unit [lindex [split $name .] 0]
+    if {![string match u_* $unit]} {
+        set unit top
+    }
+    if {![dict exists $units $unit]} {
+        dict set units $unit [list 0 0 0]
+    }
+    lassign [dict get $units $unit] registers copies most
+    dict set units $unit [list [incr registers] [expr {$copies + [regexp {_copy[0-9]+$} $name]}] [expr {max($most, $total)}]]
 }
+set counted [llength $rows]
 if {$counted == 0} {
-    puts "fanout report: FAIL, no sequencer or operand registers found in $def_file"
+    puts "fanout report: FAIL, no registers found in $def_file"
     exit 1
 }
 
-# Worst ten, written beside the layout
+# By unit, the worst ten held to the limit, and every register above it
 set rows [lsort -integer -decreasing -index 1 $rows]
+set above [lmap row [lsort -integer -decreasing -index 1 [concat $rows $others]] {
+    if {[lindex $row 1] <= $limit} continue
+    set row
+}]
+set over [llength [lmap row $rows { if {[lindex $row 1] <= $limit} continue; set row }]]
 set out_dir [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : [file dirname $def_file]}]
 set report [open $out_dir/fanout_report.txt w]
 foreach channel [list stdout $report] {
-    puts $channel "Fanout of $counted sequencer and operand registers in $def_file, limit $limit loads"
+    puts $channel "Fanout of [expr {$counted + [llength $others]}] registers in [file tail $def_file], limit $limit loads"
     puts $channel "Loads are pins and ports, counted through buffer and inverter trees."
+    puts $channel "Held to the limit: $counted datapath registers (every register but the synchronizer stages)."
+    puts $channel "Left out: [llength $others] synchronizer stages, which are never copied."
+    puts $channel ""
+    puts $channel [format "%-22s %9s %7s %10s" unit registers copies "most loads"]
+    foreach unit [lsort [dict keys $units]] {
+        lassign [dict get $units $unit] registers copies most
+        puts $channel [format "%-22s %9d %7d %10d" $unit $registers $copies $most]
+    }
+    puts $channel ""
+    puts $channel "Worst ten held to the limit:"
     puts $channel [format "%6s %10s  %s" loads repeaters register]
     foreach row [lrange $rows 0 9] {
         puts $channel [format "%6d %10d  %s" [lindex $row 1] [lindex $row 2] [lindex $row 0]]
     }
+    puts $channel ""
+    puts $channel "Every register above $limit loads, with its class: [expr {[llength $above] ? {} : {none}}]"
+    foreach row $above {
+        puts $channel [format "%6d %10d  %s (%s)" [lindex $row 1] [lindex $row 2] [lindex $row 0] [lindex $row 3]]
+    }
     set other [lindex [lsort -integer -decreasing -index 1 $others] 0]
-    puts $channel [format "Largest among the other registers: %d loads at %s" [lindex $other 1] [lindex $other 0]]
+    if {$other ne ""} {
+        puts $channel [format "Largest synchronizer stage: %d loads at %s" [lindex $other 1] [lindex $other 0]]
+    }
 }
-set over [llength [lmap row $rows { if {[lindex $row 1] <= $limit} continue; set row }]]
 puts $report [expr {$over ? "FAIL: $over registers above $limit loads" : "PASS"}]
 close $report
 puts "fanout report: $out_dir/fanout_report.txt"
