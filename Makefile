@@ -162,10 +162,17 @@ $(BUILD)/fde_final.png: $(BUILD)/results/final.gds flow/route_image.tcl
 # and the constraints of each mode. Each corner is written in a session of
 # its own.
 VIEWS := build/views
-VIEW_FILES := fde.gds fde.lef fde_slow.lib fde_fast.lib fde.v fde_slow.spef fde_fast.spef fde_func.sdc fde_shift.sdc
+VIEW_FILES := fde.gds fde.lef fde_slow.lib fde_fast.lib fde.v fde_slow.spef fde_fast.spef fde_func.sdc fde_shift.sdc \
+    stage_table.csv fanout_report.txt
 VIEW_RUN = $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl FDE_VIEWS=$(abspath $(VIEWS)) \
     FDE_MODEL_SDC=$(abspath $(BUILD))/fde_model.sdc
+
+# The step fails on a view that is missing or empty
 views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
+	@missing=0; for view in $(VIEW_FILES); do \
+	    test -s $(VIEWS)/$$view || { echo "views: FAIL, $(VIEWS)/$$view is missing or empty"; missing=1; }; \
+	done; \
+	if [ $$missing -ne 0 ]; then exit 1; fi; echo "views: all $(words $(VIEW_FILES)) views in $(VIEWS)"
 
 $(BUILD)/fde_model.sdc: constraints/fde_func.sdc
 	grep -v '^ *set_driving_cell' $< > $@
@@ -186,6 +193,20 @@ $(VIEWS)/fde.gds: $(RESULTS)/6_final.gds
 $(VIEWS)/fde.v: $(RESULTS)/6_final.gds
 	@mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.v $@
+
+# The stage table and the fanout report of the final layout, by the
+# project's own scripts; a failing table or report stops the step
+$(VIEWS)/stage_table.csv: $(BUILD)/results/final.gds scripts/stage_table.tcl scripts/load_layout.tcl $(FDE_SDC)
+	@mkdir -p $(VIEWS)
+	$(CHECK_ENV) OUT_DIR=$(abspath $(VIEWS)) DEF_FILE=$(BUILD)/results/final.def $(CHECK_OPENROAD) scripts/stage_table.tcl \
+	    > $(VIEWS)/stage_table.log 2>&1 || { rm -f $@; tail -5 $(VIEWS)/stage_table.log; exit 1; }
+	rm -f $(VIEWS)/stage_table.log
+
+$(VIEWS)/fanout_report.txt: $(BUILD)/results/final.gds scripts/fanout_report.tcl flow/register_classes.tcl
+	@mkdir -p $(VIEWS)
+	$(CHECK_ENV) OUT_DIR=$(abspath $(VIEWS)) DEF_FILE=$(BUILD)/results/final.def $(CHECK_OPENROAD) scripts/fanout_report.tcl \
+	    > $(VIEWS)/fanout_report.log 2>&1 || { rm -f $@; tail -5 $(VIEWS)/fanout_report.log; exit 1; }
+	rm -f $(VIEWS)/fanout_report.log
 
 # Placed timing by mode and corner, and the worst paths by unit and stage
 timing: $(BUILD)/timing/summary.txt
@@ -272,14 +293,13 @@ ci: model-test bench
 
 # Every level from a clean build to GDS, the whole sign-off run and the
 # project's own checks, with the equivalence of the final netlist, which
-# stands in for the sign-off's comparison with the RTL. The checks run even
-# when the sign-off run fails, and the stage table and fanout report join the
-# hand-off views.
+# stands in for the sign-off's comparison with the RTL, and its probes. The
+# checks run even when the sign-off run fails.
 signoff:
 	$(MAKE) place gds views
 	status=0; \
 	signoff run signoff/fde.toml -j $(THREADS) --out $(dir $(BUILD))signoff/fde || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) equivalence EQ_ODB=$(RESULTS)/6_final.odb || status=1; \
-	cp $(BUILD)/results/stage_table.csv $(BUILD)/results/fanout_report.txt $(VIEWS)/ || status=1; \
+	$(MAKE) equivalence-probe || status=1; \
 	exit $$status
