@@ -31,6 +31,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
 
+# The input writer's queue flags, as the RTL comparison names them, and the
+# three registers that it cannot prove while the flags stay unpaired
+[[retimed]]
+registers = ["u_input_writer.queue_first[0]", "u_input_writer.queue_first[2]", "head_first0", "head_first1",
+    "u_input_writer.first_pending", "u_sequencer.block_first"]
+reason = "the RTL comparison reads the input writer's two-dimensional flag array queue_first under flat-index names (queue_first[0], queue_first[2]) and the nets head_first0 and head_first1, which the netlist does not use (it keeps queue_first[0][0] to queue_first[1][1]), so it cannot pair the flags; with the flags alone listed it still read the next states of first_pending[0], first_pending[1] and u_sequencer.block_first as different. The equivalence checker proves the final netlist equal to the RTL (make equivalence), and a copy of the netlist with the data input of any one of these seven registers inverted is found different (make equivalence-probe)"
+
 # Resets
 [[crossing]]
 scheme = "reset"
