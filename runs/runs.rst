@@ -141,6 +141,14 @@ table give the paths and the figures behind each change.
      - 0
      - 0
      - 1,583,433
+   * - 13-fanout-retimed (every register held)
+     - ECO, GDS, views; fanout report and rtl passed
+     - +0.934
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - 1,580,713
 
 The sign-off timing of the layout of record 08 (slack, electrical and clocks) read
 +0.962 ns of setup slack and +0.124 ns of hold slack, with all three groups
