@@ -12,7 +12,14 @@ set results $::env(RESULTS_DIR)
 read_corner_parasitics $results/5_route.spef $::env(OBJECTS_DIR)
 slack_report $reports/5_4_eco_before.txt
 
-# Count what is left to repair in either mode
+# Capacitance is repaired with a margin of 5%. The sign-off extracts the
+# layout itself, and read 300.9 fF on a bank port's read data net where this
+# extraction read 298.9 fF against the 300 fF limit of its register.
+set ::cap_margin 5
+set ::env(CAP_MARGIN) $::cap_margin
+
+# Count what is left to repair in either mode, a pin within the capacitance
+# margin of its limit included
 proc misses {} {
     set count 0
     foreach scene [lmap scene [sta::scenes] { $scene name }] {
@@ -24,6 +31,9 @@ proc misses {} {
     incr count [sta::max_slew_violation_count]
     incr count [sta::max_capacitance_violation_count]
     incr count [sta::max_fanout_violation_count]
+    if {[sta::max_capacitance_check_slack_limit] < $::cap_margin / 100.0} {
+        incr count
+    }
     return $count
 }
 # Write the constraints as read, ahead of the repair margin below
