@@ -149,6 +149,22 @@ table give the paths and the figures behind each change.
      - 0
      - 0
      - 1,580,713
+   * - 14-release (first clean rebuild, sign-off)
+     - whole sign-off run, electrical failed
+     - +0.946
+     - 0
+     - +0.124
+     - 0
+     - 0
+     - 1,580,713
+   * - 14-release (release, sign-off)
+     - whole sign-off, record and release runs, PASS
+     - +0.946
+     - 0
+     - +0.124
+     - 0
+     - 0
+     - 1,580,735
 
 The sign-off timing of the layout of record 08 (slack, electrical and clocks) read
 +0.962 ns of setup slack and +0.124 ns of hold slack, with all three groups

@@ -4,16 +4,16 @@ fde,bench_contended_latency_cycles,5661
 fde,bench_latency_cycles,2834
 fde,bench_line_rate_block_cycles,2894
 fde,bench_line_rate_dropped_blocks,0
-fde,cell_area_um2,610301
+fde,cell_area_um2,607603
 fde,core_area_um2,2.89246e+06
 fde,die_area_um2,2.95109e+06
 fde,excepted_endpoints,288
 fde,exceptions,16
-fde,hold_slack_ns,0.130738
+fde,hold_slack_ns,0.12396
 fde,max_delays_ns,48.695
 fde,period_ns,8.695
-fde,power_mw,39.6801
-fde,setup_slack_ns,0.801889
+fde,power_mw,39.8628
+fde,setup_slack_ns,0.946084
 fde,synth_cells,35603
-fde,timed_endpoints,16701
-fde,wire_length_um,2.49965e+06
+fde,timed_endpoints,16790
+fde,wire_length_um,2.51195e+06
