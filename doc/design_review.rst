@@ -6,7 +6,7 @@ the requirements and the plan alone, worked concrete cases through the plan
 step by step, recomputed its budgets, and kept only faults that a failing
 case shows. Findings R1 to R11 come from that review. A second reading of
 the plan against the requirements found S1 to S3. Every fault was fixed in
-the specification, and no requirement was eased. Rows C1 to C9 are the
+the specification, and no requirement was eased. Rows C1 to C11 are the
 changes that design and layout made to the plan later, each with the case
 that called for it.
 
@@ -300,3 +300,25 @@ A test or run stays open until it has been run and has passed.
        flow's own extraction
      - passed (runs/11-clock-insertion.rst: 2.184 ns, skew 0.259 ns)
 
+   * - C10
+     - The sign-off extracts the layout itself and read one bank port read
+       data net 0.7% above the flow's extraction: 300.9 fF at the slow
+       corner against the register's 300 fF limit, where the flow had
+       298.9 fF and repaired nothing.
+     - moderate
+     - The ECO counts a pin within 5% of its capacitance limit as a miss
+       and repairs capacitance with a 5% margin.
+     - the whole sign-off run on a clean rebuild
+     - passed (runs/14-release.rst: electrical 19 of 19)
+   * - C11
+     - The sign-off's RTL comparison names the input writer's queue flags
+       by flat index and cannot pair them with the netlist's, so three
+       registers behind them read as different.
+     - moderate
+     - The flags and the three registers are listed as retimed, so that
+       what they feed rests on the comparison's random runs, and the
+       equivalence proof of the final netlist is shown to reach all seven
+       by probes that invert each one's data input.
+     - sign-off rtl on the final layout, make equivalence and make
+       equivalence-probe
+     - passed (runs/13-fanout-retimed.rst)

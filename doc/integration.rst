@@ -35,20 +35,61 @@ The two clocks are asynchronous. Every signal that crosses between them
 goes through a two-stage synchronizer or the AHB slave's four-phase
 handshake, so declare them as asynchronous clock groups in your
 constraints. The eq_clk tree is built to an insertion delay of at most
-2.7 ns and a skew of at most 0.6 ns. The Liberty views carry the insertion
-delay measured on the layout, and you balance the modem's tree against it.
-Clock gates inside the block stop each lane, the weight unit's pipeline and
-the output stage while they are idle.
+2.7 ns and a skew of at most 0.6 ns. Clock gates inside the block stop each
+lane, the weight unit's pipeline and the output stage while they are idle.
+
+Balance the modem's tree against the insertion delay that the Liberty views
+carry as their clock tree path arcs (min_clock_tree_path and
+max_clock_tree_path on each clock pin). At an input transition of 0.0186 ns
+on the clock pin, rising edge, release 1.0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - Clock
+     - Slow corner (ns), min to max
+     - Fast corner (ns), min to max
+     - Also measured
+   * - eq_clk
+     - 1.669 to 1.983
+     - 0.723 to 0.837
+     - slow corner with the 5% late derate: latest arrival 2.127 ns,
+       earliest 1.797 ns (an SRAM clock pin), skew 0.330 ns
+       (``make checks``, clock report)
+   * - hclk
+     - 0.093 to 0.164
+     - 0.046 to 0.076
+     - 52 flip-flops in the south strip
+
+The arcs grow with the transition at the pin (eq_clk at the slow corner,
+max: 2.028 ns at 0.0966 ns and 2.064 ns at 0.174 ns); the tables run from
+0 to 2.5 ns. The figures come from the views of the release layout, each
+corner written in a session with that corner alone.
 
 Resets
 ------
 
 eq_rst_n enters at the southwest corner and hresetn on the south edge.
 Both are active low, asserted asynchronously and released through a
-synchronizer inside the block, so they need no timing relation to either
-clock. Their minimum lengths, the effect of each reset alone and the weight
-reload that every eq_rst_n requires are given in the interface document
-(section Resets).
+two-stage synchronizer inside the block, so they need no timing relation to
+either clock. Both clocks must run while either reset is asserted. The
+minimum lengths, from the interface document (section Resets):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset
+     - Minimum length
+   * - eq_rst_n
+     - 8 cycles of eq_clk and 5 of hclk
+   * - hresetn
+     - 3 cycles of hclk and 6 of eq_clk
+
+The effect of each reset alone and the weight reload that every eq_rst_n
+requires are given in the same section. In test_mode the synchronizers
+are bypassed and the resets follow the pins.
 
 Pins
 ----
@@ -82,6 +123,40 @@ The block is timed with an sg13g2_buf_4 driving every input and a load of
 20 fF on every output, 50 fF on the chip_out ports. Your paths to and from
 the pins must fit into the external delays of the interface document.
 
+Pin layers and places in the release layout's LEF, in um from the die's
+southwest corner (die 2,168.64 by 1,360.80 um):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Ports
+     - Layer
+     - Place
+   * - chip_in_data (48), chip_in_carrier, chip_in_valid
+     - Metal3
+     - west edge, y 426.7 to 467.9
+   * - chip_out_data (64), chip_out_carrier, chip_out_valid, chip_out_ready
+     - Metal3
+     - east edge, y 837.5 to 892.9
+   * - eq_clk, eq_rst_n
+     - Metal2
+     - south edge, x 19.9 and 24.7
+   * - test_mode, scan_en, scan_in (8), scan_out (8)
+     - Metal2
+     - south edge, x 379.2 to 395.5
+   * - weight_in_valid, weight_in_ready, weight_in_addr (9), weight_in_data
+       (128)
+     - Metal2
+     - south edge, x 1,041.6 to 1,174.1
+   * - hclk, hresetn, hsel, hwrite, hready, htrans, hsize, haddr, hwdata,
+       hrdata, hreadyout, hresp
+     - Metal2
+     - south edge, x 1,369.9 to 1,453.4
+   * - VDD, VSS
+     - TopMetal1
+     - straps north-south over the whole block
+
 Routing and power
 -----------------
 
@@ -89,8 +164,12 @@ Signals inside the block use Metal1 to Metal5. The power grid uses Metal5
 and TopMetal1, with the standard-cell rails on Metal1. TopMetal1 straps run
 north-south over the whole block and are its supply pins in the LEF, so the
 modem's TopMetal2 grid can drop onto them anywhere. The block uses no
-TopMetal2, which is left to the modem top for its grid and its routing over
-the block.
+TopMetal2 (the LEF names no TopMetal2 shape), which is left to the modem top
+for its grid and its routing over the block.
+
+The block holds filler cells but no metal fill. Its sign-off DRC does not
+check density, so metal fill and the density rules are left to the modem
+top, over the block as over the rest of the die.
 
 The supply is VDD at 1.2 V nominal (1.08 V at the slow corner) and ground
 is VSS. The SRAMs' supplies are joined to them inside the block.
@@ -98,9 +177,24 @@ is VSS. The SRAMs' supplies are joined to them inside the block.
 Static IR drop is limited to 3% per rail from the modem's supply to the
 cells. The drop in the modem's grid down to the block's TopMetal1 pins adds
 to the drop inside the block, so the two levels share the 3%. The block's
-own drop, measured from its pins, is recorded in its sign-off run, and the
-modem's grid must keep its drop to the block's pins within the rest. DC
-current densities stay within the limits of the technology LEF.
+own drop, measured from ideal supplies on every TopMetal1 pin shape at the
+workload's power (39.86 mW at the typical corner), is 0.112% (1.35 mV) on VDD and 0.156% (1.87 mV) on VSS in the
+release run, so the modem's grid may drop up to 2.84% down to the
+block's pins. DC current densities stay within the limits of the technology
+LEF: the worst is 15.7% of the Metal1 limit (``make checks``, current
+check).
+
+SRAMs
+-----
+
+The eight SRAM macros are wrapped inside the block, and their test and
+delay pins are tied there: A_DLY to 1, as the SRAM's datasheet asks (its
+model ignores the pin, and the sign-off does not judge it); the bit mask
+A_BM to all ones; and the BIST port (A_BIST_EN, A_BIST_CLK, A_BIST_MEN,
+A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN, A_BIST_BM) to 0, so the
+BIST port is never selected. The memory enable A_MEN is held low while
+scan_en is high, so scan shift writes nothing into the arrays. The block
+has no memory BIST of its own.
 
 Hand-off views
 --------------
@@ -134,8 +228,18 @@ Hand-off views
      - fde_func.sdc, fde_shift.sdc
      - one file a mode, with clocks, port delays, drivers and loads
 
-The per-stage timing table and the fanout report that go with the views are
-written by ``make signoff`` and kept in the run records.
+   * - stage table
+     - stage_table.csv
+     - the delay of each pipeline stage as a share of the period, on the
+       final layout at the slow corner
+   * - fanout report
+     - fanout_report.txt
+     - the loads of every register, counted through buffer trees, by unit,
+       with every register above 24 loads and its class
+
+The step fails if any view is missing or empty. The release record
+(``runs/14-release.rst``) holds excerpts of the release layout's stage
+table and fanout report.
 
 Scan
 ----
@@ -143,6 +247,27 @@ Scan
 Every flip-flop is a scan flip-flop. The block has eight chains: chains 0
 to 6 hold the eq_clk flip-flops and chain 7 the hclk flip-flops, so no
 chain crosses a clock domain. Chain n runs from scan_in[n] to scan_out[n].
+In the release layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chains
+     - Clock
+     - Flip-flops in each
+   * - 0, 2, 4, 6
+     - eq_clk
+     - 543
+   * - 1, 3, 5
+     - eq_clk
+     - 544
+   * - 7
+     - hclk
+     - 52
+
+A full load therefore takes 544 shift cycles. The scan shift simulation of
+``make checks`` shifts a pattern through every chain of the final layout.
 
 .. list-table::
    :header-rows: 1

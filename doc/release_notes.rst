@@ -1,0 +1,180 @@
+Andkhoy-FDE release notes
+=========================
+
+Release 1.0
+-----------
+
+Release 1.0 of fde is the layout built from commit ff5f703 in a clean
+checkout with an empty build folder. It is signed off: the whole sign-off run and the release run on
+that layout both end SIGNOFF PASS, and nothing is open or pending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.0
+   * - Commit of the layout
+     - ff5f703 (later commits change documents and run records only)
+   * - RTL
+     - frozen at commit b1e88e1, unchanged
+   * - Outline
+     - die 2,168.64 by 1,360.80 um (2,951,085 um2), core 2,149.44 by
+       1,345.68 um, frozen with the RTL
+   * - Sign-off
+     - SIGNOFF PASS in the whole run (29 passed) and in the release run
+       (``--release``, 29 passed); not applicable: lock (the clean clone has
+       no lock beside it; ``--only lock`` passes in the working
+       checkout), frozen, rebuilt, levels, faults
+   * - Record
+     - ``runs/14-release.rst``; figures in ``runs/signoff.csv``
+
+What is signed off
+------------------
+
+Every check of the sign-off command, in both modes (func, shift) at the
+slow, typical and fast corners, passed in the whole run and again in the
+release run on the same layout (``runs/14-release.rst``): bench, coverage,
+mutants, gate-level simulation, size, equivalence with the synthesized
+netlist and with the RTL, structure, crossings, placement, macros, grid,
+routing, antennas, power, IR drop, DRC, LVS, corners, parasitics, slack,
+clocks, electrical, SDC, constraints, exceptions, goals and the record.
+
+Beside it, from ``make signoff`` on the same layout: the project's own
+checks (reset, scan shift through all eight chains, stage table, fanout
+report, clock report, outline and current density) all pass, the
+equivalence checker proves the final netlist equal to the RTL with the 248
+register copies folded, and its seven probes are found different.
+
+Figures of the release run
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, worst of both modes and three corners
+     - +0.946 ns at 115 MHz
+   * - Hold slack, worst
+     - +0.124 ns
+   * - eq_clk insertion delay and skew, slow corner (clock report)
+     - 2.127 ns, 0.330 ns
+   * - Block cycles, latency, contended latency
+     - 2,823, 2,834, 5,661 cycles
+   * - Stage delays, judged stages
+     - 70.3 to 86.3% of the period
+   * - Register loads, worst
+     - 24, with 248 copies
+   * - Static IR drop, VDD and VSS
+     - 0.112%, 0.156%
+   * - DC current density, worst
+     - 15.7% of the Metal1 limit
+   * - Power on the workload, typical corner
+     - 39.86 mW
+   * - DRC markers, LVS
+     - 0, clean
+   * - Cells without buffers and ties, registers
+     - 33,605, 3,608
+   * - Die
+     - 2,168.64 by 1,360.80 um, 2,951,085 um2
+   * - Coverage, mutants
+     - 99.2% lines, 99.0% branches; 26 of 30 and 19 of 20
+
+Open and pending items
+----------------------
+
+None. ``signoff/pending`` is empty. The sign-off's RTL comparison passes
+with the input writer's queue flags and three registers behind them listed
+under ``[[retimed]]``; what they feed rests on its random runs, as the
+weaknesses below say.
+
+Listed weaknesses
+-----------------
+
+These are known and left as they are. Each is in the README with its
+reason.
+
+- Five mutants survive the bench within the sign-off bars (26 of 30 and
+  19 of 20 caught): 11, 13, 16, 27 and 98, each traced as not changing what
+  the ports show.
+- The bench cannot disturb a stored weight at an eq_clk reset; it loads a
+  different weight set after every eq_clk reset instead.
+- The static IR drop is the block's own, with ideal supplies on every
+  TopMetal1 pin shape; the modem's grid adds its share.
+- Extraction uses the kit's nominal rules scaled by 1.12 and 0.88 for the
+  slow and fast corners.
+- DRC and LVS treat the SRAMs as black boxes, and the sign-off DRC does not
+  check density: metal fill and density are left to the modem top.
+- Power is estimated on the workload without cell delays, so glitch power
+  is left out.
+- The RTL comparison rests on random cycles for 278 of its 14,017 points,
+  among them the input writer's queue flags and the three registers behind
+  them, which it cannot pair; the equivalence checker's proof of the final
+  netlist and its probes stand beside it.
+- The constraints set no clock-path transition limit, so the project's
+  clock report measures insertion delay and skew only.
+
+Rebuilding the views
+--------------------
+
+From a clean checkout, with the tools of ``tools/README.rst`` installed::
+
+   mkdir -p /var/cache/fde-build && ln -s /var/cache/fde-build build   # optional
+   make views          # flow, GDS and all eleven views in build/views
+   make signoff        # the same, then the whole sign-off run and the own checks
+   signoff run signoff/fde.toml --release
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - View
+     - Made by
+   * - fde.gds
+     - the GDS merge of the final layout (``make gds``)
+   * - fde.lef
+     - the abstract of the final layout, written in the slow corner's
+       session
+   * - fde_slow.lib, fde_fast.lib
+     - the timing model of each corner, each written in a session with that
+       corner alone, on the final layout's own parasitics
+   * - fde.v
+     - the final netlist
+   * - fde_slow.spef, fde_fast.spef
+     - the final layout's extraction, capacitance scaled by 1.12 and 0.88
+   * - fde_func.sdc, fde_shift.sdc
+     - the constraints of each mode as read on the final layout
+   * - stage_table.csv
+     - ``scripts/stage_table.tcl`` on the final layout
+   * - fanout_report.txt
+     - ``scripts/fanout_report.tcl`` on the final layout
+
+``make views`` fails if any of the eleven is missing or empty.
+
+Changes since the RTL freeze
+----------------------------
+
+The RTL has not changed since the freeze. Changes to the flow, the checks
+and the bench:
+
+- The limits now hold the frozen die area as a goal; the sign-off
+  configuration no longer repeats it.
+- The fanout rule holds every register but the synchronizer stages, the
+  output stage and the input writer included. Their bank select, slot
+  pointer and input enable (257, 139 and 113 loads) now get copies, 248 in
+  all; the fanout report lists every unit and every register above the
+  limit with its class.
+- The sign-off's RTL comparison lists the input writer's queue flags and
+  the three registers behind them under ``[[retimed]]``, and passes; the
+  ``tool:`` row is gone from ``signoff/pending``. ``make equivalence-probe``
+  shows that the equivalence proof of the final netlist reaches those seven
+  registers.
+- The ECO repairs capacitance with a 5% margin, after the sign-off read
+  300.9 fF against a 300 fF limit on a net that the flow read at 298.9 fF.
+- ``make views`` writes the stage table and the fanout report with the
+  other views, and fails on a missing or empty view.
+- The bench's full_scale run sends a full-scale tone in bin 64, so that the
+  conjugate of -32768 is exercised at the ports.
+- ``make signoff`` runs the equivalence check of the final netlist and its
+  probes after the sign-off run and the own checks.
