@@ -97,9 +97,11 @@ The own checks and the equivalence of the final netlist, from the same
    outline check: PASS (build/flow/fde_place.def)
    current check:   VSS Metal1    worst 0.1569 mA/um of 1 (15.7%), 0.0691 mA over 0.44 um, line 92830, grid
    current check: PASS
-   Verdict: EQUIVALENT (exit 0): ... instances dropped: 0 in the golden, 97951 in the candidate ...
    equivalence netlist: 248 register copies folded into their originals
    equivalence probe: PASS, 7 of 7
+
+The equivalence checker found the final netlist equivalent to the RTL
+(exit 0; its verdict line is quoted in ``tools/README.rst``).
 
 The reset check passed on the RTL, the synthesized netlist and the final
 layout, and the clock report at the slow corner read an insertion delay of
