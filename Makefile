@@ -275,6 +275,7 @@ check-floorplan: $(BUILD)/fde_place.def $(BUILD)/outline.tcl
 clean:
 	rm -rf $(BUILD)
 include scripts/checks.mk
+include eco/eco.mk
 
 # Reference model tests
 .PHONY: model-test bench ci signoff

@@ -467,6 +467,40 @@ next blocks of both carriers are equalized as usual. A block whose first
 pass has started is never overwritten, because the pass reads its chips in
 about 265 cycles and 16 chips take about 480.
 
+Saturation flags
+----------------
+
+From release 1.1, STATUS bits 2 and 3 (SATURATED0 and SATURATED1) tell you
+that a carrier's weights are too large for its signal. A bit is set when the
+weighting pass of a block of that carrier saturates the real or the
+imaginary part of any bin of either stream, that is, when w_s0 X0 + w_s1 X1
+after rounding lies outside [-32768, 32767] (see the specification, Number
+formats). The equalized chips are exactly those of release 1.0, saturation
+included, and the flags only report it. When a flag is set, scale that
+carrier's weights down and write 1 to the bit.
+
+The weight unit forms one stream of one bin a cycle in its last stage, the
+cycle in which the result is written to the lane memory (an odd bin) or
+held for that write (an even bin). If the result of cycle T saturates, the
+weight unit registers a pulse for the pass's carrier at the end of T, and
+the STATUS bit is set at the end of T + 1, so it reads 1 from cycle T + 2
+on. The weighting pass ends more than a thousand cycles before the block's
+last inverse pass, so a STATUS read that follows a read of BLOCKS counting
+the block always shows the block's flag.
+
+A write of 1 to the bit, in byte lane 0, clears it in the eq_clk cycle in
+which the crossing acts on the write, together with any OVERRUN bit written
+as 1. A write of 0 leaves the bit as it is. If a saturation pulse reaches
+the bit in that same cycle, the saturation wins and the bit stays set. A
+pulse one cycle later sets the bit again.
+
+A read returns STATUS as it stands in the eq_clk cycle in which the crossing
+acts on the read, which comes a few cycles of each clock after the address
+phase (see Registers). A saturation whose pulse reaches the bit after that
+cycle is seen by the next read. The flags are zero after an eq_clk reset,
+and the reset also drops a pulse that has not yet reached STATUS. hresetn
+alone leaves them as they are.
+
 Registers
 ---------
 
@@ -505,6 +539,19 @@ fields are ignored.
      - 1
      - W1C
      - OVERRUN1, the same for carrier 1
+   * -
+     -
+     -
+     - 2
+     - W1C
+     - SATURATED0, sticky, set when a weighted sum of a carrier 0 block
+       saturated, cleared by writing 1 (release 1.1, reads 0 in release 1.0)
+   * -
+     -
+     -
+     - 3
+     - W1C
+     - SATURATED1, the same for carrier 1
    * -
      -
      -
@@ -667,6 +714,9 @@ Where requests meet
      - No effect on the transfer.
    * - overrun and a write of 1 to the same STATUS bit in the same cycle
      - The overrun wins and the bit stays set.
+   * - saturation pulse and a write of 1 to the same STATUS bit in the same
+       cycle
+     - The saturation wins and the bit stays set.
    * - register read and an update of that register
      - Whether the read returns the value before or after the update is
        free.
