@@ -27,7 +27,7 @@ FLOORPLAN_SCRIPTS := $(addprefix flow/,config.mk floorplan_post.tcl pins.tcl sca
     guides.tcl rows.tcl pdn.tcl tracks.tcl fastroute.tcl)
 PLACE_SCRIPTS := $(addprefix flow/,place_post.tcl register_copies.tcl register_classes.tcl scan_stitch.tcl scan_enable_tree.tcl)
 
-.PHONY: all synth floorplan place cts route eco gds views timing congestion equivalence equivalence-probe early check-floorplan clean
+.PHONY: all synth floorplan place cts route route-eco gds views timing congestion equivalence equivalence-probe early check-floorplan clean
 all: place
 
 # Synthesis, then the outline that follows its area
@@ -126,7 +126,7 @@ $(RESULTS)/5_route.spef: $(RESULTS)/5_route.odb flow/extract.tcl
 
 # ECO: repair of what the routed layout still misses, on extracted parasitics
 ECO_SCRIPTS := $(addprefix flow/,eco.tcl parasitics.tcl modes.tcl stage_report.tcl)
-eco: $(BUILD)/fde_eco.def
+route-eco: $(BUILD)/fde_eco.def
 
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(RESULTS)/5_route.spef $(ECO_SCRIPTS)
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco

@@ -26,3 +26,59 @@ $(ECO_BUILD)/synth/fde.v: $(ECO_SRC)/applied constraints/fde_func.sdc tools/synt
 	@mkdir -p $(ECO_BUILD)/synth
 	$(SYNTH_TOOL) > $(ECO_BUILD)/synth/synth.log 2>&1 || (tail -20 $(ECO_BUILD)/synth/synth.log; exit 1)
 	@grep -E 'FLOW-040|FLOW-042' $(ECO_BUILD)/synth/synth.log || true
+
+# Registers that the patch adds, and those whose next state it changes
+ECO_NEW_REGISTERS := u_weight_unit.saturation_q[0] u_weight_unit.saturation_q[1] \
+    u_ahb_regs.u_eq_regs.saturated_q[0] u_ahb_regs.u_eq_regs.saturated_q[1] \
+    u_ahb_regs.cross_clear_q[2] u_ahb_regs.cross_clear_q[3]
+ECO_CHANGED_REGISTERS := u_ahb_regs.u_eq_regs.cross_read_data_q[2] u_ahb_regs.u_eq_regs.cross_read_data_q[3]
+
+# Fan-in cones of those registers in the patched netlist
+$(ECO_BUILD)/cones.tcl: $(ECO_BUILD)/synth/fde.v eco/cones.py eco/eco.mk
+	python3 eco/cones.py --netlist $< --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    --new $(ECO_NEW_REGISTERS) --changed $(ECO_CHANGED_REGISTERS) --output $@ | tee $(ECO_BUILD)/cones.txt
+
+# Stages on a copy of the release 1.0 routed database
+ECO_WORK := $(abspath $(ECO_BUILD))/orfs
+ECO_RESULTS := $(ECO_WORK)/results/ihp-sg13g2/fde/base
+ECO_REPORTS := $(ECO_WORK)/reports/ihp-sg13g2/fde/base
+ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+    WORK_HOME=$(ECO_WORK) FDE_ROOT=$(CURDIR) FDE_BUILD=$(abspath $(BUILD))
+
+$(ECO_RESULTS)/7_0_start.odb: $(RESULTS)/6_final.odb
+	@mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $@
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/7_0_start.sdc
+
+$(ECO_RESULTS)/7_3_grt.odb: $(ECO_RESULTS)/7_0_start.odb $(ECO_BUILD)/cones.tcl eco/insert.tcl
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/insert.tcl RUN_LOG_NAME_STEM=7_1_insert ECO_CONES=$(abspath $(ECO_BUILD))/cones.tcl
+
+$(ECO_RESULTS)/7_4_route.odb: $(ECO_RESULTS)/7_3_grt.odb eco/route.tcl
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/route.tcl RUN_LOG_NAME_STEM=7_4_route
+
+$(ECO_RESULTS)/7_5_repair.odb: $(ECO_RESULTS)/7_4_route.odb eco/repair.tcl
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/repair.tcl RUN_LOG_NAME_STEM=7_5_repair
+
+# Final layout of the ECO and the GDS merge, as for release 1.0
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/7_5_repair.odb
+	cp $< $@
+	cp $(ECO_RESULTS)/7_5_repair.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/7_5_repair.sdc $(ECO_RESULTS)/5_route.sdc
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_FLOW) do-6_final.sdc do-6_report do-gds
+
+.PHONY: eco
+eco: $(ECO_BUILD)/results/final.gds $(ECO_BUILD)/fde_final.png
+
+$(ECO_BUILD)/results/final.gds: $(ECO_RESULTS)/6_final.gds
+	@mkdir -p $(ECO_BUILD)/results
+	cp $(ECO_RESULTS)/6_final.def $(ECO_BUILD)/results/final.def
+	cp $(ECO_RESULTS)/6_final.spef $(ECO_BUILD)/results/final.spef
+	cp $(ECO_BUILD)/synth/fde.v $(ECO_BUILD)/results/synth.v
+	cp $(ECO_RESULTS)/7_changes.txt $(ECO_BUILD)/results/changes.txt
+	cp $< $@
+
+$(ECO_BUILD)/fde_final.png: $(ECO_BUILD)/results/final.gds flow/route_image.tcl
+	LEFS="$(LEFS)" DEF_FILE=$(ECO_BUILD)/results/final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) flow/route_image.tcl

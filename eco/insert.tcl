@@ -1,0 +1,411 @@
+# Patched cones in the routed layout
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 7_0_start.odb 7_0_start.sdc
+source $::env(FDE_ROOT)/flow/scan_cells.tcl
+source $::env(FDE_ROOT)/eco/fill.tcl
+source $::env(ECO_CONES)
+set db [ord::get_db]
+set block [ord::get_db_block]
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set max_fanout 8
+
+# Report and stop
+proc fail {message} {
+    puts "ECO: FAIL, $message"
+    exit 1
+}
+
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc loads {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Names in the layout escape the brackets of bus bits
+proc escaped {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+# Index the registers by their name without the cell suffix
+set registers [dict create]
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        dict lappend registers [string map {\\ {}} [lindex [split [$inst getName] "\$"] 0]] $inst
+    }
+}
+proc register {base} {
+    if {![dict exists $::registers $base]} {
+        fail "no register $base in the layout"
+    }
+    set insts [dict get $::registers $base]
+    foreach inst $insts {
+        if {![string match *_copy* [$inst getName]]} {
+            return $inst
+        }
+    }
+    return [lindex $insts 0]
+}
+
+# Keep the start's cells in place
+# Only the cells of the patch are placed, and the repair may resize others.
+set start_names [lmap inst [$block getInsts] {$inst getName}]
+set touched_nets [dict create]
+proc touch {net} {
+    dict set ::touched_nets [$net getName] $net
+}
+
+fill_save
+source $::env(FASTROUTE_TCL)
+source $::env(FDE_ROOT)/flow/route_pre.tcl
+global_route -start_incremental
+
+# Create the new registers as scan flip-flops, and their output nets
+set new_registers {}
+foreach entry $eco_registers {
+    lassign $entry name master kind data reset siblings
+    set base [lindex [split $name "\$"] 0]
+    if {$kind eq "new"} {
+        if {[dict exists $registers $base]} {
+            fail "register $base is in the layout already"
+        }
+        set inst [odb::dbInst_create $block [$db findMaster [dict get $::scan_twin $master]] [escaped $name]]
+        set net [odb::dbNet_create $block [escaped $base]]
+        if {$net eq "NULL"} {
+            fail "net $base exists already"
+        }
+        [$inst findITerm Q] connect $net
+        dict set registers $base [list $inst]
+        lappend new_registers $inst $reset $siblings
+    }
+}
+puts "ECO: [expr {[llength $new_registers] / 3}] registers added"
+
+# Create the copied gates
+set new_insts {}
+foreach entry $eco_cells {
+    lassign $entry name master pins
+    if {[$block findInst [escaped $name]] ne "NULL"} {
+        fail "cell $name is in the layout already"
+    }
+    set inst [odb::dbInst_create $block [$db findMaster $master] [escaped $name]]
+    if {$inst eq "NULL"} {
+        fail "cell $name of $master could not be created"
+    }
+    lappend new_insts $inst
+}
+puts "ECO: [llength $new_insts] gates added"
+
+# Find the layout's net for a reference of the cones
+proc reference_net {reference} {
+    lassign $reference kind value
+    switch $kind {
+        new {
+            set net [$::block findNet [escaped $value]]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $::block [escaped $value]]
+            }
+            return $net
+        }
+        q {
+            set net [[[register $value] findITerm Q] getNet]
+            if {$net eq "NULL"} {
+                fail "register $value drives no net"
+            }
+            return $net
+        }
+        port {
+            set bterm [$::block findBTerm $value]
+            if {$bterm eq "NULL"} {
+                fail "no port $value"
+            }
+            set net [$bterm getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $::block $value]
+                $bterm connect $net
+            }
+            return $net
+        }
+        default {
+            fail "reference $reference is not handled"
+        }
+    }
+}
+
+# Connect the copied gates
+foreach entry $eco_cells inst $new_insts {
+    foreach {pin reference} [concat {*}[lindex $entry 2]] {
+        set net [reference_net $reference]
+        [$inst findITerm $pin] connect $net
+        touch $net
+    }
+}
+
+# Connect the data inputs, and keep the changed registers' old cones
+set old_nets {}
+foreach entry $eco_registers {
+    lassign $entry name master kind data
+    set base [lindex [split $name "\$"] 0]
+    set net [reference_net $data]
+    foreach inst [dict get $registers $base] {
+        set iterm [$inst findITerm D]
+        set old [$iterm getNet]
+        if {$old ne "NULL"} {
+            $iterm disconnect
+            lappend old_nets $old
+            touch $old
+        }
+        $iterm connect $net
+        touch $net
+    }
+}
+
+# Remove the gates that no longer drive anything
+set removed {}
+while {[llength $old_nets]} {
+    set net [lindex $old_nets 0]
+    set old_nets [lrange $old_nets 1 end]
+    if {[loads $net] > 0} {
+        continue
+    }
+    set iterm [driver $net]
+    if {$iterm ne ""} {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match sg13g2_sdf* [$master getName]]} {
+            continue
+        }
+        foreach other [$inst getITerms] {
+            set other_net [$other getNet]
+            if {$other_net ne "NULL" && [$other isInputSignal]} {
+                lappend old_nets $other_net
+                touch $other_net
+            }
+        }
+        lappend removed [$inst getName]
+        odb::dbInst_destroy $inst
+    }
+    dict unset touched_nets [$net getName]
+    odb::dbNet_destroy $net
+}
+puts "ECO: [llength $removed] gates removed: $removed"
+
+# Place each new cell at the mean of the cells it connects to
+# Nets of more than 16 pins say little about the place and are left out.
+set centers [dict create]
+foreach name $start_names {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        dict set centers $name [inst_center $inst]
+    }
+}
+set placed [concat [lmap {inst reset siblings} $new_registers {set inst}] $new_insts]
+for {set pass 0} {$pass < 30} {incr pass} {
+    foreach inst $placed {
+        set xs 0
+        set ys 0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            set pin [[$iterm getMTerm] getName]
+            if {$net eq "NULL" || $pin in {CLK RESET_B SCE SCD} || [llength [$net getITerms]] > 16} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set other_name [[$other getInst] getName]
+                if {$other_name ne [$inst getName] && [dict exists $centers $other_name]} {
+                    lassign [dict get $centers $other_name] x y
+                    incr xs $x
+                    incr ys $y
+                    incr count
+                }
+            }
+        }
+        if {$count} {
+            dict set centers [$inst getName] [list [expr {$xs / $count}] [expr {$ys / $count}]]
+        }
+    }
+}
+foreach inst $placed {
+    if {![dict exists $centers [$inst getName]]} {
+        fail "no place found for [$inst getName]"
+    }
+    lassign [dict get $centers [$inst getName]] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# Choose the nearest net with a free load among candidates
+proc nearest_net {candidates center what} {
+    set best ""
+    set best_distance 0
+    foreach net $candidates {
+        if {[loads $net] >= $::max_fanout} {
+            continue
+        }
+        set iterm [driver $net]
+        if {$iterm eq ""} {
+            continue
+        }
+        set here [inst_center [$iterm getInst]]
+        foreach sink [$net getITerms] {
+            if {[$sink isInputSignal] && [distance [inst_center [$sink getInst]] $center] < [distance $here $center]} {
+                set here [inst_center [$sink getInst]]
+            }
+        }
+        set gap [distance $here $center]
+        if {$best eq "" || $gap < $best_distance} {
+            set best $net
+            set best_distance $gap
+        }
+    }
+    if {$best eq ""} {
+        fail "no $what net with a free load near $center"
+    }
+    return $best
+}
+
+# Clock, reset and scan enable from the nearest leaf of the register's branch
+set chain_links {}
+foreach {inst reset siblings} $new_registers {
+    set center [dict get $centers [$inst getName]]
+    set clock_nets [dict create]
+    set reset_nets [dict create]
+    set enable_nets [dict create]
+    set chain_flops {}
+    foreach base $siblings {
+        foreach sibling [dict get $registers $base] {
+            foreach {pin table} {CLK clock_nets RESET_B reset_nets SCE enable_nets} {
+                set net [[$sibling findITerm $pin] getNet]
+                if {$net ne "NULL"} {
+                    dict set $table [$net getName] $net
+                }
+            }
+            lappend chain_flops $sibling
+        }
+    }
+    set clock [nearest_net [dict values $clock_nets] $center "clock leaf"]
+    [$inst findITerm CLK] connect $clock
+    touch $clock
+    if {$reset eq "tie"} {
+        set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] "[$inst getName]_tie"]
+        set tie_net [odb::dbNet_create $block "[$inst getName]_tie"]
+        [$tie findITerm L_HI] connect $tie_net
+        [$inst findITerm RESET_B] connect $tie_net
+        $tie setLocation {*}$center
+        $tie setPlacementStatus PLACED
+        dict set centers [$tie getName] $center
+        lappend placed $tie
+    } else {
+        set reset_net [nearest_net [dict values $reset_nets] $center "reset"]
+        [$inst findITerm RESET_B] connect $reset_net
+        touch $reset_net
+    }
+    set enable [nearest_net [dict values $enable_nets] $center "scan enable"]
+    [$inst findITerm SCE] connect $enable
+    touch $enable
+
+    # Stitch into the chain ahead of the nearest flip-flop of the same clock
+    set next ""
+    foreach flop $chain_flops {
+        if {$next eq "" || [distance [inst_center $flop] $center] < [distance [inst_center $next] $center]} {
+            set next $flop
+        }
+    }
+    set next_scan [$next findITerm SCD]
+    set scan_net [$next_scan getNet]
+    $next_scan disconnect
+    [$inst findITerm SCD] connect $scan_net
+    $next_scan connect [[$inst findITerm Q] getNet]
+    touch $scan_net
+    lappend chain_links "[$inst getName] ahead of [$next getName]"
+}
+puts "ECO: stitched [join $chain_links {; }]"
+
+# Connect the supplies of the new cells
+global_connect
+foreach inst $placed {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            fail "supply pin [$inst getName]/[[$iterm getMTerm] getName] is open"
+        }
+    }
+}
+orfs_write_db $results/7_1_cones.odb
+
+# Legalize the new cells alone
+set locked {}
+foreach name $start_names {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set moved 0
+foreach inst $placed {
+    lassign [dict get $centers [$inst getName]] x y
+    lassign [$inst getLocation] px py
+    set moved [expr {max($moved, abs($px - $x) + abs($py - $y))}]
+}
+puts "ECO: [llength $placed] cells legalized, largest step [expr {$moved / 1000.0}] um"
+fill_restore
+global_connect
+check_placement -verbose
+orfs_write_db $results/7_2_place.odb
+
+# Route the touched nets again
+foreach net [dict values $touched_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "ECO: [dict size $touched_nets] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/7_3_congestion.rpt
+repair_antennas
+check_placement -verbose
+write_guides $results/7_3_route.guide
+orfs_write_db $results/7_3_grt.odb
+orfs_write_sdc $results/7_3_grt.sdc
+
+# Write what the ECO changed
+set out [open $results/7_changes.txt w]
+foreach inst $placed {
+    puts $out "added [$inst getName] [[$inst getMaster] getName]"
+}
+foreach name [concat $removed $::dropped_fillers] {
+    puts $out "removed $name"
+}
+foreach link $chain_links {
+    puts $out "stitched $link"
+}
+close $out
