@@ -378,6 +378,21 @@ only when no held weight belongs to that carrier. A weight accepted before
 a carrier's W starts is therefore used by it, and one accepted during it is
 held until it ends.
 
+Saturation report
+~~~~~~~~~~~~~~~~~
+
+From release 1.1 the weight unit reports a saturated bin to STATUS (see
+the interface's Saturation flags). In its last stage a result is clipped
+when bits 33 to 29 of the 34-bit sum of either part differ. The unit
+registers a pulse for the pass's carrier (``saturation_q``, two bits) on
+the free eq_clk, since a pulse held behind the closed clock gate of its
+pipeline would keep setting the flag after a clear. The pass control holds
+the carrier until both lanes and the weight unit have drained, so the
+carrier of the last result of a pass is still valid. The sticky flags
+(``saturated_q``) sit beside OVERRUN in the eq_clk half of the register
+crossing, which gains two clear bits (``cross_clear_q``, four bits, hclk,
+no reset, as the other request data). The equalized chips do not change.
+
 Output stage
 ~~~~~~~~~~~~
 
@@ -609,6 +624,74 @@ built after global placement by bisection of the flip-flops' positions.
 Its leaf groups lie wholly west of the spine, in it or east of it, so that
 no leaf net crosses the spine's edges where the buses turn into the
 channels.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds the saturation flags as a functional ECO on the routed
+database of release 1.0, which make still rebuilds from the frozen RTL and
+scripts. The RTL, model and testbench change is a patch in ``eco/`` that
+make applies to a copy under ``build/eco/src``. The ECO never places or
+routes the block anew.
+
+The patched RTL is synthesized with the release script. Six registers are
+new (``u_weight_unit.saturation_q[1:0]``, ``u_eq_regs.saturated_q[1:0]``
+and ``u_ahb_regs.cross_clear_q[3:2]``), and two change their next state
+(``u_eq_regs.cross_read_data_q[3:2]``, the STATUS read path). Their fan-in
+cones are copied from the patched netlist into a copy of the release 1.0
+database, back to register outputs and ports. Register names match in both,
+gate and net names do not. The counts from the patched synthesis are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Source
+   * - gates of the copied cones
+     - 282
+     - patched netlist, 250 of them the two 34-bit sums and their range
+       checks in the weight unit
+   * - scan flip-flops
+     - 6
+     - the new registers
+   * - tie cells
+     - 2
+     - the two clear registers, which have no reset, as in the flow
+   * - delay cells
+     - 2
+     - hold on the two new hwdata paths, one each, as hwdata[1] has
+   * - added, the ECO's goal
+     - 292
+     -
+   * - removed
+     - 6
+     - the old read path of STATUS bits 3:2
+   * - moved
+     - 0
+     - every cell of release 1.0 stays in place
+
+Each new cell is placed at the mean position of the cells that it connects
+to, and only the new cells are legalized, with every other cell locked.
+The fillers that no new cell covers keep their names and places. A new
+flip-flop is a scan flip-flop. Its clock pin joins the nearest leaf net of
+the branch that the patched netlist puts it on (the free eq_clk or hclk)
+that still has a free load under the kit's fanout limit of 8, so the tree
+gains no level and no buffer. Its reset and scan enable are taken the same
+way, and it is stitched into its clock's chain ahead of the nearest
+flip-flop of that clock. Every net whose pins changed is routed again by
+incremental global and detailed routing, and antennas are checked and
+repaired after each route.
+
+The repair times the routed ECO on the sign-off's own extraction of its
+DEF, which the flow's extraction does not match net by net (see the run
+record on extraction correlation). It keeps the capacitance margin of 5%,
+mends hold with a delay cell ahead of each endpoint that misses with the
+input ports 0.15 ns early, as in release 1.0, and holds the cells of
+release 1.0 in place. The sign-off configuration of release 1.1 keeps
+pins, pin order, outline, placement and clock tree frozen against release
+1.0, with the six removed gates and the six new clock sinks as its only
+exceptions, and holds cells added to 292 and cells moved to 0.
 
 RTL freeze
 ----------

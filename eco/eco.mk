@@ -56,7 +56,14 @@ $(ECO_RESULTS)/7_3_grt.odb: $(ECO_RESULTS)/7_0_start.odb $(ECO_BUILD)/cones.tcl 
 $(ECO_RESULTS)/7_4_route.odb: $(ECO_RESULTS)/7_3_grt.odb eco/route.tcl
 	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/route.tcl RUN_LOG_NAME_STEM=7_4_route
 
-$(ECO_RESULTS)/7_5_repair.odb: $(ECO_RESULTS)/7_4_route.odb eco/repair.tcl
+# Parasitics as the sign-off extracts them
+ECO_EXTRACT = env PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules $(OPENROAD) eco/extract.tcl
+
+$(ECO_RESULTS)/7_4_route.spef: $(ECO_RESULTS)/7_4_route.odb eco/extract.tcl
+	DEF_FILE=$(ECO_RESULTS)/7_4_route.def SPEF_FILE=$@ $(ECO_EXTRACT) > $(ECO_WORK)/logs/ihp-sg13g2/fde/base/7_4_extract.log 2>&1 \
+	    || { tail -5 $(ECO_WORK)/logs/ihp-sg13g2/fde/base/7_4_extract.log; exit 1; }
+
+$(ECO_RESULTS)/7_5_repair.odb: $(ECO_RESULTS)/7_4_route.odb $(ECO_RESULTS)/7_4_route.spef eco/repair.tcl
 	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/repair.tcl RUN_LOG_NAME_STEM=7_5_repair
 
 # Final layout of the ECO and the GDS merge, as for release 1.0

@@ -312,7 +312,7 @@ foreach {inst reset siblings} $new_registers {
     touch $clock
     if {$reset eq "tie"} {
         set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] "[$inst getName]_tie"]
-        set tie_net [odb::dbNet_create $block "[$inst getName]_tie"]
+        set tie_net [odb::dbNet_create $block "[$inst getName]_reset"]
         [$tie findITerm L_HI] connect $tie_net
         [$inst findITerm RESET_B] connect $tie_net
         $tie setLocation {*}$center

@@ -26,3 +26,4 @@ if {![design_is_routed]} {
 }
 orfs_write_db $results/7_4_route.odb
 orfs_write_sdc $results/7_4_route.sdc
+write_def $results/7_4_route.def

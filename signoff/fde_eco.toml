@@ -78,3 +78,26 @@ reason = "only STATUS bits 3:0 are writable, and NONSEQ and SEQ are treated alik
 name = ["*.u_macro/A_DOUT"]
 reason = "the kit's SRAM views give these pins a capacitance limit of 6.4e-14 pF, which no load meets; the SDC holds them to 0.064 pF, the end of their delay tables"
 
+
+# The release 1.0 layout, which the ECO changes
+[frozen]
+start = "build/flow/results/final.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    "u_ahb_regs.u_eq_regs._532_", "u_ahb_regs.u_eq_regs._533_", "u_ahb_regs.u_eq_regs._534_",
+    "u_ahb_regs.u_eq_regs._535_", "u_ahb_regs.u_eq_regs._536_", "u_ahb_regs.u_eq_regs._537_",
+    "u_weight_unit.saturation_q[0]$_DFF_PN0_", "u_weight_unit.saturation_q[1]$_DFF_PN0_",
+    "u_ahb_regs.u_eq_regs.saturated_q[0]$_DFF_PN0_", "u_ahb_regs.u_eq_regs.saturated_q[1]$_DFF_PN0_",
+    "u_ahb_regs.cross_clear_q[2]$_DFFE_PP_", "u_ahb_regs.cross_clear_q[3]$_DFFE_PP_"]
+reason = "release 1.1 is a functional ECO on the routed database of release 1.0. The six gates of the old STATUS read path of bits 2 and 3 are removed, and the six new registers are new clock tree sinks"
+
+# Goals of the ECO, from its plan: the patched synthesis gives 282 gates,
+# 6 registers and 2 tie cells, and each of the two new hwdata paths takes one
+# delay cell for hold, as hwdata[1] does in release 1.0
+[[goal]]
+figure = "cells_added"
+max = 292
+
+[[goal]]
+figure = "cells_moved"
+max = 0
