@@ -20,6 +20,9 @@ $(ECO_SRC)/applied: $(ECO_PATCH) $(RTL_FILES) $(wildcard tb/*.sv model/*.py test
 # Synthesis of the patched RTL, as for release 1.0
 eco-synth: $(ECO_BUILD)/synth/fde.v
 
+# The rules below stand only where the release build is the main one, since
+# the ECO's checks and equivalence run make with BUILD set to the ECO's folder
+ifneq ($(BUILD),$(ECO_BUILD))
 $(ECO_BUILD)/synth/fde.v: BUILD = $(ECO_BUILD)
 $(ECO_BUILD)/synth/fde.v: RTL_FILES = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
 $(ECO_BUILD)/synth/fde.v: $(ECO_SRC)/applied constraints/fde_func.sdc tools/synth.tcl
@@ -72,8 +75,13 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/7_5_repair.odb
 	cp $(ECO_RESULTS)/7_5_repair.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_RESULTS)/7_5_repair.sdc $(ECO_RESULTS)/5_route.sdc
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+# The final parasitics are extracted again as the sign-off extracts them,
+# for the views and the project's checks
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb eco/extract.tcl
 	$(ECO_FLOW) do-6_final.sdc do-6_report do-gds
+	DEF_FILE=$(ECO_RESULTS)/6_final.def SPEF_FILE=$(ECO_RESULTS)/6_final.spef $(ECO_EXTRACT) \
+	    > $(ECO_WORK)/logs/ihp-sg13g2/fde/base/6_extract.log 2>&1 \
+	    || { tail -5 $(ECO_WORK)/logs/ihp-sg13g2/fde/base/6_extract.log; exit 1; }
 
 .PHONY: eco
 eco: $(ECO_BUILD)/results/final.gds $(ECO_BUILD)/fde_final.png
@@ -89,3 +97,72 @@ $(ECO_BUILD)/results/final.gds: $(ECO_RESULTS)/6_final.gds
 $(ECO_BUILD)/fde_final.png: $(ECO_BUILD)/results/final.gds flow/route_image.tcl
 	LEFS="$(LEFS)" DEF_FILE=$(ECO_BUILD)/results/final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) flow/route_image.tcl
+
+# Views of release 1.1, as make views writes those of release 1.0
+ECO_VIEWS := $(ECO_BUILD)/views
+ECO_VIEW_RUN = $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl FDE_VIEWS=$(abspath $(ECO_VIEWS)) \
+    FDE_MODEL_SDC=$(abspath $(BUILD))/fde_model.sdc
+
+.PHONY: eco-views eco-checks eco-equivalence eco-signoff
+eco-views: $(addprefix $(ECO_VIEWS)/,$(VIEW_FILES))
+	@missing=0; for view in $(VIEW_FILES); do \
+	    test -s $(ECO_VIEWS)/$$view || { echo "views: FAIL, $(ECO_VIEWS)/$$view is missing or empty"; missing=1; }; \
+	done; \
+	if [ $$missing -ne 0 ]; then exit 1; fi; echo "views: all $(words $(VIEW_FILES)) views in $(ECO_VIEWS)"
+
+$(ECO_VIEWS)/fde_slow.lib $(ECO_VIEWS)/fde_slow.spef $(ECO_VIEWS)/fde.lef $(ECO_VIEWS)/fde_func.sdc $(ECO_VIEWS)/fde_shift.sdc &: \
+    $(ECO_RESULTS)/6_final.gds $(BUILD)/fde_model.sdc flow/views.tcl flow/parasitics.tcl $(FDE_SDC)
+	@mkdir -p $(ECO_VIEWS)
+	$(ECO_VIEW_RUN) CORNERS=slow RUN_LOG_NAME_STEM=views_slow
+
+$(ECO_VIEWS)/fde_fast.lib $(ECO_VIEWS)/fde_fast.spef &: $(ECO_RESULTS)/6_final.gds $(BUILD)/fde_model.sdc flow/views.tcl flow/parasitics.tcl
+	@mkdir -p $(ECO_VIEWS)
+	$(ECO_VIEW_RUN) CORNERS=fast RUN_LOG_NAME_STEM=views_fast
+
+$(ECO_VIEWS)/fde.gds: $(ECO_RESULTS)/6_final.gds
+	@mkdir -p $(ECO_VIEWS)
+	cp $< $@
+
+$(ECO_VIEWS)/fde.v: $(ECO_RESULTS)/6_final.gds
+	@mkdir -p $(ECO_VIEWS)
+	cp $(ECO_RESULTS)/6_final.v $@
+
+$(ECO_VIEWS)/stage_table.csv: $(ECO_BUILD)/results/final.gds scripts/stage_table.tcl scripts/load_layout.tcl $(FDE_SDC)
+	@mkdir -p $(ECO_VIEWS)
+	$(CHECK_ENV) SPEF_FILE=$(abspath $(ECO_BUILD))/results/final.spef OUT_DIR=$(abspath $(ECO_VIEWS)) \
+	    DEF_FILE=$(ECO_BUILD)/results/final.def $(CHECK_OPENROAD) scripts/stage_table.tcl \
+	    > $(ECO_VIEWS)/stage_table.log 2>&1 || { rm -f $@; tail -5 $(ECO_VIEWS)/stage_table.log; exit 1; }
+	rm -f $(ECO_VIEWS)/stage_table.log
+
+$(ECO_VIEWS)/fanout_report.txt: $(ECO_BUILD)/results/final.gds scripts/fanout_report.tcl flow/register_classes.tcl
+	@mkdir -p $(ECO_VIEWS)
+	$(CHECK_ENV) OUT_DIR=$(abspath $(ECO_VIEWS)) DEF_FILE=$(ECO_BUILD)/results/final.def $(CHECK_OPENROAD) \
+	    scripts/fanout_report.tcl > $(ECO_VIEWS)/fanout_report.log 2>&1 \
+	    || { rm -f $@; tail -5 $(ECO_VIEWS)/fanout_report.log; exit 1; }
+	rm -f $(ECO_VIEWS)/fanout_report.log
+
+# The project's checks on the ECO layout, with the patched RTL and testbench
+ECO_SIGNOFF_DIR := $(dir $(ECO_BUILD))signoff/fde_eco
+eco-checks:
+	$(MAKE) --no-print-directory -k checks BUILD=$(ECO_BUILD) CHECKS_DIR=$(ECO_BUILD)/checks \
+	    SYNTH_NETLIST=$(ECO_BUILD)/synth/fde.v PLACED_DEF=$(BUILD)/fde_place.def CTS_DEF= \
+	    ROUTED_DEF=$(ECO_BUILD)/results/final.def ROUTED_SPEF=$(ECO_BUILD)/results/final.spef \
+	    SCAN_REPORT= CURRENT_DIR=$(ECO_SIGNOFF_DIR)/ir SOURCE_DIR=$(ECO_SRC)
+
+# Equivalence of the ECO's final netlist with the patched RTL
+eco-equivalence:
+	$(MAKE) --no-print-directory equivalence BUILD=$(ECO_BUILD) RTL_FILES="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" \
+	    EQ_ODB=$(ECO_RESULTS)/6_final.odb
+
+# Release 1.0, then the ECO, its views, the whole sign-off run of release
+# 1.1, the project's checks on its layout and its equivalence with the
+# patched RTL. The checks run even when the sign-off run fails.
+eco-signoff:
+	$(MAKE) place gds views
+	$(MAKE) eco eco-views
+	status=0; \
+	signoff run signoff/fde_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF_DIR) || status=1; \
+	$(MAKE) -k eco-checks || status=1; \
+	$(MAKE) eco-equivalence || status=1; \
+	exit $$status
+endif

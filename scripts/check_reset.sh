@@ -8,6 +8,7 @@ kind=${1:?usage: check_reset.sh rtl | netlist FILE.v|FILE.def}
 : "${SIMULATOR:?SIMULATOR is not set}"
 : "${PDK_ROOT:?PDK_ROOT is not set}"
 work=${CHECKS_DIR:-build/checks}/reset/$kind
+sources=${SOURCE_DIR:-.}
 limit=${TIME_LIMIT:-1800}
 rm -rf "$work"
 mkdir -p "$work"
@@ -29,8 +30,8 @@ done
 # Design: the RTL, or a netlist, written from a DEF where needed
 case $kind in
 rtl)
-    design=(rtl/*.sv)
-    [[ -f ${design[0]} ]] || fail "no RTL in rtl/"
+    design=("$sources"/rtl/*.sv)
+    [[ -f ${design[0]} ]] || fail "no RTL in $sources/rtl/"
     ;;
 netlist)
     netlist=${2:?usage: check_reset.sh netlist FILE}
@@ -52,7 +53,7 @@ esac
 
 {
     echo "-DFUNCTIONAL"
-    printf '%s\n' "${models[@]}" "${design[@]}" tb/fde_reset_tb.sv
+    printf '%s\n' "${models[@]}" "${design[@]}" "$sources/tb/fde_reset_tb.sv"
 } > "$work/sources.f"
 
 # Simulate
