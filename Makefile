@@ -289,15 +289,26 @@ bench:
 # Continuous integration: model, bench and mutants, the flow to global
 # placement with its gate, equivalence of the placed netlist, the early
 # sign-off run and the floorplan and scan targets
-ci: model-test bench
+ci: model-test bench eco-bench
 	$(MAKE) place equivalence early check-floorplan
 
 # Every level from a clean build to GDS, the whole sign-off run and the
 # project's own checks, with the equivalence of the final netlist, which
 # stands in for the sign-off's comparison with the RTL, and its probes. The
-# checks run even when the sign-off run fails.
+# checks run even when the sign-off run fails. Release 1.1, the ECO on
+# release 1.0, runs beside it once release 1.0 is built, with its log in
+# build/eco-signoff.log.
+.PHONY: signoff-release
 signoff:
 	$(MAKE) place gds views
+	status=0; \
+	$(MAKE) eco-signoff > $(dir $(BUILD))eco-signoff.log 2>&1 & eco=$$!; \
+	$(MAKE) signoff-release || status=1; \
+	wait $$eco || status=1; \
+	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF) |check: |probe: |Verdict' $(dir $(BUILD))eco-signoff.log || true; \
+	exit $$status
+
+signoff-release:
 	status=0; \
 	signoff run signoff/fde.toml -j $(THREADS) --out $(dir $(BUILD))signoff/fde || status=1; \
 	$(MAKE) -k checks || status=1; \

@@ -8,7 +8,9 @@ case shows. Findings R1 to R11 come from that review. A second reading of
 the plan against the requirements found S1 to S3. Every fault was fixed in
 the specification, and no requirement was eased. Rows C1 to C11 are the
 changes that design and layout made to the plan later, each with the case
-that called for it.
+that called for it. Rows E1 to E9 come from the review of the release 1.1
+plan (the saturation flags and their ECO) and its interface change, made
+in the same way by a reviewer who had no part in that plan.
 
 The same review found the cycle arithmetic, the macro area against the
 outline at 53% utilization, the pin counts on each edge, the clock trunk
@@ -322,3 +324,90 @@ A test or run stays open until it has been run and has passed.
      - sign-off rtl on the final layout, make equivalence and make
        equivalence-probe
      - passed (runs/13-fanout-retimed.rst)
+   * - E1
+     - make signoff ran only release 1.0 and CI only its bench, so the
+       patched model's tests and testbench ran nowhere unless
+       make eco-signoff was typed, and no run of make signoff could sign
+       off release 1.1.
+     - serious
+     - make signoff also runs make eco-signoff, and CI applies the patch
+       and runs the patched model tests and the release 1.1 bench.
+     - make signoff on a clean checkout, and CI
+     - open until the release 1.1 runs
+   * - E2
+     - With w00 = w11 = 32,767 and chips of 2,000 on the even samples of
+       antenna 0, the weighting pass gives 31,998 in bins 0 and 128, which
+       fits, and the first inverse pass adds them to 63,996, which
+       saturates. No flag is set, although the interface said that a set
+       flag means the weights are too large.
+     - moderate
+     - The interface says that only the weighting pass is watched, and
+       gives this case. Watching the lanes' inverse passes would be a
+       larger change than this ECO.
+     - the interface's Saturation flags
+     - closed (documented)
+   * - E3
+     - A clear that meets a weighting pass which saturates only its first
+       results ends set or clear depending on where the crossing acts,
+       which the interface neither predicted nor left free, and firmware
+       had no rule for when the flag shows only the new weights.
+     - moderate
+     - The interface gives the window of a block's weighting pass, leaves
+       the outcome of such a clear free, and tells you to trust the flag
+       once BLOCKS shows two more blocks of the carrier after the clear.
+     - the interface's Saturation flags and Where requests meet
+     - closed (documented)
+   * - E4
+     - No test exercised the flag at the rounding boundary, so a range
+       check without the rounding offset, on bits 33 to 30, or without the
+       imaginary part would pass the testbench.
+     - moderate
+     - Blocks at the boundary: DC chips of 1,285 with w00 = 26,112 give
+       p = 2^29 - 2^13, which rounds to 32,768 and must set the flag, and
+       w00 = 26,111 must not, on the real and the imaginary part and
+       through both streams.
+     - the patched testbench's saturation test
+     - open
+   * - E5
+     - The plan said that bits 33 to 29 of the sum are checked without
+       saying that the sum includes the rounding offset. For
+       p = 2^29 - 2^13 those bits of p are zero, yet the result clips.
+     - minor
+     - The specification says that the sum includes the offset of 2^13.
+     - the specification's Saturation report
+     - closed (documented)
+   * - E6
+     - The interface called the result written to the lane memory that of
+       an odd bin. Position 1 of a word holds bin 128, which is even.
+     - minor
+     - The interface speaks of the odd and even position of a word pair.
+     - the interface's Saturation flags
+     - closed (documented)
+   * - E7
+     - The plan put the pulse register on the free clock so that a closed
+       clock gate could not hold a pulse high. The gate closes only once
+       the weight unit has drained, when the pulse is already low, so the
+       hazard cannot occur.
+     - minor
+     - The reason is dropped from the plan and the RTL. The free clock
+       stays, which costs nothing.
+     - the specification's Saturation report
+     - closed (documented)
+   * - E8
+     - The ID register keeps its value, so firmware cannot tell release
+       1.1 from release 1.0, where STATUS bits 3:2 read zero and would be
+       taken as no saturation.
+     - minor
+     - None in this ECO, which changes one function. The specification
+       says so.
+     - the specification's Release 1.1 ECO
+     - closed (documented, not fixed)
+   * - E9
+     - The ECO copies the two 34-bit sums of the weight unit (250 gates)
+       although release 1.0 computes the same range checks, which adds a
+       load to each of 132 product bits and their switching power.
+     - minor
+     - None. No tool maps new logic onto existing nets, and a hand-made
+       map needs a proof for each net. The plan gives the cost.
+     - the sign-off's power and slack on the ECO layout
+     - open until the release 1.1 runs

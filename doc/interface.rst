@@ -479,9 +479,15 @@ formats). The equalized chips are exactly those of release 1.0, saturation
 included, and the flags only report it. When a flag is set, scale that
 carrier's weights down and write 1 to the bit.
 
+Only the weighting pass is watched. With weights of a gain above one, the
+inverse transform can still saturate where the weighting pass did not (for
+example, two bins of 31,998 that the first inverse pass adds), and no flag
+reports that.
+
 The weight unit forms one stream of one bin a cycle in its last stage, the
-cycle in which the result is written to the lane memory (an odd bin) or
-held for that write (an even bin). If the result of cycle T saturates, the
+cycle in which the result is written to the lane memory (the odd position
+of a word pair) or held for that write (the even position). If the result
+of cycle T saturates, the
 weight unit registers a pulse for the pass's carrier at the end of T, and
 the STATUS bit is set at the end of T + 1, so it reads 1 from cycle T + 2
 on. The weighting pass ends more than a thousand cycles before the block's
@@ -493,6 +499,15 @@ which the crossing acts on the write, together with any OVERRUN bit written
 as 1. A write of 0 leaves the bit as it is. If a saturation pulse reaches
 the bit in that same cycle, the saturation wins and the bit stays set. A
 pulse one cycle later sets the bit again.
+
+A block's weighting pass runs from about 1,210 to 1,730 cycles after the
+block starts, which is a few cycles after its 192nd new chip when the
+sequencer is idle, and later when a block of the other carrier runs first.
+Whether a write of 1 that meets a saturating weighting pass of that carrier
+leaves the bit set is free. After you rescale a carrier's weights and clear
+its flag, trust the flag once BLOCKS, read after the clear, shows two more
+blocks of that carrier, because the block that was running at the clear
+may still be weighted with the old weights.
 
 A read returns STATUS as it stands in the eq_clk cycle in which the crossing
 acts on the read, which comes a few cycles of each clock after the address
@@ -717,6 +732,10 @@ Where requests meet
    * - saturation pulse and a write of 1 to the same STATUS bit in the same
        cycle
      - The saturation wins and the bit stays set.
+   * - a write of 1 to a SATURATED bit while a weighting pass of that
+       carrier saturates
+     - Whether the bit ends set is free. It is set by any pulse after the
+       cycle in which the crossing acts on the write.
    * - register read and an update of that register
      - Whether the read returns the value before or after the update is
        free.

@@ -383,12 +383,13 @@ Saturation report
 
 From release 1.1 the weight unit reports a saturated bin to STATUS (see
 the interface's Saturation flags). In its last stage a result is clipped
-when bits 33 to 29 of the 34-bit sum of either part differ. The unit
-registers a pulse for the pass's carrier (``saturation_q``, two bits) on
-the free eq_clk, since a pulse held behind the closed clock gate of its
-pipeline would keep setting the flag after a clear. The pass control holds
-the carrier until both lanes and the weight unit have drained, so the
-carrier of the last result of a pass is still valid. The sticky flags
+when bits 33 to 29 of the 34-bit sum of either part differ. The sum
+includes the rounding offset of 2^13, which the first multiplier adds, so
+p = 2^29 - 2^13 is flagged, since it rounds to 32,768. The unit registers a
+pulse for the pass's carrier (``saturation_q``, two bits) on the free
+eq_clk. The pass control holds the carrier until both lanes and the weight
+unit have drained, so the carrier of the last result of a pass is still
+valid. The inverse passes are not watched. The sticky flags
 (``saturated_q``) sit beside OVERRUN in the eq_clk half of the register
 crossing, which gains two clear bits (``cross_clear_q``, four bits, hclk,
 no reset, as the other request data). The equalized chips do not change.
@@ -658,11 +659,15 @@ gate and net names do not. The counts from the patched synthesis are:
    * - tie cells
      - 2
      - the two clear registers, which have no reset, as in the flow
-   * - delay cells
+   * - input buffers
      - 2
-     - hold on the two new hwdata paths, one each, as hwdata[1] has
+     - hwdata[3:2], which release 1.0 leaves unread, as the flow buffers
+       every input port
+   * - delay cells
+     - at most 2
+     - hold on the two new hwdata paths, one each at most, as hwdata[1] has
    * - added, the ECO's goal
-     - 292
+     - at most 294
      -
    * - removed
      - 6
@@ -671,8 +676,19 @@ gate and net names do not. The counts from the patched synthesis are:
      - 0
      - every cell of release 1.0 stays in place
 
+The copy rebuilds the two sums of the weight unit's last stage from the
+132 stage-M product bits, although release 1.0 computes the same range
+checks as the select of its saturation. No tool maps the new logic onto
+existing nets, and a hand-made map would need a proof for each net, so the
+ECO copies the cones whole. This costs 250 cells, one more load on each
+product bit, and their switching during the weighting pass.
+
 Each new cell is placed at the mean position of the cells that it connects
 to, and only the new cells are legalized, with every other cell locked.
+Each new flip-flop is then moved among the sinks of the clock leaf that it
+joins, so the leaf's wire barely grows. Placed at the mean of its logic,
+the first copy of ``saturated_q[0]`` lay 190 um from its leaf and took the
+leaf's clock slew to 198 ps against the limit of 150.
 The fillers that no new cell covers keep their names and places. A new
 flip-flop is a scan flip-flop. Its clock pin joins the nearest leaf net of
 the branch that the patched netlist puts it on (the free eq_clk or hclk)
@@ -691,7 +707,11 @@ input ports 0.15 ns early, as in release 1.0, and holds the cells of
 release 1.0 in place. The sign-off configuration of release 1.1 keeps
 pins, pin order, outline, placement and clock tree frozen against release
 1.0, with the six removed gates and the six new clock sinks as its only
-exceptions, and holds cells added to 292 and cells moved to 0.
+exceptions, and holds cells added to 294 and cells moved to 0.
+
+The ID register keeps its value, so firmware cannot tell release 1.1 from
+release 1.0 by reading the block. On release 1.0 bits 3:2 of STATUS read
+zero, which release 1.1 firmware would take as no saturation.
 
 RTL freeze
 ----------

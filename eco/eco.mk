@@ -5,7 +5,7 @@ ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCH := eco/status_saturation.patch
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(notdir $(RTL_FILES)))
 
-.PHONY: eco-sources eco-synth
+.PHONY: eco-sources eco-synth eco-bench
 
 # Patched copy of the RTL, the testbench, the model and the test cases
 eco-sources: $(ECO_SRC)/applied
@@ -16,6 +16,11 @@ $(ECO_SRC)/applied: $(ECO_PATCH) $(RTL_FILES) $(wildcard tb/*.sv model/*.py test
 	cp -r rtl tb model tests $(ECO_SRC)/
 	patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $(ECO_PATCH)
 	touch $@
+
+# The patched model's tests and the release 1.1 testbench, for CI
+eco-bench: $(ECO_SRC)/applied
+	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider $(ECO_SRC)/model
+	signoff run signoff/fde_eco.toml --only lock,design,bench --out $(dir $(ECO_BUILD))signoff-eco-bench
 
 # Synthesis of the patched RTL, as for release 1.0
 eco-synth: $(ECO_BUILD)/synth/fde.v

@@ -138,6 +138,9 @@ proc reference_net {reference} {
             return $net
         }
         port {
+            if {[dict exists $::port_nets $value]} {
+                return [dict get $::port_nets $value]
+            }
             set bterm [$::block findBTerm $value]
             if {$bterm eq "NULL"} {
                 fail "no port $value"
@@ -147,7 +150,26 @@ proc reference_net {reference} {
                 set net [odb::dbNet_create $::block $value]
                 $bterm connect $net
             }
-            return $net
+
+            # Load a port only through its input buffer, as the flow does
+            foreach iterm [$net getITerms] {
+                if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                    set out [[[$iterm getInst] findITerm X] getNet]
+                    dict set ::port_nets $value $out
+                    return $out
+                }
+            }
+            set number [expr {[dict size $::port_nets] + 1}]
+            set buffer [odb::dbInst_create $::block [$::db findMaster sg13g2_buf_1] "eco_input_$number"]
+            set out [odb::dbNet_create $::block "eco_input_net_$number"]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $out
+            set box [$bterm getBBox]
+            dict set ::port_centers [$buffer getName] [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+                [expr {([$box yMin] + [$box yMax]) / 2}]]
+            lappend ::port_buffers $buffer
+            dict set ::port_nets $value $out
+            return $out
         }
         default {
             fail "reference $reference is not handled"
@@ -156,6 +178,9 @@ proc reference_net {reference} {
 }
 
 # Connect the copied gates
+set port_nets [dict create]
+set port_centers [dict create]
+set port_buffers {}
 foreach entry $eco_cells inst $new_insts {
     foreach {pin reference} [concat {*}[lindex $entry 2]] {
         set net [reference_net $reference]
@@ -222,41 +247,37 @@ foreach name $start_names {
         dict set centers $name [inst_center $inst]
     }
 }
-set placed [concat [lmap {inst reset siblings} $new_registers {set inst}] $new_insts]
-for {set pass 0} {$pass < 30} {incr pass} {
-    foreach inst $placed {
-        set xs 0
-        set ys 0
-        set count 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            set pin [[$iterm getMTerm] getName]
-            if {$net eq "NULL" || $pin in {CLK RESET_B SCE SCD} || [llength [$net getITerms]] > 16} {
-                continue
-            }
-            foreach other [$net getITerms] {
-                set other_name [[$other getInst] getName]
-                if {$other_name ne [$inst getName] && [dict exists $centers $other_name]} {
-                    lassign [dict get $centers $other_name] x y
-                    incr xs $x
-                    incr ys $y
-                    incr count
+set centers [dict merge $centers $port_centers]
+proc spread {cells} {
+    for {set pass 0} {$pass < 30} {incr pass} {
+        foreach inst $cells {
+            set xs 0
+            set ys 0
+            set count 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                set pin [[$iterm getMTerm] getName]
+                if {$net eq "NULL" || $pin in {CLK RESET_B SCE SCD} || [llength [$net getITerms]] > 16} {
+                    continue
+                }
+                foreach other [$net getITerms] {
+                    set other_name [[$other getInst] getName]
+                    if {$other_name ne [$inst getName] && [dict exists $::centers $other_name]} {
+                        lassign [dict get $::centers $other_name] x y
+                        incr xs $x
+                        incr ys $y
+                        incr count
+                    }
                 }
             }
-        }
-        if {$count} {
-            dict set centers [$inst getName] [list [expr {$xs / $count}] [expr {$ys / $count}]]
+            if {$count} {
+                dict set ::centers [$inst getName] [list [expr {$xs / $count}] [expr {$ys / $count}]]
+            }
         }
     }
 }
-foreach inst $placed {
-    if {![dict exists $centers [$inst getName]]} {
-        fail "no place found for [$inst getName]"
-    }
-    lassign [dict get $centers [$inst getName]] x y
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-}
+set new_flops [lmap {inst reset siblings} $new_registers {set inst}]
+spread [concat $new_flops $new_insts]
 
 # Choose the nearest net with a free load among candidates
 proc nearest_net {candidates center what} {
@@ -288,17 +309,136 @@ proc nearest_net {candidates center what} {
     return $best
 }
 
+# Find the free site nearest a point, in rows of the start's cells
+# Left to the legalizer, two registers aimed at one crowded spot ended 180
+# and 200 um from their leaves.
+set row_spans [dict create]
+set row_ys {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict set row_spans [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient] {}]
+    lappend row_ys [$box yMin]
+    set row_height [expr {[$box yMax] - [$box yMin]}]
+}
+set row_ys [lsort -integer $row_ys]
+set first_row [lindex $row_ys 0]
+proc occupy {x_min y_min x_max y_max} {
+    set first [expr {max(0, ($y_min - $::first_row + $::row_height - 1) / $::row_height)}]
+    for {set y [expr {$::first_row + $first * $::row_height}]} {$y < $y_max} {incr y $::row_height} {
+        if {[dict exists $::row_spans $y]} {
+            set row [dict get $::row_spans $y]
+            dict set ::row_spans $y [lreplace $row 4 4 [concat [lindex $row 4] [list [list $x_min $x_max]]]]
+        }
+    }
+}
+set new_names [dict create]
+foreach cell [concat $new_flops $new_insts $port_buffers] {
+    dict set new_names [$cell getName] 1
+}
+foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && ![dict exists $new_names [$inst getName]]} {
+        set box [$inst getBBox]
+        occupy [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        set box [$blockage getBBox]
+        occupy [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+}
+proc free_spot {x y width} {
+    set best {}
+    set best_distance 0
+    dict for {row_y row} $::row_spans {
+        if {$best ne {} && abs($row_y - $y) > $best_distance} {
+            continue
+        }
+        lassign $row row_start row_end site orient spans
+        set start $row_start
+        foreach span [lsort -integer -index 0 [concat $spans [list [list $row_end $row_end]]]] {
+            lassign $span span_start span_end
+            if {$span_start - $start >= $width} {
+                set place [expr {min(max($x - $width / 2, $start), $span_start - $width)}]
+                set place [expr {$row_start + (($place - $row_start + $site - 1) / $site) * $site}]
+                if {$place + $width <= $span_start} {
+                    set gap [expr {abs($place + $width / 2 - $x) + abs($row_y - $y)}]
+                    if {$best eq {} || $gap < $best_distance} {
+                        set best [list $place $row_y $orient]
+                        set best_distance $gap
+                    }
+                }
+            }
+            set start [expr {max($start, $span_end)}]
+        }
+    }
+    if {$best eq {}} {
+        fail "no free site near $x $y"
+    }
+    lassign $best place row_y
+    occupy $place $row_y [expr {$place + $width}] [expr {$row_y + 1}]
+    return $best
+}
+
+# Move each new register among the sinks of the nearest leaf of its branch
+# A register left where its logic pulls it lay 190 um from its leaf, and
+# the added wire took the leaf's clock slew to 198 ps against 150.
+set clock_of [dict create]
+foreach {inst reset siblings} $new_registers {
+    set clock_nets [dict create]
+    foreach base $siblings {
+        foreach sibling [dict get $registers $base] {
+            set net [[$sibling findITerm CLK] getNet]
+            if {$net ne "NULL"} {
+                dict set clock_nets [$net getName] $net
+            }
+        }
+    }
+    set clock [nearest_net [dict values $clock_nets] [dict get $centers [$inst getName]] "clock leaf"]
+    set xs 0
+    set ys 0
+    set count 0
+    foreach sink [$clock getITerms] {
+        if {[$sink isInputSignal]} {
+            lassign [inst_center [$sink getInst]] x y
+            incr xs $x
+            incr ys $y
+            incr count
+        }
+    }
+    set spot [free_spot [expr {$xs / $count}] [expr {$ys / $count}] [[$inst getMaster] getWidth]]
+    lassign $spot x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus LOCKED
+    dict set centers [$inst getName] [inst_center $inst]
+    [$inst findITerm CLK] connect $clock
+    touch $clock
+    dict set clock_of [$inst getName] $clock
+}
+
+# Place the gates again around the registers
+spread $new_insts
+set placed [concat $new_flops $new_insts $port_buffers]
+foreach inst [concat $new_insts $port_buffers] {
+    if {![dict exists $centers [$inst getName]]} {
+        fail "no place found for [$inst getName]"
+    }
+    lassign [dict get $centers [$inst getName]] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
 # Clock, reset and scan enable from the nearest leaf of the register's branch
 set chain_links {}
 foreach {inst reset siblings} $new_registers {
     set center [dict get $centers [$inst getName]]
-    set clock_nets [dict create]
     set reset_nets [dict create]
     set enable_nets [dict create]
     set chain_flops {}
     foreach base $siblings {
         foreach sibling [dict get $registers $base] {
-            foreach {pin table} {CLK clock_nets RESET_B reset_nets SCE enable_nets} {
+            foreach {pin table} {RESET_B reset_nets SCE enable_nets} {
                 set net [[$sibling findITerm $pin] getNet]
                 if {$net ne "NULL"} {
                     dict set $table [$net getName] $net
@@ -307,9 +447,6 @@ foreach {inst reset siblings} $new_registers {
             lappend chain_flops $sibling
         }
     }
-    set clock [nearest_net [dict values $clock_nets] $center "clock leaf"]
-    [$inst findITerm CLK] connect $clock
-    touch $clock
     if {$reset eq "tie"} {
         set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] "[$inst getName]_tie"]
         set tie_net [odb::dbNet_create $block "[$inst getName]_reset"]
@@ -366,7 +503,7 @@ foreach name $start_names {
     }
 }
 detailed_placement
-foreach inst $locked {
+foreach inst [concat $locked $new_flops] {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose

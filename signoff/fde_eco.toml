@@ -91,12 +91,13 @@ except = [
     "u_ahb_regs.cross_clear_q[2]$_DFFE_PP_", "u_ahb_regs.cross_clear_q[3]$_DFFE_PP_"]
 reason = "release 1.1 is a functional ECO on the routed database of release 1.0. The six gates of the old STATUS read path of bits 2 and 3 are removed, and the six new registers are new clock tree sinks"
 
-# Goals of the ECO, from its plan: the patched synthesis gives 282 gates,
-# 6 registers and 2 tie cells, and each of the two new hwdata paths takes one
-# delay cell for hold, as hwdata[1] does in release 1.0
+# Goals of the ECO, from its plan: the patched synthesis gives 282 gates and
+# 6 registers, the two clear registers take a tie cell each and the two new
+# hwdata ports an input buffer each, as in the flow, and each of those two
+# paths may take one delay cell for hold
 [[goal]]
 figure = "cells_added"
-max = 292
+max = 294
 
 [[goal]]
 figure = "cells_moved"
