@@ -99,9 +99,11 @@ $(ECO_BUILD)/results/final.gds: $(ECO_RESULTS)/6_final.gds
 	cp $(ECO_RESULTS)/7_changes.txt $(ECO_BUILD)/results/changes.txt
 	cp $< $@
 
-$(ECO_BUILD)/fde_final.png: $(ECO_BUILD)/results/final.gds flow/route_image.tcl
+$(ECO_BUILD)/fde_final.png: $(ECO_BUILD)/results/final.gds flow/route_image.tcl eco/eco_image.tcl
 	LEFS="$(LEFS)" DEF_FILE=$(ECO_BUILD)/results/final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) flow/route_image.tcl
+	LEFS="$(LEFS)" DEF_FILE=$(ECO_BUILD)/results/final.def CHANGES_FILE=$(ECO_BUILD)/results/changes.txt \
+	    IMAGE=$(ECO_BUILD)/fde_eco_cells.png QT_QPA_PLATFORM=offscreen $(OPENROAD) eco/eco_image.tcl
 
 # Views of release 1.1, as make views writes those of release 1.0
 ECO_VIEWS := $(ECO_BUILD)/views

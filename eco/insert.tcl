@@ -347,7 +347,7 @@ foreach blockage [$block getBlockages] {
         occupy [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     }
 }
-proc free_spot {x y width} {
+proc free_spot {x y width {reserve 1}} {
     set best {}
     set best_distance 0
     dict for {row_y row} $::row_spans {
@@ -376,7 +376,9 @@ proc free_spot {x y width} {
         fail "no free site near $x $y"
     }
     lassign $best place row_y
-    occupy $place $row_y [expr {$place + $width}] [expr {$row_y + 1}]
+    if {$reserve} {
+        occupy $place $row_y [expr {$place + $width}] [expr {$row_y + 1}]
+    }
     return $best
 }
 
@@ -394,19 +396,43 @@ foreach {inst reset siblings} $new_registers {
             }
         }
     }
-    set clock [nearest_net [dict values $clock_nets] [dict get $centers [$inst getName]] "clock leaf"]
-    set xs 0
-    set ys 0
-    set count 0
-    foreach sink [$clock getITerms] {
-        if {[$sink isInputSignal]} {
-            lassign [inst_center [$sink getInst]] x y
-            incr xs $x
-            incr ys $y
-            incr count
+    # Take, of the six nearest leaves, the one that the register loads least
+    # from the free site nearest its sinks, a sink counting as 15 um of wire
+    set center [dict get $centers [$inst getName]]
+    set width [[$inst getMaster] getWidth]
+    set leaves [lsort -integer -index 1 [lmap net [dict values $clock_nets] {
+        if {[loads $net] >= $max_fanout || [driver $net] eq ""} continue
+        list $net [distance [inst_center [[driver $net] getInst]] $center]
+    }]]
+    set best ""
+    foreach leaf [lrange $leaves 0 5] {
+        set net [lindex $leaf 0]
+        set xs 0
+        set ys 0
+        set count 0
+        set pins [list [inst_center [[driver $net] getInst]]]
+        foreach sink [$net getITerms] {
+            if {[$sink isInputSignal]} {
+                lassign [inst_center [$sink getInst]] x y
+                lappend pins [list $x $y]
+                incr xs $x
+                incr ys $y
+                incr count
+            }
+        }
+        set spot [free_spot [expr {$xs / $count}] [expr {$ys / $count}] $width 0]
+        set here [list [expr {[lindex $spot 0] + $width / 2}] [lindex $spot 1]]
+        set wire [tcl::mathfunc::min {*}[lmap pin $pins {distance $pin $here}]]
+        set cost [expr {$wire + [distance $here $center] / 10 + 15000 * [loads $net]}]
+        if {$best eq "" || $cost < [lindex $best 2]} {
+            set best [list $net $spot $cost]
         }
     }
-    set spot [free_spot [expr {$xs / $count}] [expr {$ys / $count}] [[$inst getMaster] getWidth]]
+    if {$best eq ""} {
+        fail "no clock leaf with a free load for [$inst getName]"
+    }
+    lassign $best clock spot
+    set spot [free_spot [lindex $spot 0] [lindex $spot 1] $width]
     lassign $spot x y orient
     $inst setOrient $orient
     $inst setLocation $x $y
