@@ -41,7 +41,7 @@ lane, the weight unit's pipeline and the output stage while they are idle.
 Balance the modem's tree against the insertion delay that the Liberty views
 carry as their clock tree path arcs (min_clock_tree_path and
 max_clock_tree_path on each clock pin). At an input transition of 0.0186 ns
-on the clock pin, rising edge, release 1.0:
+on the clock pin, rising edge, release 1.1:
 
 .. list-table::
    :header-rows: 1
@@ -52,20 +52,31 @@ on the clock pin, rising edge, release 1.0:
      - Fast corner (ns), min to max
      - Also measured
    * - eq_clk
-     - 1.669 to 1.983
-     - 0.723 to 0.837
-     - slow corner with the 5% late derate: latest arrival 2.127 ns,
-       earliest 1.797 ns (an SRAM clock pin), skew 0.330 ns
-       (``make checks``, clock report)
+     - 1.749 to 2.009
+     - 0.803 to 0.918
+     - slow corner with the 5% late derate: see the release notes for the
+       clock report's latest arrival and skew
    * - hclk
-     - 0.093 to 0.164
-     - 0.046 to 0.076
-     - 52 flip-flops in the south strip
+     - 0.105 to 0.170
+     - 0.054 to 0.082
+     - 54 flip-flops in the south strip
 
 The arcs grow with the transition at the pin (eq_clk at the slow corner,
-max: 2.028 ns at 0.0966 ns and 2.064 ns at 0.174 ns); the tables run from
-0 to 2.5 ns. The figures come from the views of the release layout, each
-corner written in a session with that corner alone.
+max: 2.055 ns at 0.0966 ns and 2.090 ns at 0.174 ns); the tables run from
+0 to 2.5 ns. The figures come from the views of the release 1.1 layout,
+each corner written in a session with that corner alone.
+
+Release 1.1's views are timed on the final layout extracted as the sign-off
+extracts it, with the technology LEF's cut resistances. Release 1.0's views
+were timed on the flow's own extraction, whose cut layers carry a tenth of
+that resistance, and so give less insertion delay: eq_clk 1.669 to 1.983 ns
+at the slow corner and 0.723 to 0.837 ns at the fast one, hclk 0.093 to
+0.164 ns and 0.046 to 0.076 ns. Release 1.0's layout, extracted as the
+sign-off extracts it, gives eq_clk 1.752 to 2.010 ns and 0.803 to
+0.918 ns, and hclk 0.100 to 0.169 ns and 0.053 to 0.082 ns, so the ECO
+itself moves the arcs by at most 0.005 ns. If you balanced the modem's tree
+against release 1.0's views, take the release 1.1 figures, which are up to
+0.08 ns later at the fast corner.
 
 Resets
 ------
@@ -199,8 +210,10 @@ has no memory BIST of its own.
 Hand-off views
 --------------
 
-``make views`` runs the flow from a clean checkout and writes every view into
-``build/views/``.
+``make views`` runs the flow from a clean checkout and writes every view of
+release 1.0 into ``build/views/``. ``make eco eco-views`` then makes
+release 1.1 from it and writes the same eleven views of release 1.1 into
+``build/eco/views/``.
 
 .. list-table::
    :header-rows: 1
@@ -223,7 +236,14 @@ Hand-off views
      - the final netlist with scan chains, clock tree and repair buffers
    * - parasitics
      - fde_slow.spef, fde_fast.spef
-     - extracted from the final layout, one file a corner
+     - extracted from the final layout, one file a corner. Each file holds
+       the nominal extraction and carries its corner in the capacitance
+       unit (``*C_UNIT 1.12 PF`` slow, ``*C_UNIT 0.88 PF`` fast), with
+       resistance at nominal (``*R_UNIT 1 OHM``), as the sign-off's own
+       corner files do. A timer that ignores the unit reads nominal
+       capacitance, so check that yours applies it. Release 1.1's files are
+       extracted as the sign-off extracts, and release 1.0's with the
+       flow's cut resistances, a tenth of the LEF's
    * - constraints
      - fde_func.sdc, fde_shift.sdc
      - one file a mode, with clocks, port delays, drivers and loads
@@ -247,26 +267,37 @@ Scan
 Every flip-flop is a scan flip-flop. The block has eight chains: chains 0
 to 6 hold the eq_clk flip-flops and chain 7 the hclk flip-flops, so no
 chain crosses a clock domain. Chain n runs from scan_in[n] to scan_out[n].
-In the release layout:
+In the two releases:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 20 20 30 30
 
    * - Chains
      - Clock
-     - Flip-flops in each
+     - Release 1.0
+     - Release 1.1
    * - 0, 2, 4, 6
      - eq_clk
      - 543
-   * - 1, 3, 5
+     - 543
+   * - 1, 5
      - eq_clk
      - 544
+     - 544
+   * - 3
+     - eq_clk
+     - 544
+     - 548
    * - 7
      - hclk
      - 52
+     - 54
 
-A full load therefore takes 544 shift cycles. The scan shift simulation of
+The ECO of release 1.1 stitched each new flip-flop into the chain of its
+clock nearest to it, so the four new eq_clk flip-flops joined chain 3. A
+full load therefore takes 548 shift cycles in release 1.1 (544 in release
+1.0). The scan shift simulation of
 ``make checks`` shifts a pattern through every chain of the final layout.
 
 .. list-table::

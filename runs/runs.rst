@@ -165,6 +165,22 @@ table give the paths and the figures behind each change.
      - 0
      - 0
      - 1,580,735
+   * - 16-eco-status-saturation (first ECO, sign-off)
+     - release 1.1 ECO, whole sign-off run, clocks and electrical failed
+     - +0.946
+     - 0
+     - +0.125
+     - 0
+     - 0
+     - 
+   * - 16-eco-status-saturation (fixed ECO, sign-off)
+     - release 1.1 ECO, frozen, electrical, slack and clocks passed
+     - +0.946
+     - 0
+     - +0.125
+     - 0
+     - 0
+     - 
 
 The sign-off timing of the layout of record 08 (slack, electrical and clocks) read
 +0.962 ns of setup slack and +0.124 ns of hold slack, with all three groups
