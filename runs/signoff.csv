@@ -17,3 +17,21 @@ fde,setup_slack_ns,0.946084
 fde,synth_cells,35603
 fde,timed_endpoints,16790
 fde,wire_length_um,2.51195e+06
+fde_eco,bench_block_cycles,2823
+fde_eco,bench_contended_latency_cycles,5661
+fde_eco,bench_latency_cycles,2834
+fde_eco,bench_line_rate_block_cycles,2894
+fde_eco,bench_line_rate_dropped_blocks,0
+fde_eco,cell_area_um2,610567
+fde_eco,core_area_um2,2.89246e+06
+fde_eco,die_area_um2,2.95109e+06
+fde_eco,excepted_endpoints,296
+fde_eco,exceptions,16
+fde_eco,hold_slack_ns,0.124884
+fde_eco,max_delays_ns,48.695
+fde_eco,period_ns,8.695
+fde_eco,power_mw,39.9158
+fde_eco,setup_slack_ns,0.946081
+fde_eco,synth_cells,35570
+fde_eco,timed_endpoints,16818
+fde_eco,wire_length_um,2.52594e+06
