@@ -333,7 +333,7 @@ A test or run stays open until it has been run and has passed.
      - make signoff also runs make eco-signoff, and CI applies the patch
        and runs the patched model tests and the release 1.1 bench.
      - make signoff on a clean checkout, and CI
-     - open until the release 1.1 runs
+     - passed (runs/17-release-1.1.rst; CI on a clean clone)
    * - E2
      - With w00 = w11 = 32,767 and chips of 2,000 on the even samples of
        antenna 0, the weighting pass gives 31,998 in bins 0 and 128, which
@@ -366,8 +366,10 @@ A test or run stays open until it has been run and has passed.
        p = 2^29 - 2^13, which rounds to 32,768 and must set the flag, and
        w00 = 26,111 must not, on the real and the imaginary part and
        through both streams.
-     - the patched testbench's saturation test
-     - open
+     - the patched testbench's rounding-edge blocks in the registers run;
+       hand-made RTL copies without the offset, on bits 33 to 30 and on the
+       real part alone each fail them
+     - passed (release 1.1 bench)
    * - E5
      - The plan said that bits 33 to 29 of the sum are checked without
        saying that the sum includes the rounding offset. For
@@ -410,4 +412,5 @@ A test or run stays open until it has been run and has passed.
      - None. No tool maps new logic onto existing nets, and a hand-made
        map needs a proof for each net. The plan gives the cost.
      - the sign-off's power and slack on the ECO layout
-     - open until the release 1.1 runs
+     - passed (runs/17-release-1.1.rst: 39.92 mW against 39.86 mW, setup
+       +0.946 ns as before)

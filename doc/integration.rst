@@ -7,6 +7,20 @@ is a 1.6:1 rectangle with the long side east-west, about 2.2 by 1.4 mm, and
 the LEF gives the exact size. The ports, the protocols, the registers and
 the reset rules are specified in the interface document.
 
+Release 1.1
+-----------
+
+Release 1.1 adds two sticky flags to STATUS (offset 0x004): bit 2,
+SATURATED0, and bit 3, SATURATED1, set when a weighting pass of that
+carrier saturated a weighted sum and cleared by writing 1. Both read zero
+in release 1.0. The interface document gives their timing, their clear and
+what a read returns (Registers, Saturation flags). The pins, their layers
+and places, the outline and the power grid are those of release 1.0. hwdata[3:2],
+which release 1.0 left unread, now load the block, so the LEF gives them
+antenna data. The figures below that the ECO moved are given for release
+1.1: the clock insertion in the views, the scan chain lengths, the IR drop
+and the power.
+
 Clocks
 ------
 
@@ -189,9 +203,10 @@ Static IR drop is limited to 3% per rail from the modem's supply to the
 cells. The drop in the modem's grid down to the block's TopMetal1 pins adds
 to the drop inside the block, so the two levels share the 3%. The block's
 own drop, measured from ideal supplies on every TopMetal1 pin shape at the
-workload's power (39.86 mW at the typical corner), is 0.112% (1.35 mV) on VDD and 0.156% (1.87 mV) on VSS in the
-release run, so the modem's grid may drop up to 2.84% down to the
-block's pins. DC current densities stay within the limits of the technology
+workload's power (39.92 mW at the typical corner in release 1.1, 39.86 mW
+in release 1.0), is 0.1125% (1.35 mV) on VDD and 0.156% (1.87 mV) on VSS
+in the release 1.1 run (0.112% and 0.156% in release 1.0), so the modem's
+grid may drop up to 2.84% down to the block's pins. DC current densities stay within the limits of the technology
 LEF: the worst is 15.7% of the Metal1 limit (``make checks``, current
 check).
 

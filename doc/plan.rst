@@ -683,21 +683,24 @@ existing nets, and a hand-made map would need a proof for each net, so the
 ECO copies the cones whole. This costs 250 cells, one more load on each
 product bit, and their switching during the weighting pass.
 
-Each new cell is placed at the mean position of the cells that it connects
-to, and only the new cells are legalized, with every other cell locked.
-Each new flip-flop is then moved among the sinks of the clock leaf that it
-joins, so the leaf's wire barely grows. Placed at the mean of its logic,
+A new flip-flop is a scan flip-flop. Its clock pin joins a leaf net of the
+branch that the patched netlist puts it on (the free eq_clk or hclk) that
+still has a free load under the kit's fanout limit of 8, so the tree gains
+no level and no buffer. Of the six such leaves nearest the mean position of
+its logic, it takes the one that it loads least, and is put on the free
+site nearest that leaf's sinks. Placed at the mean of its logic instead,
 the first copy of ``saturated_q[0]`` lay 190 um from its leaf and took the
-leaf's clock slew to 198 ps against the limit of 150.
-The fillers that no new cell covers keep their names and places. A new
-flip-flop is a scan flip-flop. Its clock pin joins the nearest leaf net of
-the branch that the patched netlist puts it on (the free eq_clk or hclk)
-that still has a free load under the kit's fanout limit of 8, so the tree
-gains no level and no buffer. Its reset and scan enable are taken the same
-way, and it is stitched into its clock's chain ahead of the nearest
-flip-flop of that clock. Every net whose pins changed is routed again by
-incremental global and detailed routing, and antennas are checked and
-repaired after each route.
+leaf's clock slew to 198 ps against the limit of 150. Its reset and scan
+enable come from the nearest net of their trees with a free load, and it
+is stitched into its clock's chain ahead of the nearest flip-flop of that
+clock.
+
+The gates and buffers are then placed at the mean position of the cells
+that they connect to, and only the new cells are legalized, with every
+other cell locked. The fillers that no new cell covers keep their names
+and places. Every net whose pins changed is routed again by incremental
+global and detailed routing, and antennas are checked and repaired after
+each route.
 
 The repair times the routed ECO on the sign-off's own extraction of its
 DEF, which the flow's extraction does not match net by net (see the run
@@ -706,7 +709,8 @@ mends hold with a delay cell ahead of each endpoint that misses with the
 input ports 0.15 ns early, as in release 1.0, and holds the cells of
 release 1.0 in place. The sign-off configuration of release 1.1 keeps
 pins, pin order, outline, placement and clock tree frozen against release
-1.0, with the six removed gates and the six new clock sinks as its only
+1.0 (its final DEF, which ``make gds`` writes from the routed database,
+since the sign-off cannot read the router's database format), with the six removed gates and the six new clock sinks as its only
 exceptions, and holds cells added to 294 and cells moved to 0.
 
 The ID register keeps its value, so firmware cannot tell release 1.1 from

@@ -1,6 +1,186 @@
 Andkhoy-FDE release notes
 =========================
 
+Release 1.1
+-----------
+
+Release 1.1 adds two sticky flags to STATUS, SATURATED0 (bit 2) and
+SATURATED1 (bit 3), which report that a weighting pass of that carrier
+saturated a weighted sum. Firmware reads them to rescale the MMSE weights
+and clears them by writing 1. The equalized chips are the same, bit for
+bit, as in release 1.0. The interface document gives the flags in full
+(Registers, Saturation flags, Where requests meet).
+
+The change is a functional ECO on the routed database of release 1.0,
+which make still builds from the frozen RTL and scripts. The RTL, model
+and testbench change is ``eco/status_saturation.patch``, which make
+applies to a copy under ``build/eco/src``, and ``make eco`` copies the fan-in
+cones of the changed registers from the patched synthesis into the
+database (see the specification, Release 1.1 ECO). Its sign-off
+configuration is ``signoff/fde_eco.toml``, with the same locked limits, a
+``[frozen]`` table against release 1.0 and the ECO's own goals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.1
+   * - Commit of the layout
+     - 363e6bd
+   * - RTL
+     - release 1.0's frozen RTL with ``eco/status_saturation.patch``
+   * - Outline, pins, pin order, placement of release 1.0, clock tree
+     - unchanged (sign-off frozen, 6 of 6)
+   * - Sign-off
+     - SIGNOFF PASS in the whole run of ``make signoff`` and in the release
+       run (``--release``), frozen included; see ``runs/17-release-1.1.rst``
+   * - Record
+     - ``runs/17-release-1.1.rst``; figures in ``runs/signoff.csv`` under
+       fde_eco
+
+Frozen figures
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Goal
+   * - Cells added
+     - 292: 282 gates of the copied cones, 6 scan flip-flops, 2 tie cells,
+       2 input buffers
+     - at most 294
+   * - Cells removed
+     - 6, the old read path of STATUS bits 3:2
+     -
+   * - Cells resized, cells moved
+     - 0, 0
+     - moved 0
+   * - Nets rerouted
+     - 520
+     -
+   * - Fillers
+     - 376 taken out under new cells, 320 added in the gaps; every other
+       filler keeps its name and place
+     -
+
+What changed for integration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- STATUS bits 3:2 as above. hwdata[3:2] are now read, so the LEF gives
+  those two pins antenna data; pins, layers and places are unchanged.
+- The scan chains: chain 3 holds 548 flip-flops and chain 7 54, so a full
+  load takes 548 shift cycles.
+- The views are timed on the sign-off's own extraction, with the
+  technology LEF's cut resistances. Their clock tree arcs are up to
+  0.08 ns later than release 1.0's at the fast corner, almost all of it
+  from the extraction: the ECO itself moves them by at most 0.005 ns. The
+  integration notes give the figures.
+- Power on the workload rises from 39.86 mW to 39.92 mW, mostly the
+  copied sums of the weight unit.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+Every check of the sign-off command, in both modes at the slow, typical
+and fast corners, on the ECO layout built by ``make signoff`` from a clean
+checkout, with the bench, the RTL comparison and equivalence reading the
+patched sources: 30 checks passed, among them frozen and the goals.
+Beside it, ``make signoff`` ran the project's own checks on the ECO layout
+(reset on the patched RTL, the patched netlist and the layout, scan shift
+through all eight chains at their new lengths, stage table, fanout report,
+clock report, outline and current density), and the equivalence checker
+proved the ECO's final netlist equal to the patched RTL. The same run
+rebuilt release 1.0, whose final DEF equals, byte for byte, the one that
+release 1.0 was signed off on, and signed it off again.
+
+Figures of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.0
+   * - Setup slack, worst of both modes and three corners
+     - +0.946 ns
+     - +0.946 ns
+   * - Hold slack, worst
+     - +0.125 ns
+     - +0.124 ns
+   * - Clock pin slew, typical corner
+     - 122.1 ps
+     - 119.2 ps
+   * - eq_clk insertion delay and skew, slow corner (clock report)
+     - 2.152 ns, 0.272 ns
+     - 2.127 ns, 0.330 ns
+   * - Stage delays, judged stages
+     - 70.3 to 86.2% of the period
+     - 70.3 to 86.3%
+   * - Register loads, worst
+     - 24
+     - 24
+   * - Static IR drop, VDD and VSS
+     - 0.1125%, 0.156%
+     - 0.112%, 0.156%
+   * - DC current density, worst
+     - 15.7% of the Metal1 limit
+     - 15.7%
+   * - Power on the workload, typical corner
+     - 39.92 mW
+     - 39.86 mW
+   * - DRC markers, LVS
+     - 0, clean
+     - 0, clean
+   * - Synthesized cells without buffers and ties
+     - 33,651
+     - 33,605
+   * - Coverage, mutants
+     - 99.18% and 99.05%; 26 of 30 and 19 of 20
+     - 99.2% and 99.0%; 26 of 30 and 19 of 20
+
+The clock report and the stage table of release 1.1 read the sign-off's
+extraction and those of release 1.0 the flow's, so part of the difference
+in insertion delay and stage A comes from the extraction.
+
+Weaknesses of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Only the weighting pass is watched. Weights of a gain above one can
+  still saturate the inverse transform unreported (design review E2).
+- The ID register is unchanged, so firmware cannot tell release 1.1 from
+  release 1.0, where bits 3:2 read zero (E8).
+- The ECO copies the two 34-bit sums of the weight unit's last stage (250
+  gates) rather than reuse release 1.0's range checks (E9).
+- The testbench cannot tell "saturation wins" from "clear wins" when both
+  meet in one cycle, since the ports do not show the cycle in which the
+  crossing acts: a hand-made RTL copy in which the clear wins passes it.
+  Neither can it see ``saturation_q`` left out of the reset, which clears
+  itself within a cycle of any legal reset. Both rules stand in the
+  interface and the RTL as written.
+- The rounding-edge blocks move the sum in steps of 16 and test bin 0
+  only, with real weights, so an offset within 15 of 8,192, a check gated
+  by position or a cross-term fault at the rail would not be seen there.
+- No drawn mutant of the default draw falls in the new logic. The draws of
+  seeds 2 and 4 had some, and all were caught.
+
+Rebuilding release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+From a clean checkout::
+
+   make eco eco-views   # release 1.0, then the ECO, its GDS and its eleven views in build/eco/views
+   make eco-signoff     # the same, the whole sign-off run of release 1.1, its checks and its equivalence
+   make signoff         # both releases, each signed off, with the release 1.1 log in build/eco-signoff.log
+   signoff run signoff/fde_eco.toml --release
+
+The views of release 1.1 are the eleven of release 1.0, made the same way
+from the ECO layout, except that both SPEF views come from the sign-off's
+extraction of the final DEF (``eco/extract.tcl``).
+
 Release 1.0
 -----------
 
@@ -30,7 +210,7 @@ that layout both end SIGNOFF PASS, and nothing is open or pending.
      - ``runs/14-release.rst``; figures in ``runs/signoff.csv``
 
 What is signed off
-------------------
+~~~~~~~~~~~~~~~~~~
 
 Every check of the sign-off command, in both modes (func, shift) at the
 slow, typical and fast corners, passed in the whole run and again in the
@@ -47,7 +227,7 @@ equivalence checker proves the final netlist equal to the RTL with the 248
 register copies folded, and its seven probes are found different.
 
 Figures of the release run
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +262,7 @@ Figures of the release run
      - 99.2% lines, 99.0% branches; 26 of 30 and 19 of 20
 
 Open and pending items
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 None. ``signoff/pending`` is empty. The sign-off's RTL comparison passes
 with the input writer's queue flags and three registers behind them listed
@@ -90,7 +270,7 @@ under ``[[retimed]]``; what they feed rests on its random runs, as the
 weaknesses below say.
 
 Listed weaknesses
------------------
+~~~~~~~~~~~~~~~~~
 
 These are known and left as they are. Each is in the README with its
 reason.
@@ -116,7 +296,7 @@ reason.
   clock report measures insertion delay and skew only.
 
 Rebuilding the views
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 From a clean checkout, with the tools of ``tools/README.rst`` installed::
 
@@ -153,7 +333,7 @@ From a clean checkout, with the tools of ``tools/README.rst`` installed::
 ``make views`` fails if any of the eleven is missing or empty.
 
 Changes since the RTL freeze
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The RTL has not changed since the freeze. Changes to the flow, the checks
 and the bench:

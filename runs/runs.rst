@@ -181,6 +181,14 @@ table give the paths and the figures behind each change.
      - 0
      - 0
      - 
+   * - 17-release-1.1 (clean rebuild, sign-off)
+     - release 1.1: whole sign-off, record and release runs, PASS
+     - +0.946
+     - 0
+     - +0.125
+     - 0
+     - 0
+     - 1,583,699
 
 The sign-off timing of the layout of record 08 (slack, electrical and clocks) read
 +0.962 ns of setup slack and +0.124 ns of hold slack, with all three groups
