@@ -60,7 +60,9 @@ Diagnosis:
 Fix, in two steps:
 
 1. The ECO gives each new port load an input buffer (sg13g2_buf_1, beside
-   the pin). With the registers still placed by the legalizer, the leaf's
+   the pin). The plan's count before this run, 292 cells added, had left
+   these two buffers out, so its goal became 294: 282 gates, 6 registers,
+   2 tie cells, 2 input buffers and at most 2 delay cells. With the registers still placed by the legalizer, the leaf's
    slew rose to 257 ps: two registers aimed at one crowded spot were
    legalized 180 and 200 um away.
 2. Each new register now joins the nearest leaf of its branch with a free
