@@ -6,7 +6,7 @@ EQCHECK := eqcheck
 
 # Synthesis: the Tcl script reads its inputs from the environment
 SYNTH_TOOL = env PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(abspath $(BUILD))/synth NUM_CORES=$(THREADS) \
-    RTL_FILES="$(RTL_FILES)" SDC_FILE=constraints/fde_func.sdc \
+    RTL_FILES="$(RTL_FILES)" SDC_FILE=$(FUNC_SDC) \
     $(GATESYN) --run-record $(BUILD)/synth/run.json tools/synth.tcl
 
 # Layout: the stock flow runs on laypnr, which also reads and writes its databases
