@@ -9,7 +9,13 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 EQ_DIR := $(realpath $(dir $(BUILD)))/$(notdir $(BUILD))/equivalence
-FDE_SDC := constraints/fde_func.sdc constraints/fde_shift.sdc
+
+# Constraints, layout settings and limits of the grade being built
+FUNC_SDC ?= constraints/fde_func.sdc
+FDE_SDC := $(FUNC_SDC) constraints/fde_shift.sdc
+FLOW_CONFIG ?= flow/config.mk
+LIMITS ?= signoff/fde.limits.toml
+SIGNOFF_CONFIG ?= signoff/fde.toml
 
 include tools/tools.mk
 
@@ -17,23 +23,23 @@ include tools/tools.mk
 FLOW_WORK := $(abspath $(BUILD))/orfs
 RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/fde/base
 REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/fde/base
-FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
     WORK_HOME=$(FLOW_WORK) FDE_ROOT=$(CURDIR) FDE_BUILD=$(abspath $(BUILD))
 LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
     $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
 FLOORPLAN_SCRIPTS := $(addprefix flow/,config.mk floorplan_post.tcl pins.tcl scan_cells.tcl scan_swap.tcl macros.tcl \
-    guides.tcl rows.tcl pdn.tcl tracks.tcl fastroute.tcl)
+    guides.tcl rows.tcl pdn.tcl tracks.tcl fastroute.tcl) $(filter-out flow/config.mk,$(FLOW_CONFIG))
 PLACE_SCRIPTS := $(addprefix flow/,place_post.tcl register_copies.tcl register_classes.tcl scan_stitch.tcl scan_enable_tree.tcl)
 
-.PHONY: all synth floorplan place cts route route-eco gds views timing congestion equivalence equivalence-probe early check-floorplan clean
+.PHONY: all synth floorplan place cts grt route route-eco gds views timing congestion equivalence equivalence-probe early check-floorplan clean
 all: place
 
 # Synthesis, then the outline that follows its area
 synth: $(BUILD)/synth/fde.v $(BUILD)/outline.tcl
 
-$(BUILD)/synth/fde.v: $(RTL_FILES) constraints/fde_func.sdc tools/synth.tcl
+$(BUILD)/synth/fde.v: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 	@mkdir -p $(BUILD)/synth
 	$(SYNTH_TOOL) > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
 	@grep -E 'FLOW-040|FLOW-042' $(BUILD)/synth/synth.log || true
@@ -56,10 +62,10 @@ $(BUILD)/lib/%.lib: $(PLATFORM_DIR)/lib/%.lib
 	@mkdir -p $(dir $@)
 	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
 
-$(RESULTS)/1_synth.odb: $(BUILD)/synth/fde.v $(BUILD)/outline.tcl constraints/fde_func.sdc $(SRAM_VIEWS)
+$(RESULTS)/1_synth.odb: $(BUILD)/synth/fde.v $(BUILD)/outline.tcl $(FUNC_SDC) $(SRAM_VIEWS)
 	@mkdir -p $(RESULTS)
 	cp $(BUILD)/synth/fde.v $(RESULTS)/1_2_yosys.v
-	cp constraints/fde_func.sdc $(RESULTS)/1_2_yosys.sdc
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(FLOW) do-1_synth
 
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS)
@@ -77,7 +83,7 @@ place: $(BUILD)/fde_place.def $(BUILD)/place_check.txt $(BUILD)/timing/summary.t
 # matches nothing or an unconstrained endpoint, in each mode
 $(BUILD)/place_check.txt: $(BUILD)/fde_place.def flow/check_placed.tcl $(FDE_SDC) $(SRAM_VIEWS)
 	for mode in func shift; do \
-	    env MODE=$$mode DEF_FILE=$< FDE_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) LEFS="$(LEFS)" \
+	    env MODE=$$mode DEF_FILE=$< FDE_ROOT=$(CURDIR) FDE_FUNC_SDC=$(abspath $(FUNC_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) LEFS="$(LEFS)" \
 	        SRAM_VIEWS="$(abspath $(SRAM_VIEWS))" $(OPENROAD) flow/check_placed.tcl || exit 1; \
 	done > $@.log 2>&1 || { grep -E 'FAIL|check' $@.log; exit 1; }
 	grep -E '^check|PASS' $@.log | tee $@
@@ -110,6 +116,9 @@ $(BUILD)/fde_cts.def: $(RESULTS)/4_cts.def
 # Routing: global route without overflow, then detailed route, antennas and fill
 ROUTE_SCRIPTS := $(addprefix flow/,route_pre.tcl route_post.tcl fastroute.tcl modes.tcl stage_report.tcl)
 route: $(BUILD)/fde_route.def $(RESULTS)/5_1_grt.def
+
+# Global route alone, to judge a change before detailed routing
+grt: $(RESULTS)/5_1_grt.def
 
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
 	$(FLOW) do-5_1_grt
@@ -161,7 +170,7 @@ $(BUILD)/fde_final.png: $(BUILD)/results/final.gds flow/route_image.tcl
 # Hand-off views: GDS, abstract, timing models and SPEF by corner, netlist,
 # and the constraints of each mode. Each corner is written in a session of
 # its own.
-VIEWS := build/views
+VIEWS ?= build/views
 VIEW_FILES := fde.gds fde.lef fde_slow.lib fde_fast.lib fde.v fde_slow.spef fde_fast.spef fde_func.sdc fde_shift.sdc \
     stage_table.csv fanout_report.txt
 VIEW_RUN = $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl FDE_VIEWS=$(abspath $(VIEWS)) \
@@ -174,7 +183,7 @@ views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
 	done; \
 	if [ $$missing -ne 0 ]; then exit 1; fi; echo "views: all $(words $(VIEW_FILES)) views in $(VIEWS)"
 
-$(BUILD)/fde_model.sdc: constraints/fde_func.sdc
+$(BUILD)/fde_model.sdc: $(FUNC_SDC)
 	grep -v '^ *set_driving_cell' $< > $@
 
 $(VIEWS)/fde_slow.lib $(VIEWS)/fde_slow.spef $(VIEWS)/fde.lef $(VIEWS)/fde_func.sdc $(VIEWS)/fde_shift.sdc &: \
@@ -211,10 +220,10 @@ $(VIEWS)/fanout_report.txt: $(BUILD)/results/final.gds scripts/fanout_report.tcl
 # Placed timing by mode and corner, and the worst paths by unit and stage
 timing: $(BUILD)/timing/summary.txt
 
-$(BUILD)/timing/summary.txt: $(RESULTS)/3_place.odb flow/report_timing.tcl constraints/fde_func.sdc constraints/fde_shift.sdc
+$(BUILD)/timing/summary.txt: $(RESULTS)/3_place.odb flow/report_timing.tcl $(FDE_SDC)
 	@mkdir -p $(BUILD)/timing
 	for mode in func shift; do \
-	    env MODE=$$mode ODB_FILE=$< OUT=$(BUILD)/timing FDE_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    env MODE=$$mode ODB_FILE=$< OUT=$(BUILD)/timing FDE_ROOT=$(CURDIR) FDE_FUNC_SDC=$(abspath $(FUNC_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) \
 	        SRAM_VIEWS="$(abspath $(SRAM_VIEWS))" \
 	        $(LAYOUT_TOOL) flow/report_timing.tcl > $(BUILD)/timing/$$mode.log 2>&1 || { tail -20 $(BUILD)/timing/$$mode.log; exit 1; }; \
 	done
@@ -265,17 +274,18 @@ equivalence-probe:
 
 # Constraints and taps of the placed design against the limits
 early: $(BUILD)/fde_place.def
-	signoff run signoff/fde.toml --early $< --out $(BUILD)/early
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/early
 
 # Floorplan and scan targets of the placed design
 check-floorplan: $(BUILD)/fde_place.def $(BUILD)/outline.tcl
-	env LEFS="$(LEFS)" DEF_FILE=$< OUTLINE=$(BUILD)/outline.tcl CONFIG=flow/config.mk LIMITS=signoff/fde.limits.toml \
+	env LEFS="$(LEFS)" DEF_FILE=$< OUTLINE=$(BUILD)/outline.tcl CONFIG=$(FLOW_CONFIG) LIMITS=$(LIMITS) \
 	    $(OPENROAD) scripts/check_floorplan.tcl
 
 clean:
 	rm -rf $(BUILD)
 include scripts/checks.mk
 include eco/eco.mk
+include fast/fast.mk
 
 # Reference model tests
 .PHONY: model-test bench ci signoff

@@ -89,6 +89,9 @@ if {$unconnected} {
 # Read the mode's constraints and catch names that match nothing
 set mode $::env(MODE)
 set sdc $::env(FDE_ROOT)/constraints/fde_$mode.sdc
+if {$mode eq "func" && [info exists ::env(FDE_FUNC_SDC)]} {
+    set sdc $::env(FDE_FUNC_SDC)
+}
 sta::redirect_string_begin
 set read_failed [catch {read_sdc $sdc} read_error]
 set messages [sta::redirect_string_end]

@@ -12,7 +12,11 @@ foreach view $::env(SRAM_VIEWS) {
     read_liberty -corner [expr {[string match *_slow_* $view] ? "slow" : "fast"}] $view
 }
 read_db $::env(ODB_FILE)
-read_sdc $::env(FDE_ROOT)/constraints/fde_$mode.sdc
+set sdc $::env(FDE_ROOT)/constraints/fde_$mode.sdc
+if {$mode eq "func" && [info exists ::env(FDE_FUNC_SDC)]} {
+    set sdc $::env(FDE_FUNC_SDC)
+}
+read_sdc $sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement
 

@@ -34,7 +34,7 @@ if {$corner eq "slow"} {
         set_mode $mode
         define_scene ${mode}_$corner -mode $mode -liberty $::env(SLOW_LIB_FILES)
         read_spef -corner ${mode}_$corner $views/fde_$corner.spef
-        read_sdc $::env(FDE_ROOT)/constraints/fde_$mode.sdc
+        read_sdc [expr {$mode eq "func" ? $::env(FDE_SDC_FILE) : $::env(FDE_SHIFT_SDC_FILE)}]
         set_propagated_clock [all_clocks]
         write_sdc -mode $mode $views/fde_$mode.sdc
     }

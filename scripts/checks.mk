@@ -18,8 +18,10 @@ ROUTED_SPEF ?= $(BUILD)/results/final.spef
 LAYOUT_DEF ?= $(lastword $(wildcard $(PLACED_DEF)) $(wildcard $(CTS_DEF)) $(wildcard $(ROUTED_DEF)))
 SCAN_REPORT ?= $(BUILD)/orfs/reports/ihp-sg13g2/fde/base/scan_chains.txt
 CURRENT_DIR ?= build/signoff/fde/ir
+FUNC_SDC ?= constraints/fde_func.sdc
 
 CHECK_ENV = env CHECKS_DIR=$(CHECKS_DIR) LEFS="$(CHECK_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) FDE_ROOT=$(CURDIR) \
+    FDE_FUNC_SDC=$(abspath $(FUNC_SDC)) \
     SPEF_FILE=$(abspath $(ROUTED_SPEF))
 CHECK_OPENROAD = openroad -exit -no_init -threads $(CHECK_THREADS)
 

@@ -8,6 +8,9 @@ set failures 0
 
 # Clock-path slew limit of the mode's constraints, if they set one
 set sdc_file $::env(FDE_ROOT)/constraints/fde_$mode.sdc
+if {$mode eq "func" && [info exists ::env(FDE_FUNC_SDC)]} {
+    set sdc_file $::env(FDE_FUNC_SDC)
+}
 if {![file exists $sdc_file]} {
     puts "clock report: FAIL, no constraints $sdc_file"
     exit 1

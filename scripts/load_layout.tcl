@@ -76,7 +76,11 @@ puts [format "layout %s: %s, largest clock net fanout %d, %s" $def_file \
 
 # Constraints of the mode, with the tree's latencies where it is built
 set ::clock_tree_built $tree_built
-read_sdc $::env(FDE_ROOT)/constraints/fde_$mode.sdc
+set sdc $::env(FDE_ROOT)/constraints/fde_$mode.sdc
+if {$mode eq "func" && [info exists ::env(FDE_FUNC_SDC)]} {
+    set sdc $::env(FDE_FUNC_SDC)
+}
+read_sdc $sdc
 if {$tree_built} {
     set_propagated_clock [all_clocks]
 }
