@@ -211,7 +211,12 @@ result "supply layers" [expr {![dict exists $layers TopMetal2] && [dict keys $su
 set limits [read [open $::env(LIMITS)]]
 regexp {top_layer\s*=\s*"(\w+)"} $limits -> top_layer
 set config [read [open $::env(CONFIG)]]
-regexp {MAX_ROUTING_LAYER\s*=\s*(\w+)} $config -> max_layer
+foreach {line included} [regexp -all -inline -line {^include\s+\$\(FDE_ROOT\)/(\S+)} $config] {
+    append config \n [read [open $included]]
+}
+if {![regexp {MAX_ROUTING_LAYER\s*=\s*(\w+)} $config -> max_layer]} {
+    set max_layer "none in $::env(CONFIG)"
+}
 result "routing layers" [expr {$max_layer eq $top_layer}] "flow routes up to $max_layer, the limit is $top_layer"
 
 # Scan: every flip-flop is a scan flip-flop
