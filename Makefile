@@ -299,24 +299,32 @@ bench:
 
 # Continuous integration: model, bench and mutants, the flow to global
 # placement with its gate, equivalence of the placed netlist, the early
-# sign-off run and the floorplan and scan targets
-ci: model-test bench eco-bench
+# sign-off run and the floorplan and scan targets, for release 1.0 and then
+# for the 122.88 MHz grade
+ci: model-test bench eco-bench fast-design
 	$(MAKE) place equivalence early check-floorplan
+	$(MAKE) fast-early
 
 # Every level from a clean build to GDS, the whole sign-off run and the
 # project's own checks, with the equivalence of the final netlist, which
 # stands in for the sign-off's comparison with the RTL, and its probes. The
 # checks run even when the sign-off run fails. Release 1.1, the ECO on
-# release 1.0, runs beside it once release 1.0 is built, with its log in
-# build/eco-signoff.log.
+# release 1.0, and release 2.0, the 122.88 MHz grade, run beside it once
+# release 1.0 is built, with their logs in build/eco-signoff.log and
+# build/fast-signoff.log.
 .PHONY: signoff-release
 signoff:
 	$(MAKE) place gds views
 	status=0; \
 	$(MAKE) eco-signoff > $(dir $(BUILD))eco-signoff.log 2>&1 & eco=$$!; \
+	$(MAKE) fast-signoff > $(dir $(BUILD))fast-signoff.log 2>&1 & fast=$$!; \
 	$(MAKE) signoff-release || status=1; \
 	wait $$eco || status=1; \
-	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF) |check: |probe: |Verdict' $(dir $(BUILD))eco-signoff.log || true; \
+	wait $$fast || status=1; \
+	for log in eco-signoff fast-signoff; do \
+	    echo "$$log:"; \
+	    grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF) |check: |probe: |Verdict' $(dir $(BUILD))$$log.log || true; \
+	done; \
 	exit $$status
 
 signoff-release:

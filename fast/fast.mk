@@ -13,7 +13,7 @@ FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) RTL_FILES="$(FAST_R
     SIGNOFF_CONFIG=signoff/fde_fast.toml VIEWS=$(FAST_VIEWS) CHECKS_DIR=$(FAST_BUILD)/checks
 
 .PHONY: fast-synth fast-place fast-timing fast-cts fast-grt fast-route fast fast-views fast-checks fast-equivalence \
-    fast-early fast-bench fast-signoff
+    fast-early fast-design fast-signoff
 
 ifneq ($(BUILD),$(FAST_BUILD))
 # Flow stages of the grade
@@ -24,9 +24,9 @@ fast-synth fast-place fast-timing fast-cts fast-grt fast-route fast: eco-sources
 fast-views: fast
 	$(FAST_MAKE) views
 
-# The release 1.1 testbench, unchanged, on the grade's design description
-fast-bench: eco-sources
-	signoff run signoff/fde_fast.toml --only lock,design,bench --out $(dir $(FAST_BUILD))signoff-fast-bench
+# The lock and the grade's design description, for CI
+fast-design: eco-sources
+	signoff run signoff/fde_fast.toml --only lock,design --out $(dir $(FAST_BUILD))signoff-fast-design
 
 # The project's checks on the grade's layout, with the patched RTL and testbench
 fast-checks: eco-sources
