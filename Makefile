@@ -131,8 +131,18 @@ $(BUILD)/fde_route.def: $(RESULTS)/5_route.def
 	cp $< $@
 
 # Nominal parasitics of a routed layout
+# FLOW_EXTRACTION = def extracts the routed DEF as the sign-off does, with the
+# technology LEF's cut resistances, in place of the router's own extraction
+# of its database.
+FLOW_EXTRACTION ?= database
+ifeq ($(FLOW_EXTRACTION),def)
+$(RESULTS)/5_route.spef: $(RESULTS)/5_route.def eco/extract.tcl
+	DEF_FILE=$< SPEF_FILE=$@ $(ECO_EXTRACT) > $(FLOW_WORK)/logs/ihp-sg13g2/fde/base/5_route_extract.log 2>&1 \
+	    || { tail -5 $(FLOW_WORK)/logs/ihp-sg13g2/fde/base/5_route_extract.log; exit 1; }
+else
 $(RESULTS)/5_route.spef: $(RESULTS)/5_route.odb flow/extract.tcl
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_route_extract FDE_STAGE=5_route
+endif
 
 # ECO: repair of what the routed layout still misses, on extracted parasitics
 ECO_SCRIPTS := $(addprefix flow/,eco.tcl parasitics.tcl modes.tcl stage_report.tcl)
@@ -152,6 +162,11 @@ $(RESULTS)/6_1_fill.odb: $(RESULTS)/5_4_eco.odb
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_1_fill.odb
 	$(FLOW) do-6_final.sdc do-6_report do-gds
+ifeq ($(FLOW_EXTRACTION),def)
+	DEF_FILE=$(RESULTS)/6_final.def SPEF_FILE=$(RESULTS)/6_final.spef $(ECO_EXTRACT) \
+	    > $(FLOW_WORK)/logs/ihp-sg13g2/fde/base/6_extract.log 2>&1 \
+	    || { tail -5 $(FLOW_WORK)/logs/ihp-sg13g2/fde/base/6_extract.log; exit 1; }
+endif
 
 # The sign-off configuration and the project's checks read the final layout
 # under build/flow/results

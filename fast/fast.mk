@@ -10,7 +10,8 @@ FAST_RTL_FILES = $(addprefix $(ECO_SRC)/rtl/,$(notdir $(RTL_FILES)))
 # patched sources and the grade's constraints, settings and limits
 FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) RTL_FILES="$(FAST_RTL_FILES)" \
     FUNC_SDC=constraints/fde_fast_func.sdc FLOW_CONFIG=fast/config.mk LIMITS=signoff/fde_fast.limits.toml \
-    SIGNOFF_CONFIG=signoff/fde_fast.toml VIEWS=$(FAST_VIEWS) CHECKS_DIR=$(FAST_BUILD)/checks
+    SIGNOFF_CONFIG=signoff/fde_fast.toml VIEWS=$(FAST_VIEWS) CHECKS_DIR=$(FAST_BUILD)/checks \
+    FLOW_EXTRACTION=def
 
 .PHONY: fast-synth fast-place fast-timing fast-cts fast-grt fast-route fast fast-views fast-checks fast-equivalence \
     fast-early fast-design fast-signoff
