@@ -10,7 +10,9 @@ the specification, and no requirement was eased. Rows C1 to C11 are the
 changes that design and layout made to the plan later, each with the case
 that called for it. Rows E1 to E9 come from the review of the release 1.1
 plan (the saturation flags and their ECO) and its interface change, made
-in the same way by a reviewer who had no part in that plan.
+in the same way by a reviewer who had no part in that plan. Rows G1 to G11
+come from the review of the plan of the 122.88 MHz grade (release 2.0),
+again by a reviewer who had only the requirements and the plan.
 
 The same review found the cycle arithmetic, the macro area against the
 outline at 53% utilization, the pin counts on each edge, the clock trunk
@@ -414,3 +416,122 @@ A test or run stays open until it has been run and has passed.
      - the sign-off's power and slack on the ECO layout
      - passed (runs/17-release-1.1.rst: 39.92 mW against 39.86 mW, setup
        +0.946 ns as before)
+   * - G1
+     - Stage R of the 512x64 SRAMs needs 7.26 to 7.41 ns with no skew
+       against a bar of 7.487 ns, and release 1.0's rings took 7.499 ns.
+       The plan claimed a lead of 0.1 to 0.2 ns for the SRAM clocks from a
+       mean arrival, while the lead that counts is over each SRAM's own
+       capture register, and stages A and C pay for it.
+     - major
+     - The plan gives the per-path allowance (an SRAM clock may lag its
+       capture register by 0.08 ns at most), stages A and C at 8.138 ns,
+       and watches stage R macro by macro. No clock step was added: on the
+       grade's layout the SRAM clocks lead their capture registers by 0.02
+       to 0.08 ns and stage R takes 7.25 to 7.33 ns.
+     - the stage table on the grade's layout
+     - passed (runs/19-release-2.0.rst: rings 89.5%, weights 90.0%)
+   * - G2
+     - At the grade's clocks (hclk exactly two eq_clk periods) the
+       registers run of the release 1.1 testbench hangs until its
+       watchdog. The plan gave no cause.
+     - major
+     - The cause is in the testbench. In its test_mode reset check the
+       chip counted at the first edge after the release is the one it
+       offered in the last reset cycle, whose carrier is the parity of the
+       release cycle. At an exact 2:1 ratio the reset spans a whole, even
+       number of eq_clk cycles, and from the testbench's hclk phase the
+       release always falls in an even cycle, so a carrier 1 chip is
+       counted, the chip flood stops, and the check waits for a carrier 0
+       chip that is never offered. The design takes the chip, writes its
+       ring and loads all 512 weights as the testbench expects. With every
+       hclk edge moved 1.0 to 9.1 ns later the run passes, and moved 0 to
+       0.95 or 9.15 to 16 ns it hangs. The testbench is locked, so the run
+       stays in as a listed miss.
+     - the sign-off's bench, coverage, mutants and gatesim on the grade
+     - open (signoff/pending; runs/18-grade-first-layout.rst)
+   * - G3
+     - The plan took the stage table's 92% as a timer slack of 0.651 ns.
+       The table leaves out the 0.25 ns uncertainty, so the bar is
+       0.401 ns, and the margin of 0.7 ns holds every stage to 88.3%,
+       which the 512x64 read stages cannot meet.
+     - minor
+     - The derivation is corrected. The margin stays at 0.7 ns, because
+       the stages moved by up to 0.48 ns between the tree's estimates and
+       the routed extraction. The repair leaves stage R short of the
+       margin, as expected, and the stage table judges it.
+     - the stage table and the utilization on the grade's layout
+     - passed (runs/19-release-2.0.rst)
+   * - G4
+     - The bench wrapper set hclk back at time zero, in an order against
+       the testbench's own assignment that the language leaves free.
+     - minor
+     - The wrapper sets hclk at 0.5 ns, after the plusargs are read and
+       before hclk first toggles at 3.1 ns. Nothing reads the period in
+       between.
+     - the sign-off's bench (the clock item measures hclk at 16.276 ns)
+     - passed (runs/19-release-2.0.rst)
+   * - G5
+     - At the new ratio a reset length counted in eq_clk cycles covers
+       6.4% fewer hclk cycles.
+     - minor
+     - None needed. The interface gives each reset's length in cycles of
+       both clocks, and the testbench asserts each reset for the longer
+       of the two at the clocks it runs.
+     - the interface's reset table; the bench's reset runs
+     - closed (documented)
+   * - G6
+     - The limits give port budgets in ns only. Counted from the clock at
+       the port, chip_out would need about 2.1 + 1.7 = 3.8 ns against
+       3.538 ns.
+     - minor
+     - The plan says that the sign-off counts port budgets from the mean
+       clock arrival at the registers, which the constraints set, and the
+       integration notes tell the modem top to do the same.
+     - the sign-off's slack on the grade's layout
+     - passed (runs/19-release-2.0.rst)
+   * - G7
+     - Release 1.0's baseline figures came from the router's extraction,
+       while the grade extracts with the technology LEF's cut
+       resistances.
+     - minor
+     - The baseline column is read again on release 1.0's layout with
+       the sign-off's extraction: rings 7.499 ns, stage M 7.13 to 7.26 ns,
+       insertion 2.153 ns, skew 0.271 ns, chip_out slack 2.22 ns.
+     - the plan's budget table
+     - closed (documented)
+   * - G8
+     - The plan put chip_in's path at about 1 ns, while release 1.0's
+       slack of 1.87 ns means it takes about 3 ns with the setup time.
+     - minor
+     - The plan gives the path from release 1.0's slack (3.04 ns) and the
+       slack it leaves at 8.138 ns (about 1.35 ns).
+     - the sign-off's slack on the grade's layout
+     - passed (runs/19-release-2.0.rst)
+   * - G9
+     - The cycle budget quotes about 2,831 cycles of latency, the grade
+       section 2,834 as unchanged.
+     - minor
+     - The grade section quotes the workload's measured 2,834 cycles.
+     - the sign-off's bench
+     - closed (documented)
+   * - G10
+     - The ID register is the same in all three releases, so firmware
+       cannot tell the 122.88 MHz grade from the 115 MHz one, nor tell
+       whether STATUS bits 3:2 mean no saturation or release 1.0.
+     - minor
+     - None. The grade keeps release 1.1's function exactly, and the
+       modem that fits a part and supplies its clock knows its grade. The
+       integration notes say so.
+     - the integration notes' Choosing a grade
+     - closed (documented, not fixed)
+   * - G11
+     - The flow's timer does not apply the Liberty's default slew limit
+       of 2.507 ns, which the sign-off does. Keeping the scan enable tree
+       at its sizes mends one net, and any other net over the limit would
+       show only at sign-off.
+     - minor
+     - None in the constraints, which differ from release 1.0's only in
+       the period. The sign-off's electrical check holds every pin of the
+       grade to the limit.
+     - the sign-off's electrical check on the grade's layout
+     - passed (runs/19-release-2.0.rst)

@@ -717,6 +717,215 @@ The ID register keeps its value, so firmware cannot tell release 1.1 from
 release 1.0 by reading the block. On release 1.0 bits 3:2 of STATUS read
 zero, which release 1.1 firmware would take as no saturation.
 
+The 122.88 MHz grade
+--------------------
+
+Release 2.0 is a second grade of the block with eq_clk at 122.88 MHz
+(8.138 ns), 32 times the chip rate, so that the modem can clock the
+equalizer from the same source as its despreaders. It is a new layout of
+release 1.1's function: the frozen RTL with the release 1.1 patch applied,
+in release 1.0's outline and with release 1.0's pins, so that the modem top
+takes either grade in the same slot. hclk stays at 16.276 ns, which at this
+grade is exactly two eq_clk periods. The register crossing is a four-phase
+handshake through two-stage synchronizers and does not rely on the ratio,
+and both clocks are still treated as asynchronous. The reset lengths of the
+interface are given in cycles of both clocks, so they hold at any ratio.
+
+Its limits are those of release 1.0 with the functional eq_clk period at
+8.138 ns. The port budgets in ns, the cycle goals, the cell ceiling and the
+die area are unchanged, and so are the targets of the stage table, the
+fanout report, the clock report and the outline check. The RTL does not
+change. Every register stage keeps its cycle, so the round trip stays at
+L = 7 cycles and a block at 2,815 cycles plus its ring write stalls. The
+cycle goals stay at release 1.0's 2,875 and 3,000, against which the
+workload measures 2,823 and 2,834 cycles, as in release 1.1. At 122.88 MHz the chips of
+both carriers arrive every 32 cycles, so the line rate allows 3,072
+cycles a block, and the workload's chip cadence, set for 115 MHz, is the
+harder case.
+
+Budgets at 8.138 ns
+~~~~~~~~~~~~~~~~~~~
+
+The stage table holds every register stage to 92% of the period, 7.487 ns,
+with the uncertainty left out. A stage's delay is its data path, the setup
+time of its capture register and the clock skew between its ends, so the
+bar is a timer slack of 8.138 - 0.25 - 7.487 = 0.401 ns. The
+capture registers are sg13g2_sdfrbpq_1 scan flip-flops, with a clock to
+output delay of about 0.39 ns and a setup time of about 0.33 ns at the slow
+corner. The figures below are slow-corner values with the 5% derate.
+Release 1.0's figures are read on its final layout with the sign-off's
+extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Release 1.0 at 8.695 ns
+     - Budget at 8.138 ns
+     - How the grade meets it
+   * - Stage M, twiddle and weight multiply
+     - 7.13 to 7.26 ns after route
+     - 7.487 ns, so at most 6.77 ns of logic between the clock to output
+       delay and the setup time
+     - synthesis keeps release 1.0's margin of 1.5 ns on the new period
+       (a target of 6.39 ns), and every repair keeps 0.7 ns of setup slack
+       against the bar's 0.401 ns (see Implementation)
+   * - Bank round trip, stages A to C
+     - 7 cycles; stage A 5.67 ns, stage C 6.97 to 7.38 ns
+     - 7 cycles, each stage within 7.487 ns (stage A is reported only)
+     - no stage is added, so the cycle budget stands as it is. Stages A
+       and C end at the SRAM pins, so a lead of an SRAM clock over its
+       capture register costs them what it gives stage R
+   * - Stage R of the rings and weight rows (512x64 SRAMs)
+     - 7.499 ns (rings), 7.338 ns (weights)
+     - 7.487 ns
+     - the SRAM gives 6.74 to 6.89 ns from clock to A_DOUT (6.42 to
+       6.56 ns in the slow Liberty, by clock slew and load, with the
+       derate), the capture register's enable gates about 0.19 ns and
+       its setup 0.33 ns. That is 7.26 to 7.41 ns with no skew, so an
+       SRAM clock pin may lag its own capture register by 0.08 ns at the
+       most, and short A_DOUT nets matter more than skew. Release 1.0's
+       rings missed the bar by 0.012 ns. The tree is built by release
+       1.0's scripts, so the stage is watched at placement and after
+       route in the stage table, macro by macro
+   * - Stage R of the lane banks (256x64 SRAMs)
+     - 6.11 to 6.44 ns
+     - 7.487 ns
+     - the 256x64 SRAM gives about 5.4 ns from clock to output, which
+       leaves more than 1 ns
+   * - chip_out_* outputs, 4.35 ns outside
+     - slack 2.22 ns
+     - 8.138 - 4.35 - 0.25 = 3.538 ns from the mean clock arrival at the
+       registers
+     - the sign-off counts port budgets from the mean clock arrival at
+       the registers, and the constraints set them so
+       (``at_mean_arrival``). The insertion delay of about 2.1 ns drops
+       out and only the launching register's offset from the mean counts
+       (within the skew of 0.6 ns). Clock to Q, the slot select and the
+       50 fF port buffer take about 1.7 ns, and release 1.0's path would
+       keep 1.66 ns of slack.
+       The modem top times its neighbours against the same mean arrival
+       (see the integration notes)
+   * - chip_in_* inputs, 3.5 ns outside
+     - slack 1.91 ns
+     - 8.138 - 3.5 - 0.25 = 4.388 ns, less the setup time
+     - release 1.0's path takes 8.695 - 3.5 - 0.25 - 1.91 = 3.04 ns with
+       its setup time and the capture register's offset, which leaves
+       about 1.35 ns at 8.138 ns
+   * - weight_in_* inputs and weight_in_ready, 3.9 ns outside
+     - slack 2.07 ns in, 3.62 ns out
+     - 3.988 ns each way
+     - 1.5 ns in and 3.0 ns out, by release 1.0's paths
+   * - Hold at the fast corner, inputs at 0 ns outside
+     - slack 0.124 ns
+     - 0.05 ns of uncertainty plus the hold time, against the register's
+       offset from the mean arrival
+     - hold does not depend on the period. The repair keeps release
+       1.0's hold margin of 0.1 ns and takes the input ports 0.15 ns early
+   * - Clock tree to the northeast corner
+     - insertion 2.15 ns, skew 0.27 ns
+     - insertion at most 2.7 ns, skew at most 0.6 ns at the slow corner
+     - release 1.0's trunk, gate placement and trees, which do not depend
+       on the period
+   * - Reset and crossing bounds
+     - 8.695 ns
+     - 8.138 ns, one eq_clk period
+     - ``set_max_delay`` follows the period in the grade's constraints
+
+The grade's constraints (``constraints/fde_fast_func.sdc``) are release
+1.0's with the eq_clk period and the three ``set_max_delay`` bounds at
+8.138 ns. The shift mode is unchanged.
+
+Implementation
+~~~~~~~~~~~~~~
+
+make builds the grade into ``build/fast`` with release 1.0's synthesis
+script, floorplan, grid, clock, scan and repair scripts. Its settings
+(``fast/config.mk``) take release 1.0's and change the following, each for
+the reason given:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Release 1.0
+     - Grade
+     - Reason
+   * - eq_clk period and the bounds that follow it
+     - 8.695 ns
+     - 8.138 ns
+     - the grade's clock
+   * - setup margin of every repair
+     - 0
+     - 0.7 ns
+     - the stage table's 92% is a timer slack of 0.401 ns at 8.138 ns,
+       where release 1.0's stages had up to 1.3 ns of room at its own
+       period. The repairs work on estimates before route, and between
+       the tree's estimates and the routed extraction the grade's stages
+       moved by up to 0.48 ns (stage B of lane 1 fell from 7.22 to
+       6.74 ns, stage C of lane 0 rose from 6.79 to 6.93 ns). The 0.3 ns
+       above the bar covers the rise
+   * - buffers of the synthesized netlist
+     - removed by the floorplan's repair where it finds a miss
+     - kept
+     - at 8.138 ns the floorplan's repair, on wire-load estimates before
+       any placement, finds 238 short endpoints and rebuilds 1,910
+       buffered nets from the smallest cells, which left the weight unit's
+       B stage 1.95 ns short after placement. Release 1.0 met its period
+       there and never took that step
+   * - cut resistances of the flow's estimates
+     - the platform's, a tenth of the technology LEF's
+     - the technology LEF's
+     - the sign-off extracts with the LEF's values (run record on
+       extraction correlation)
+   * - extraction of the routed layout for the route stage's repair,
+       the views and the final SPEF
+     - the router's own, of its database
+     - OpenROAD on the DEF with the LEF's cut resistances
+       (``FLOW_EXTRACTION = def``), as the ECO of release 1.1 does
+     - the router's extraction read 11% more capacitance per net than
+       the sign-off's, even with the cut resistances alike. With this
+       the grade's repair, views and sign-off read the same parasitics.
+       Release 1.0's flow is left as it is
+   * - pins
+     - placed by the pin placer within each edge's range
+     - copied from release 1.0's placed DEF
+     - the pin placer spreads the pins by the netlist, and moved 155 of
+       them by up to 13.4 um
+   * - scan enable tree
+     - sized by the repairs
+     - kept at its placed sizes
+     - scan_en is free in the flow, so the repair behind the tree sized
+       646 of its 648 buffers down to buf_1, and one of them drove 0.43 pF
+       at 2.78 ns against the Liberty's default limit of 2.507 ns, which
+       the sign-off applies and the flow's timer does not
+
+The scan chains are stitched anew by placement, seven eq_clk chains of 544
+or 545 flip-flops and one hclk chain of 54, so the imbalance that release
+1.1 left (chain 3 four longer) is gone.
+
+The synthesized netlist at 8.138 ns has about 35,700 cells against 35,600
+at 8.695 ns. The setup margin and the kept buffers add some hundreds of
+buffers to the layout, for about half a point of utilization over release
+1.0's 56% after repair in the same core. Power rises with the clock: release 1.0's
+39.9 mW at 115 MHz on the workload scales to about 43 mW at 122.88 MHz for
+the same switching per cycle, with the repairs' extra cells on top. The
+grade has no power budget.
+
+Testbench
+~~~~~~~~~
+
+The grade is tested by release 1.1's testbench, unchanged. The testbench
+derives hclk from ``+period_ns`` by release 1.0's ratio of 16.276 to
+8.695 ns, which would give 15.234 ns at 8.138 ns. The grade's bench
+(``fast/fde_fast_tb.sv``) instantiates the testbench and sets hclk back to
+16.276 ns at 0.5 ns, after the testbench has read its plusargs and before
+hclk first toggles, so that every run, and the workload run that gives the
+power and the IR drop, applies the grade's own clocks. At the exact 2:1
+ratio and the testbench's own hclk phase, the registers run hangs in its
+test_mode reset phase, for a reason in the testbench (G2 in the design
+review).
+
 RTL freeze
 ----------
 
