@@ -35,3 +35,21 @@ fde_eco,setup_slack_ns,0.946081
 fde_eco,synth_cells,35570
 fde_eco,timed_endpoints,16818
 fde_eco,wire_length_um,2.52594e+06
+fde_fast,bench_block_cycles,2823
+fde_fast,bench_contended_latency_cycles,5661
+fde_fast,bench_latency_cycles,2834
+fde_fast,bench_line_rate_block_cycles,2894
+fde_fast,bench_line_rate_dropped_blocks,0
+fde_fast,cell_area_um2,622245
+fde_fast,core_area_um2,2.89246e+06
+fde_fast,die_area_um2,2.95109e+06
+fde_fast,excepted_endpoints,296
+fde_fast,exceptions,16
+fde_fast,hold_slack_ns,0.142416
+fde_fast,max_delays_ns,48.138
+fde_fast,period_ns,8.138
+fde_fast,power_mw,41.7258
+fde_fast,setup_slack_ns,0.554
+fde_fast,synth_cells,35651
+fde_fast,timed_endpoints,16824
+fde_fast,wire_length_um,2.61326e+06
