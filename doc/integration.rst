@@ -21,6 +21,53 @@ antenna data. The figures below that the ECO moved are given for release
 1.1: the clock insertion in the views, the scan chain lengths, the IR drop
 and the power.
 
+Choosing a grade
+----------------
+
+The block comes in two grades of the same function. Take release 2.0, the
+122.88 MHz grade, if the modem clocks the equalizer from the same 122.88 MHz
+source as its despreaders (32 times the chip rate), and release 1.1 if it
+supplies 115 MHz. Both grades have the outline, the pins, their layers and
+places, the power grid and the register map of release 1.0, so either one
+fits the same slot of the modem top, and hclk stays at 61.44 MHz in both.
+Release 1.0 lacks the saturation flags of STATUS. The port budgets in ns
+are the same in both grades, and the port delays count from the block's
+mean clock arrival at its registers, so time the neighbours of the block
+against that arrival, which the views carry as their clock tree arcs.
+
+The block reads the same ID in every release, so firmware cannot tell the
+grades apart. The modem that fits a part and supplies its clock has to know
+its grade: a 115 MHz part run at 122.88 MHz is not signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+     - Release 2.0
+   * - eq_clk
+     - 115 MHz (8.695 ns)
+     - 115 MHz (8.695 ns)
+     - 122.88 MHz (8.138 ns)
+   * - hclk
+     - 61.44 MHz
+     - 61.44 MHz
+     - 61.44 MHz, exactly half of eq_clk, still asynchronous
+   * - STATUS saturation flags
+     - no
+     - yes
+     - yes
+   * - Views
+     - ``build/views``
+     - ``build/eco/views``
+     - ``build/fast/views``
+   * - Scan chains, eq_clk and hclk
+     - 543 or 544, and 52
+     - 543 to 548, and 54
+     - 544 or 545, and 54
+
 Clocks
 ------
 
@@ -35,7 +82,7 @@ Clocks
      - Inside the block
    * - eq_clk
      - southwest corner
-     - 115 MHz, 25 MHz in scan shift
+     - 115 MHz (122.88 MHz in release 2.0), 25 MHz in scan shift
      - 0.25 ns, 0.05 ns
      - a trunk along the south strip and up the spine, then a balanced tree
        to every register and the eight SRAMs
@@ -79,6 +126,31 @@ The arcs grow with the transition at the pin (eq_clk at the slow corner,
 max: 2.055 ns at 0.0966 ns and 2.090 ns at 0.174 ns); the tables run from
 0 to 2.5 ns. The figures come from the views of the release 1.1 layout,
 each corner written in a session with that corner alone.
+
+Release 2.0 has a tree of its own, built by the same scripts on its own
+placement. Its views, written the same way and timed on the sign-off's
+extraction, give at the same transition:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - Clock
+     - Slow corner (ns), min to max
+     - Fast corner (ns), min to max
+     - Also measured
+   * - eq_clk
+     - 1.868 to 2.128
+     - 0.802 to 0.959
+     - clock report: latest arrival 2.277 ns, skew 0.274 ns
+   * - hclk
+     - 0.237 to 0.240
+     - 0.112 to 0.115
+     - 54 flip-flops in the south strip
+
+Balance the modem's tree against the views of the grade that you fit: the
+grade's eq_clk arcs are about 0.12 ns later at the slow corner than
+release 1.1's, and its hclk arcs about 0.07 ns later.
 
 Release 1.1's views are timed on the final layout extracted as the sign-off
 extracts it, with the technology LEF's cut resistances. Release 1.0's views
@@ -208,7 +280,10 @@ in release 1.0), is 0.1125% (1.35 mV) on VDD and 0.156% (1.87 mV) on VSS
 in the release 1.1 run (0.112% and 0.156% in release 1.0), so the modem's
 grid may drop up to 2.84% down to the block's pins. DC current densities stay within the limits of the technology
 LEF: the worst is 15.7% of the Metal1 limit (``make checks``, current
-check).
+check). Release 2.0 draws 41.73 mW on the same workload at 122.88 MHz, and
+its own drop is 0.130% (1.56 mV) on VDD and 0.181% (2.17 mV) on VSS, which
+leaves the modem's grid up to 2.81%. Its worst current density is 18.2% of
+the Metal1 limit (``make fast-checks``).
 
 SRAMs
 -----
@@ -228,7 +303,9 @@ Hand-off views
 ``make views`` runs the flow from a clean checkout and writes every view of
 release 1.0 into ``build/views/``. ``make eco eco-views`` then makes
 release 1.1 from it and writes the same eleven views of release 1.1 into
-``build/eco/views/``.
+``build/eco/views/``, and ``make fast-views`` builds release 2.0 and writes
+its eleven views into ``build/fast/views/``. Release 2.0's constraints
+views give eq_clk at 8.138 ns.
 
 .. list-table::
    :header-rows: 1
@@ -256,9 +333,9 @@ release 1.1 from it and writes the same eleven views of release 1.1 into
        unit (``*C_UNIT 1.12 PF`` slow, ``*C_UNIT 0.88 PF`` fast), with
        resistance at nominal (``*R_UNIT 1 OHM``), as the sign-off's own
        corner files do. A timer that ignores the unit reads nominal
-       capacitance, so check that yours applies it. Release 1.1's files are
-       extracted as the sign-off extracts, and release 1.0's with the
-       flow's cut resistances, a tenth of the LEF's
+       capacitance, so check that yours applies it. The files of releases
+       1.1 and 2.0 are extracted as the sign-off extracts, and release
+       1.0's with the flow's cut resistances, a tenth of the LEF's
    * - constraints
      - fde_func.sdc, fde_shift.sdc
      - one file a mode, with clocks, port delays, drivers and loads
@@ -282,37 +359,48 @@ Scan
 Every flip-flop is a scan flip-flop. The block has eight chains: chains 0
 to 6 hold the eq_clk flip-flops and chain 7 the hclk flip-flops, so no
 chain crosses a clock domain. Chain n runs from scan_in[n] to scan_out[n].
-In the two releases:
+In the three releases:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 30 30
+   :widths: 16 14 22 22 26
 
    * - Chains
      - Clock
      - Release 1.0
      - Release 1.1
+     - Release 2.0
    * - 0, 2, 4, 6
      - eq_clk
      - 543
      - 543
-   * - 1, 5
+     - 544
+   * - 1
      - eq_clk
+     - 544
+     - 544
+     - 545
+   * - 5
+     - eq_clk
+     - 544
      - 544
      - 544
    * - 3
      - eq_clk
      - 544
      - 548
+     - 545
    * - 7
      - hclk
      - 52
+     - 54
      - 54
 
 The ECO of release 1.1 stitched each new flip-flop into the chain of its
 clock nearest to it, so the four new eq_clk flip-flops joined chain 3. A
 full load therefore takes 548 shift cycles in release 1.1 (544 in release
-1.0). The scan shift simulation of
+1.0). Release 2.0 is stitched anew by placement, so its chains differ by
+one flip-flop at most and a full load takes 545 shift cycles. The scan shift simulation of
 ``make checks`` shifts a pattern through every chain of the final layout.
 
 .. list-table::
@@ -327,7 +415,7 @@ full load therefore takes 548 shift cycles in release 1.1 (544 in release
    * - func
      - 0
      - 0
-     - 115 MHz and 61.44 MHz
+     - 115 MHz (122.88 MHz in release 2.0) and 61.44 MHz
      - normal operation
    * - shift
      - 1

@@ -57,7 +57,7 @@ Judged before detailed routing
      - +0.498 ns
      - +0.056 ns
      - 0
-     - not read (the stage table needs a routed layout or placement)
+     - not read in this run (see below)
    * - detailed route and ECO repair
      - +0.492 ns
      - +0.126 ns
@@ -171,5 +171,24 @@ then equalled the sign-off's to within 0.01% in total capacitance and
 resistance. Setup at the slow corner stayed at +0.549 ns, and the worst
 judged stage at 90.0%.
 
-Not checked here: the stage table at global route, which the project's
-script does not read.
+The project's stage table script reads placed or routed DEF only. On the
+final settings' global route (``5_1_grt.odb`` of commit 9724cc8's
+layout), a scratch session ran the script's measurement on global-route
+parasitics at the slow corner, with the routes rebuilt by the flow's
+settings and the cut resistances of the LEF:
+
+.. code-block:: text
+
+   stage delays at the slow corner, eq_clk 8.138 ns
+     A  sequencer  4.370 ns  53.7%
+     R  rings      7.286 ns  89.5%
+     R  weight     7.336 ns  90.1%
+     B  lane1      6.696 ns  82.3%
+     M  weight     6.927 ns  85.1%
+     C  lane1      6.956 ns  85.5%
+   stage table: PASS
+   chip_out_data[9] (output)               5.762    4.264    1.499 (MET)
+
+The ring read stages and the chip outputs were within their budgets
+before detailed routing, as after it (89.5% and 90.0%, chip_out slack
+1.86 ns on the sign-off's extraction).

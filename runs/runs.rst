@@ -189,6 +189,56 @@ table give the paths and the figures behind each change.
      - 0
      - 0
      - 1,583,699
+   * - 18-grade-first-layout (placement, first try)
+     - 122.88 MHz grade, placement; floorplan repair rebuilt the
+       synthesized buffers
+     - -1.947
+     - -95.7
+     - -0.227
+     - 
+     - 
+     - 
+   * - 18-grade-first-layout (synthesized buffers kept)
+     - placement
+     - +0.313
+     - 0
+     - -0.227
+     - 
+     - 
+     - 
+   * - 18-grade-first-layout (setup margin 0.7 ns)
+     - clock tree and repair
+     - +0.509
+     - 0
+     - +0.100
+     - 
+     - 
+     - 
+   * - 18-grade-first-layout (global route)
+     - global route, no overflow
+     - +0.498
+     - 0
+     - +0.056
+     - 0
+     - 
+     - 
+   * - 18-grade-first-layout (first sign-off run)
+     - whole run; frozen pins, bench clock, scan enable slew, power and IR
+       failed
+     - +0.492
+     - 0
+     - +0.126
+     - 0
+     - 0
+     - 
+   * - 18-grade-first-layout (sign-off extraction, sign-off)
+     - whole run; only the testbench's registers run fails
+     - +0.554
+     - 0
+     - +0.142
+     - 0
+     - 0
+     - 1,595,377
 
 The sign-off timing of the layout of record 08 (slack, electrical and clocks) read
 +0.962 ns of setup slack and +0.124 ns of hold slack, with all three groups
