@@ -19,8 +19,12 @@ FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) RTL_FILES="$(FAST_R
 ifneq ($(BUILD),$(FAST_BUILD))
 # Flow stages of the grade
 # The grade's pins are copied from release 1.0's placed DEF
-fast-synth fast-place fast-timing fast-cts fast-grt fast-route fast: eco-sources $(BUILD)/fde_place.def
-	$(FAST_MAKE) $(or $(patsubst fast-%,%,$(filter-out fast,$@)),gds)
+fast-synth fast-place fast-timing fast-cts fast-grt fast-route: eco-sources $(BUILD)/fde_place.def
+	$(FAST_MAKE) $(patsubst fast-%,%,$@)
+
+# The placed DEF too, which the outline check reads
+fast: eco-sources $(BUILD)/fde_place.def
+	$(FAST_MAKE) place gds
 
 fast-views: fast
 	$(FAST_MAKE) views
