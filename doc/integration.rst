@@ -150,7 +150,8 @@ extraction, give at the same transition:
 
 Balance the modem's tree against the views of the grade that you fit: the
 grade's eq_clk arcs are about 0.12 ns later at the slow corner than
-release 1.1's, and its hclk arcs about 0.07 ns later.
+release 1.1's and up to 0.04 ns later at the fast one, and its hclk arcs
+0.07 to 0.13 ns later at the slow corner.
 
 Release 1.1's views are timed on the final layout extracted as the sign-off
 extracts it, with the technology LEF's cut resistances. Release 1.0's views

@@ -1,6 +1,187 @@
 Andkhoy-FDE release notes
 =========================
 
+Release 2.0
+-----------
+
+Release 2.0 is a second grade of the block, with eq_clk at 122.88 MHz
+(8.138 ns) in place of 115 MHz, so that the modem can run the equalizer
+from the clock of its despreaders. It has release 1.1's function, bit for
+bit, and release 1.0's outline, pins and power grid, so the modem top takes
+either grade in the same slot. It is a new layout: the frozen RTL with
+``eco/status_saturation.patch``, synthesized at 8.138 ns and placed and
+routed anew by release 1.0's scripts with the grade's settings
+(``fast/config.mk``). The specification derives its budgets and gives each
+setting that differs from release 1.0 with its reason (The 122.88 MHz
+grade). Its sign-off configuration is ``signoff/fde_fast.toml``, with the
+grade's locked limits (release 1.0's with the period at 8.138 ns) and a
+``[frozen]`` table that holds pins, pin order and outline to release 1.0's
+final DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 2.0
+   * - Commit of the layout
+     - 164a1a2; the final DEF equals, byte for byte, the one built at
+       9724cc8, on which the figures were recorded
+   * - RTL
+     - release 1.0's frozen RTL with ``eco/status_saturation.patch``, as in
+       release 1.1; no change for timing
+   * - Outline, pins, pin order
+     - release 1.0's (sign-off frozen, 3 of 3)
+   * - Sign-off
+     - not signed off: SIGNOFF OPEN, with bench, coverage, mutants and
+       gatesim pending on the registers run of the locked testbench, which
+       hangs at the grade's clocks for a reason in the testbench (design
+       review G2). Every other check passes; see ``runs/19-release-2.0.rst``
+   * - Record
+     - ``runs/19-release-2.0.rst``; figures in ``runs/signoff.csv`` under
+       fde_fast
+
+What changed
+~~~~~~~~~~~~
+
+- eq_clk runs at 8.138 ns, and the reset and crossing bounds follow it
+  (``constraints/fde_fast_func.sdc``). hclk stays at 16.276 ns, now exactly
+  two eq_clk periods, and the clocks are still asynchronous.
+- Synthesis and every repair work to the new period, and every repair
+  keeps 0.7 ns of setup slack for the stage table's 92%.
+- The floorplan's repair keeps the synthesized buffers, the scan enable
+  tree keeps its placed sizes, and the pins are copied from release 1.0.
+- The grade's estimates take the technology LEF's cut resistances, and its
+  routed layout is extracted as the sign-off extracts it, so its repair,
+  its views and the sign-off read the same parasitics.
+- The scan chains are stitched anew: seven eq_clk chains of 544 or 545
+  flip-flops and one hclk chain of 54.
+- The bench runs the release 1.1 testbench, unchanged, inside
+  ``fast/fde_fast_tb.sv``, which keeps hclk at 16.276 ns.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+The whole sign-off run of ``signoff/fde_fast.toml`` on the grade's layout,
+in both modes at the slow, typical and fast corners, passes every check
+but four, and those four are pending: 26 checks pass in the clean clone,
+among them frozen, slack, clocks, electrical, power, ir, drc, lvs, equiv,
+rtl and record, and the lock check, which a clean clone cannot run, passes
+in the working checkout. The
+four that fail all repeat the registers run of the release 1.1 testbench,
+which at the exact 2:1 clock ratio waits for a chip that the testbench
+never offers. Its other 11 runs pass at the grade's clocks on the RTL, the
+synthesized netlist and the final netlist. Beside the run, ``make
+fast-signoff`` ran the project's checks on the grade's layout (reset,
+scan shift through all eight chains, stage table, fanout report, clock
+report, outline and current density), all passing, and the equivalence
+checker proved the final netlist equal to the patched RTL, with its seven
+probes found different. The grade is not signed off, since its verdict is
+SIGNOFF OPEN and not SIGNOFF PASS.
+
+Figures beside releases 1.0 and 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 1.1
+     - Release 1.0
+   * - eq_clk
+     - 122.88 MHz
+     - 115 MHz
+     - 115 MHz
+   * - Setup slack, worst of both modes and three corners
+     - +0.554 ns
+     - +0.946 ns
+     - +0.946 ns
+   * - Hold slack, worst
+     - +0.142 ns
+     - +0.125 ns
+     - +0.124 ns
+   * - Placed cells; synthesized cells without buffers and ties
+     - 42,279; 33,770
+     - 41,435; 33,651
+     - 41,149; 33,605
+   * - Cell area, utilization of the core
+     - 622,245 um2, 55.2%
+     - 610,567 um2, 54.8%
+     - 607,603 um2, 54.7%
+   * - eq_clk insertion delay and skew, slow corner (clock report)
+     - 2.277 ns, 0.274 ns
+     - 2.152 ns, 0.272 ns
+     - 2.127 ns, 0.330 ns
+   * - Clock pin slew, typical corner
+     - 122.6 ps
+     - 122.1 ps
+     - 119.2 ps
+   * - Worst judged stage of the stage table
+     - R, weight rows, 7.326 ns, 90.0% of 8.138 ns
+     - R, rings, 86.2% of 8.695 ns
+     - R, rings, 7.503 ns, 86.3% of 8.695 ns
+   * - Register loads, worst
+     - 24 (250 copies)
+     - 24
+     - 24 (248 copies)
+   * - Static IR drop, VDD and VSS
+     - 0.130%, 0.181%
+     - 0.1125%, 0.156%
+     - 0.112%, 0.156%
+   * - DC current density, worst
+     - 18.2% of the Metal1 limit
+     - 15.7%
+     - 15.7%
+   * - Power on the workload, typical corner
+     - 41.73 mW at 122.88 MHz (no budget)
+     - 39.92 mW at 115 MHz
+     - 39.86 mW at 115 MHz
+   * - Block cycles and latency, workload
+     - 2,823 and 2,834
+     - 2,823 and 2,834
+     - 2,823 and 2,834
+   * - DRC markers, LVS
+     - 0, clean
+     - 0, clean
+     - 0, clean
+
+Release 1.0's clock report and stage table read the flow's extraction and
+the others the sign-off's. Release 1.0's layout read with the sign-off's
+extraction gives 2.153 ns and 0.271 ns, and 7.499 ns on its rings.
+
+The workload's power rises by 4.7% for a clock 6.9% faster. The SRAMs
+take 16.60 mW against 15.62 mW in release 1.0, and the clock network
+6.11 mW against 6.52 mW.
+
+Weaknesses of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The registers run of the locked testbench hangs at the grade's clocks,
+  so the bench, coverage, mutants and gatesim checks of the grade are
+  pending (design review G2). The design does what the testbench expects.
+  The function is that of release 1.1, whose RTL passes all of them at
+  115 MHz, and moving every hclk edge 1.0 to 9.1 ns later lets the run
+  pass at 2:1 in a probe.
+- Coverage and mutants were therefore not measured on the grade's runs;
+  the RTL is release 1.1's, measured there.
+- The ID register is the same in all releases, so firmware cannot tell the
+  grade (G10).
+- Stage R of the 512x64 SRAMs is 0.16 ns inside the stage table's 92%,
+  with no clock step to hold it there: the tree of release 1.0's scripts
+  clocks each SRAM 0.02 to 0.08 ns before its capture register (G1).
+- The weaknesses of release 1.1 stand.
+
+Rebuilding release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+From a clean checkout::
+
+   make fast fast-views   # release 1.0's placement, then the grade to GDS and its eleven views in build/fast/views
+   make fast-signoff      # the same, release 1.0's GDS, the grade's whole sign-off run, its checks and its equivalence
+   make signoff           # all three releases, with the grade's log in build/fast-signoff.log
+   signoff run signoff/fde_fast.toml --release
+
 Release 1.1
 -----------
 

@@ -239,6 +239,15 @@ table give the paths and the figures behind each change.
      - 0
      - 0
      - 1,595,377
+   * - 19-release-2.0 (clean rebuild, sign-off)
+     - all three releases; 1.0 and 1.1 PASS, 2.0 OPEN on the testbench's
+       registers run
+     - +0.554
+     - 0
+     - +0.142
+     - 0
+     - 0
+     - 1,595,377
 
 The sign-off timing of the layout of record 08 (slack, electrical and clocks) read
 +0.962 ns of setup slack and +0.124 ns of hold slack, with all three groups
