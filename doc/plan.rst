@@ -910,7 +910,9 @@ buffers to the layout, for about half a point of utilization over release
 1.0's 56% after repair in the same core. Power rises with the clock: release 1.0's
 39.9 mW at 115 MHz on the workload scales to about 43 mW at 122.88 MHz for
 the same switching per cycle, with the repairs' extra cells on top. The
-grade has no power budget.
+layout measured 41.73 mW, less than that, since its clock network draws
+less than release 1.0's (see the release notes). The grade has no power
+budget.
 
 Testbench
 ~~~~~~~~~
