@@ -153,8 +153,13 @@ module fde_tb;
     string case_name = "traffic";
     real eq_period = 8.695;
     real hclk_period = 16.276;
+    real hclk_start = 3.1;
     int seed = 1;
     int watchdog_cycles = 60000;
+
+    // The count after the first reset under test_mode and the second reset delay the traffic of
+    // the registers run by test_mode_added_cycles, and the traffic's bound moves by as much
+    int test_mode_added_cycles = 0;
 
     // Clocks and cycle counts
     int cycle = 0;
@@ -234,6 +239,12 @@ module fde_tb;
     int eq_edges_after_release = 0;
     int ports_open_edge = FIRST_EDGE_AFTER_RELEASE;
 
+    // While eq_rst_n is asserted the flood offers the carriers in turn, or only flood_carrier
+    // where that is 0 or 1. Under test_mode the block takes the last of these chips at the first
+    // edge, so its carrier is then known whatever the parity of the release cycle.
+    int flood_carrier = -1;
+    int first_chip_carrier = -1;
+
     function automatic int chip_due(int carrier, int index);
         longint offset;
         offset = (longint'(index) * LINE_RATE_CYCLES + LINE_RATE_CHIPS - 1) / LINE_RATE_CHIPS;
@@ -261,7 +272,12 @@ module fde_tb;
         // Offer the next chip
         pick = -1;
         if (chip_flood && chip_taken[0] == 0 && chip_taken[1] == 0) begin
-            pick = (eq_rst_n === 1'b1) ? 0 : cycle % 2;
+            if (eq_rst_n === 1'b1)
+                pick = 0;
+            else if (flood_carrier >= 0)
+                pick = flood_carrier;
+            else
+                pick = cycle % 2;
         end else begin
             best = 0;
             for (carrier = 0; carrier < 2; carrier++) begin
@@ -805,7 +821,7 @@ module fde_tb;
         fork
             forever #(eq_period / 2.0) eq_clk = ~eq_clk;
             begin
-                #(3.1);
+                #(hclk_start);
                 forever #(hclk_period / 2.0) hclk = ~hclk;
             end
         join_none
@@ -1588,18 +1604,28 @@ module fde_tb;
             report_error($sformatf("ID read during eq_rst_n returns %h", data));
     endtask
 
-    // The first chip after eq_rst_n is taken at the third edge, and the first weight at the fourth
+    // The first chip after eq_rst_n, of either carrier, is taken at the third edge, and the first
+    // weight at the fourth
     task automatic check_after_eq_reset(input bit weight_at_first_edge);
         logic [31:0] data;
         int weight_edge;
-        while (chip_taken[0] == 0 || weight_head == 0)
+        int chip_edge;
+        while ((chip_taken[0] == 0 && chip_taken[1] == 0) || weight_head == 0)
             @(negedge eq_clk);
-        if (chip_time[0][0] != eq_release_cycle + ports_open_edge - 1)
-            report_error($sformatf("the first chip offered after eq_rst_n was taken at edge %0d after the release, not %0d",
-                                   chip_time[0][0] - eq_release_cycle + 1, ports_open_edge));
+        if (chip_taken[1] == 0 || (chip_taken[0] > 0 && chip_time[0][0] < chip_time[1][0]))
+            first_chip_carrier = 0;
+        else
+            first_chip_carrier = 1;
+        if (first_chip_carrier != (flood_carrier >= 0 ? flood_carrier : 0))
+            stop_now($sformatf("bench: the first chip counted after eq_rst_n is of carrier %0d, not of the carrier offered",
+                               first_chip_carrier));
+        chip_edge = chip_time[first_chip_carrier][0] - eq_release_cycle + 1;
+        if (chip_edge != ports_open_edge)
+            report_error($sformatf("the first chip offered after eq_rst_n, of carrier %0d, was taken at edge %0d after the release, not %0d",
+                                   first_chip_carrier, chip_edge, ports_open_edge));
         weight_edge = weight_accept_cycle[0] - eq_release_cycle + 1;
-        $display("cycle %0d: first chip taken at edge %0d and first weight at edge %0d after eq_rst_n rose", cycle,
-                 chip_time[0][0] - eq_release_cycle + 1, weight_edge);
+        $display("cycle %0d: first chip, of carrier %0d, taken at edge %0d and first weight at edge %0d after eq_rst_n rose",
+                 cycle, first_chip_carrier, chip_edge, weight_edge);
         if (weight_edge < ports_open_edge + 1 || (weight_at_first_edge && weight_edge != ports_open_edge + 1))
             report_error($sformatf("the weight offered through eq_rst_n was taken at edge %0d after the release, not %0d",
                                    weight_edge, ports_open_edge + 1));
@@ -1826,24 +1852,70 @@ module fde_tb;
         fork
             probe_paths(100);
             watch_registers(2, 300);
-            wait_blocks(1, 1, 20000);
+            wait_blocks(1, 1, 20000 + test_mode_added_cycles);
         join
         check_final_registers(32'h0, block_cycles);
         check_read_only(block_cycles);
     endtask
 
-    // With test_mode the resets come straight from the pins, so the ports open at the first edge
+    // With test_mode the resets come straight from the pins, so the ports open at the first edge.
+    // The check runs twice, with carrier 1 chips and then carrier 0 chips offered through the
+    // reset. The first time, the rest of that block follows, and STATUS shows that the block
+    // counted the chip at the first edge and no other. The second time, the carrier 0 chip opens
+    // the block of the traffic that follows in the registers run, whose output is checked.
     task automatic check_test_mode_resets();
-        test_mode = 1'b1;
-        ports_open_edge = 1;
-        eq_cycles(4);
-        wait_reset_window(1'b1, 1'b1);
-        pulse_resets(1'b1, 1'b1, 0, 0);
-        access_after_h_reset(1, 1'b1);
-        check_after_eq_reset(1'b0);
-        test_mode = 1'b0;
-        ports_open_edge = FIRST_EDGE_AFTER_RELEASE;
-        $display("cycle %0d: resets under test_mode checked", cycle);
+        int count_start_cycle;
+        for (int carrier = 1; carrier >= 0; carrier--) begin
+            test_mode = 1'b1;
+            ports_open_edge = 1;
+            flood_carrier = carrier;
+            eq_cycles(4);
+            wait_reset_window(1'b1, 1'b1);
+            pulse_resets(1'b1, 1'b1, 0, 0);
+            access_after_h_reset(1, 1'b1);
+            check_after_eq_reset(1'b0);
+            flood_carrier = -1;
+            test_mode = 1'b0;
+            ports_open_edge = FIRST_EDGE_AFTER_RELEASE;
+            if (carrier == 1) begin
+                count_start_cycle = cycle;
+                check_first_block_count(carrier);
+            end
+        end
+        test_mode_added_cycles = cycle - count_start_cycle;
+        $display("cycle %0d: resets under test_mode checked, %0d cycles added before the traffic", cycle,
+                 test_mode_added_cycles);
+    endtask
+
+    // After a reset in which one chip of the carrier was taken, send the rest of its first block.
+    // No block is in process after 191 chips from the release, and one is after the 192nd, so
+    // the block took the chip at the first edge and none before it. BUSY follows the 192nd chip
+    // within a few cycles and stays high for about 2,800, so each read waits 16 cycles.
+    task automatic check_first_block_count(input int carrier);
+        logic [31:0] status;
+        logic [31:0] status_first;
+        chip_start[carrier] = cycle + 4 - (chip_due(carrier, 1) - chip_start[carrier]);
+        chip_total[carrier] = NEW_CHIPS - 1;
+        chip_mode[carrier] = CHIPS_LINE_RATE;
+        while (chip_taken[carrier] < NEW_CHIPS - 1)
+            @(negedge eq_clk);
+        eq_cycles(16);
+        read_register(STATUS_ADDRESS, status);
+        status_first = status;
+        if (status[4] !== 1'b0)
+            report_error($sformatf("STATUS %h shows BUSY after %0d chips of carrier %0d from the release under test_mode: a chip before the first edge was taken",
+                                   status, NEW_CHIPS - 1, carrier));
+        chip_total[carrier] = NEW_CHIPS;
+        while (chip_taken[carrier] < NEW_CHIPS)
+            @(negedge eq_clk);
+        eq_cycles(16);
+        read_register(STATUS_ADDRESS, status);
+        if (status[4] !== 1'b1)
+            report_error($sformatf("STATUS %h does not show BUSY after %0d chips of carrier %0d from the release under test_mode: the chip at the first edge was not taken",
+                                   status, NEW_CHIPS, carrier));
+        chip_mode[carrier] = CHIPS_OFF;
+        $display("cycle %0d: carrier %0d chips from the release under test_mode: STATUS %h after chip %0d, %h after chip %0d",
+                 cycle, carrier, status_first, NEW_CHIPS - 1, status, NEW_CHIPS);
     endtask
 
     task automatic check_register_map();
@@ -1953,8 +2025,14 @@ module fde_tb;
     initial begin
         if (!$value$plusargs("test=%s", test_name))
             test_name = "workload";
-        if ($value$plusargs("period_ns=%f", eq_period))
-            hclk_period = eq_period * 16.276 / 8.695;
+        // Each clock takes its period from a plusarg of its own, and hclk may start later or
+        // earlier than at 3.1 ns
+        void'($value$plusargs("period_ns=%f", eq_period));
+        void'($value$plusargs("hclk_period_ns=%f", hclk_period));
+        void'($value$plusargs("hclk_start_ns=%f", hclk_start));
+        if (eq_period <= 0.0 || hclk_period <= 0.0 || hclk_start < 0.0)
+            stop_now($sformatf("bench: eq_clk %.3f ns, hclk %.3f ns from %.3f ns cannot run", eq_period, hclk_period,
+                               hclk_start));
         void'($value$plusargs("seed=%d", seed));
         trace_ahb = $test$plusargs("trace_ahb");
         random_state[0] = 32'h9e37_79b9 ^ seed;
@@ -1976,6 +2054,8 @@ module fde_tb;
                 out_variant[carrier][block] = 0;
         $display("test %s, case %s, seed %0d, eq_clk %.3f ns, hclk %.3f ns", test_name, case_name, seed, eq_period,
                  hclk_period);
+        if ($test$plusargs("hclk_start_ns="))
+            $display("hclk rises first at %.3f ns", hclk_start + hclk_period / 2.0);
 
         case (test_name)
             "workload":             begin watchdog_cycles = 45000; run_workload(); end
