@@ -312,6 +312,24 @@ model-test:
 bench:
 	signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(dir $(BUILD))signoff-bench
 
+# Every run of the testbench at both clock pairs of the releases (8.695 and
+# 8.138 ns on eq_clk, 16.276 ns on hclk) and at five hclk start times, on
+# release 1.0's sources and on the patched sources of releases 1.1 and 2.0,
+# and the probe whose chip input opens one eq_clk edge late under test_mode,
+# which the registers run must catch with the test_mode reset check's own
+# message. These runs are for the run record, not for the sign-off.
+.PHONY: bench-clocks bench-probe
+BENCH_CLOCKS := $(dir $(BUILD))bench-clocks
+bench-clocks: eco-sources
+	python3 scripts/bench_clocks.py --config signoff/fde.toml --out $(BENCH_CLOCKS)/fde --threads $(THREADS)
+	python3 scripts/bench_clocks.py --config signoff/fde_fast.toml --out $(BENCH_CLOCKS)/fde_fast --threads $(THREADS)
+
+bench-probe: eco-sources
+	python3 scripts/bench_clocks.py --config signoff/fde.toml --out $(BENCH_CLOCKS)/probe-fde --threads $(THREADS) \
+	    --probe late-chip-port --test registers --expect "the chip at the first edge was not taken"
+	python3 scripts/bench_clocks.py --config signoff/fde_fast.toml --out $(BENCH_CLOCKS)/probe-fde_fast --threads $(THREADS) \
+	    --probe late-chip-port --test registers --expect "the chip at the first edge was not taken"
+
 # Continuous integration: model, bench and mutants, the flow to global
 # placement with its gate, equivalence of the placed netlist, the early
 # sign-off run and the floorplan and scan targets, for release 1.0 and then
