@@ -29,9 +29,10 @@ fast: eco-sources $(BUILD)/fde_place.def
 fast-views: fast
 	$(FAST_MAKE) views
 
-# The lock and the grade's design description, for CI
+# The lock, the grade's design description and its bench at the grade's
+# clocks, for CI
 fast-design: eco-sources
-	signoff run signoff/fde_fast.toml --only lock,design --out $(dir $(FAST_BUILD))signoff-fast-design
+	signoff run signoff/fde_fast.toml --only lock,design,bench -j $(THREADS) --out $(dir $(FAST_BUILD))signoff-fast-design
 
 # The project's checks on the grade's layout, with the patched RTL and testbench
 fast-checks: eco-sources
