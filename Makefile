@@ -315,20 +315,24 @@ bench:
 # Every run of the testbench at both clock pairs of the releases (8.695 and
 # 8.138 ns on eq_clk, 16.276 ns on hclk) and at five hclk start times, on
 # release 1.0's sources and on the patched sources of releases 1.1 and 2.0,
-# and the probe whose chip input opens one eq_clk edge late under test_mode,
+# and the two probes whose chip input opens one eq_clk edge late or early,
 # which the registers run must catch with the test_mode reset check's own
 # message. These runs are for the run record, not for the sign-off.
 .PHONY: bench-clocks bench-probe
 BENCH_CLOCKS := $(dir $(BUILD))bench-clocks
+LATE_MESSAGE := the chip at the first edge was not taken
+EARLY_MESSAGE := a chip before the first edge was taken
 bench-clocks: eco-sources
 	python3 scripts/bench_clocks.py --config signoff/fde.toml --out $(BENCH_CLOCKS)/fde --threads $(THREADS)
 	python3 scripts/bench_clocks.py --config signoff/fde_fast.toml --out $(BENCH_CLOCKS)/fde_fast --threads $(THREADS)
 
 bench-probe: eco-sources
-	python3 scripts/bench_clocks.py --config signoff/fde.toml --out $(BENCH_CLOCKS)/probe-fde --threads $(THREADS) \
-	    --probe late-chip-port --test registers --expect "the chip at the first edge was not taken"
-	python3 scripts/bench_clocks.py --config signoff/fde_fast.toml --out $(BENCH_CLOCKS)/probe-fde_fast --threads $(THREADS) \
-	    --probe late-chip-port --test registers --expect "the chip at the first edge was not taken"
+	for config in fde fde_fast; do \
+	    python3 scripts/bench_clocks.py --config signoff/$$config.toml --out $(BENCH_CLOCKS)/late-$$config \
+	        --threads $(THREADS) --probe late-chip-port --test registers --expect "$(LATE_MESSAGE)" || exit 1; \
+	    python3 scripts/bench_clocks.py --config signoff/$$config.toml --out $(BENCH_CLOCKS)/early-$$config \
+	        --threads $(THREADS) --probe early-chip-port --test registers --expect "$(EARLY_MESSAGE)" || exit 1; \
+	done
 
 # Continuous integration: model, bench and mutants, the flow to global
 # placement with its gate, equivalence of the placed netlist, the early
