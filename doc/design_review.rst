@@ -12,7 +12,10 @@ that called for it. Rows E1 to E9 come from the review of the release 1.1
 plan (the saturation flags and their ECO) and its interface change, made
 in the same way by a reviewer who had no part in that plan. Rows G1 to G11
 come from the review of the plan of the 122.88 MHz grade (release 2.0),
-again by a reviewer who had only the requirements and the plan.
+again by a reviewer who had only the requirements and the plan. Rows T1 to
+T8 come from the review of the testbench correction of release 2.0.1, by a
+reviewer who had only the interface, the plan and the diff of the
+testbench, its patched copy included.
 
 The same review found the cycle arithmetic, the macro area against the
 outline at 53% utilization, the pin counts on each edge, the clock trunk
@@ -445,10 +448,15 @@ A test or run stays open until it has been run and has passed.
        chip that is never offered. The design takes the chip, writes its
        ring and loads all 512 weights as the testbench expects. With every
        hclk edge moved 1.0 to 9.1 ns later the run passes, and moved 0 to
-       0.95 or 9.15 to 16 ns it hangs. The testbench is locked, so the run
-       stays in as a listed miss.
-     - the sign-off's bench, coverage, mutants and gatesim on the grade
-     - open (signoff/pending; runs/18-grade-first-layout.rst)
+       0.95 or 9.15 to 16 ns it hangs. The testbench also derived hclk
+       from ``+period_ns``, so it ran hclk at 15.234 ns at 8.138 ns.
+       Release 2.0.1 corrects both in the testbench: hclk has plusargs of
+       its own, and the test_mode check runs twice, with carrier 1 and then
+       carrier 0 chips offered through the reset, and counts the carrier 1
+       block through STATUS (T1 to T8).
+     - the sign-off's bench, coverage, mutants and gatesim on the grade;
+       every run at 8.695 and 8.138 ns from five hclk start times
+     - passed (runs/20-release-2.0.1.rst)
    * - G3
      - The plan took the stage table's 92% as a timer slack of 0.651 ns.
        The table leaves out the 0.25 ns uncertainty, so the bar is
@@ -535,3 +543,76 @@ A test or run stays open until it has been run and has passed.
        grade to the limit.
      - the sign-off's electrical check on the grade's layout
      - passed (runs/19-release-2.0.rst)
+   * - T1
+     - Only the chip offered at the last edge before the release had its
+       carrier chosen, and the edge before it still alternated. A chip
+       port that opens one edge early could take a chip of the other
+       carrier there, and the carrier 1 count would not see it.
+     - major
+     - While a carrier is chosen, the flood offers it at every edge of
+       the reset, so a port that opens early by any number of edges adds
+       carrier 1 chips and the count fails.
+     - the early chip port probe, caught by the check's own message
+     - passed (runs/20-release-2.0.1.rst)
+   * - T2
+     - The last edge before the release was found by comparing the time
+       with the planned release, which a release within the time
+       precision of an edge could decide either way.
+     - minor
+     - Removed with T1. The flood no longer needs to know the last edge.
+     - every run at both pairs and five hclk start times
+     - passed (runs/20-release-2.0.1.rst)
+   * - T3
+     - ``test_mode_added_cycles`` was used in run_registers before its
+       declaration, which a strict tool rejects.
+     - minor
+     - Declared with the run settings.
+     - the bench builds in the sign-off's simulator
+     - passed (runs/20-release-2.0.1.rst)
+   * - T4
+     - The moved traffic bound of the registers run could be a loosening.
+     - note
+     - It stands. The bound moves by exactly the cycles that the count and
+       the second reset add before the traffic, so the traffic keeps its
+       old allowance.
+     - the registers run at both pairs
+     - closed (documented)
+   * - T5
+     - The watchdog margin of the longer registers run was not shown.
+     - minor
+     - Measured: 21,367 of 30,000 cycles on release 1.0's testbench,
+       109,135 and 109,166 of 115,000 on the patched one at 8.695 and
+       8.138 ns. No watchdog was changed.
+     - the registers run at both pairs
+     - passed (runs/20-release-2.0.1.rst)
+   * - T6
+     - The check accepted a first chip of either carrier in every run, so
+       a carrier 1 chip outside test_mode would pass unnoticed.
+     - minor
+     - The testbench stops if the first chip counted is not of the carrier
+       offered (carrier 0 outside test_mode). The printed line of the
+       other reset runs now names the carrier, with the same figures.
+     - the eq_reset, both_resets and reset_sweep runs at both pairs
+     - passed (runs/20-release-2.0.1.rst)
+   * - T7
+     - The carrier 1 count checks neither the data of the chip taken at
+       the first edge nor the count of carrier 0. The 16-cycle wait before
+       each STATUS read is a margin, not a figure of the interface.
+     - note
+     - Stands. The carrier 0 chip opens the traffic's block, whose output
+       is compared, and the comment gives the basis of the wait (BUSY rises
+       a few cycles after the 192nd chip and stays high for about 2,800).
+     - the registers run's traffic
+     - closed (documented)
+   * - T8
+     - The default hclk start of 3.1 ns stood twice, the start line said
+       "toggles" for the first rising edge, and a start that puts every
+       hclk edge on an eq_clk edge (4.069 ns at the 2:1 pair) gives the
+       synchronizers races of zero delay. The plan still described the
+       derived hclk.
+     - minor
+     - The line prints only when ``+hclk_start_ns`` is given, and names
+       the first rising edge. The integration notes warn against aligned
+       edges, and the plan's Testbench section is rewritten.
+     - reading
+     - closed (documented)

@@ -99,6 +99,16 @@ constraints. The eq_clk tree is built to an insertion delay of at most
 2.7 ns and a skew of at most 0.6 ns. Clock gates inside the block stop each
 lane, the weight unit's pipeline and the output stage while they are idle.
 
+If you rerun the testbench at another clock pair, give each clock its own
+period. The testbench takes eq_clk from ``+period_ns`` and hclk from
+``+hclk_period_ns`` (16.276 ns by default), and ``+hclk_start_ns`` sets the
+time from which hclk starts to toggle (3.1 ns by default). Nothing derives
+one clock from the other. At a ratio of whole numbers, keep hclk's edges
+off eq_clk's: at 8.138 and 16.276 ns a start of 4.069 ns puts every hclk
+edge on an eq_clk edge, which gives the synchronizers races of zero delay
+in simulation. ``make bench-clocks`` runs every run of the testbench at both
+grades' pairs from five start times.
+
 Balance the modem's tree against the insertion delay that the Liberty views
 carry as their clock tree path arcs (min_clock_tree_path and
 max_clock_tree_path on each clock pin). At an input transition of 0.0186 ns

@@ -917,16 +917,20 @@ budget.
 Testbench
 ~~~~~~~~~
 
-The grade is tested by release 1.1's testbench, unchanged. The testbench
-derives hclk from ``+period_ns`` by release 1.0's ratio of 16.276 to
-8.695 ns, which would give 15.234 ns at 8.138 ns. The grade's bench
-(``fast/fde_fast_tb.sv``) instantiates the testbench and sets hclk back to
-16.276 ns at 0.5 ns, after the testbench has read its plusargs and before
-hclk first toggles, so that every run, and the workload run that gives the
-power and the IR drop, applies the grade's own clocks. At the exact 2:1
-ratio and the testbench's own hclk phase, the registers run hangs in its
-test_mode reset phase, for a reason in the testbench (G2 in the design
-review).
+The grade is tested by release 1.1's testbench, the patched copy of
+``tb/fde_tb.sv``, as its bench top. Each clock takes its period from a
+plusarg of its own: ``+period_ns`` for eq_clk, which the sign-off sets to
+8.138 ns, and ``+hclk_period_ns`` for hclk, which stays at its default of
+16.276 ns. ``+hclk_start_ns`` moves hclk's first edge (3.1 ns by default).
+Every run, and the workload run that gives the power and the IR drop,
+therefore applies the grade's own clocks.
+
+At the exact 2:1 ratio the release of eq_rst_n falls in a cycle of the same
+parity each time. The test_mode reset check therefore does not rely on the
+parity to choose the carrier of the chip taken at the first edge. It runs
+twice, with the chips offered through the reset all of carrier 1 and then
+all of carrier 0, and counts the rest of the carrier 1 block through STATUS
+(G2 in the design review).
 
 RTL freeze
 ----------
