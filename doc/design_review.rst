@@ -475,9 +475,10 @@ A test or run stays open until it has been run and has passed.
      - minor
      - The wrapper sets hclk at 0.5 ns, after the plusargs are read and
        before hclk first toggles at 3.1 ns. Nothing reads the period in
-       between.
+       between. Release 2.0.1 removes the wrapper, since the testbench
+       keeps hclk at 16.276 ns itself.
      - the sign-off's bench (the clock item measures hclk at 16.276 ns)
-     - passed (runs/19-release-2.0.rst)
+     - passed (runs/19-release-2.0.rst, runs/20-release-2.0.1.rst)
    * - G5
      - At the new ratio a reset length counted in eq_clk cycles covers
        6.4% fewer hclk cycles.

@@ -1,6 +1,87 @@
 Andkhoy-FDE release notes
 =========================
 
+Release 2.0.1
+-------------
+
+Release 2.0.1 signs off the 122.88 MHz grade of release 2.0. The layout,
+the RTL and the function are those of release 2.0, and its final DEF is
+byte-equal to it. What changes is the testbench, which hung in its
+registers run at the grade's clocks and derived hclk from eq_clk (design
+review G2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 2.0.1
+   * - Commit
+     - 65c7f1c; ``make signoff`` in a clean clone rebuilt the three
+       layouts with final DEFs byte-equal to releases 1.0, 1.1 and 2.0
+   * - Sign-off
+     - SIGNOFF PASS for ``signoff/fde_fast.toml``, 30 checks, and its
+       record and release runs pass. Releases 1.0 and 1.1 end SIGNOFF PASS
+       in the same run
+   * - Record
+     - ``runs/20-release-2.0.1.rst``
+
+What changed
+~~~~~~~~~~~~
+
+- The testbench takes eq_clk from ``+period_ns``, hclk from
+  ``+hclk_period_ns`` (16.276 ns by default), and hclk's start from
+  ``+hclk_start_ns`` (3.1 ns by default). The grade's bench wrapper is
+  gone, and the grade's bench top is ``fde_tb``.
+- The test_mode reset check runs twice, with carrier 1 and then carrier 0
+  chips offered through the reset, so a first-edge chip of each carrier is
+  taken whatever the parity of the release cycle. After the first reset
+  STATUS must show BUSY low after 191 chips and high after the 192nd, so a
+  chip port that opens an edge late or early fails the check with its own
+  message. The registers run is 6,785 cycles longer (6,790 at 8.138 ns),
+  and its traffic's bound moves with it.
+- ``eco/status_saturation.patch`` is regenerated against the corrected
+  testbench. Its RTL, model and test-case hunks are unchanged, so the
+  patched RTL is byte-equal to release 1.1's.
+- CI also runs the grade's bench. ``make bench-clocks`` and ``make
+  bench-probe`` run the testbench at both clock pairs from five hclk start
+  times and on the chip port probes.
+
+The other 11 runs behave as before, line for line, so the figures and the
+power are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade's check
+     - Release 2.0
+     - Release 2.0.1
+   * - bench
+     - 15 of 16
+     - 16 of 16
+   * - coverage, lines and branches
+     - not measured
+     - 99.18% and 99.05%
+   * - mutants caught, all and control
+     - not measured
+     - 26 of 30 and 19 of 20
+   * - gatesim
+     - 22 of 24
+     - 24 of 24
+
+Weaknesses of release 2.0.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- At the exact 2:1 pair the reset sweep meets the AHB side's LAUNCH state
+  at one phase only, so the grade's coverage misses the branch in which
+  that state sees the eq_clk reset. Release 1.1's runs reach it.
+- The test_mode reset check counts the first-edge chip through STATUS for
+  carrier 1 only. The carrier 0 chip is checked by the output of the block
+  that it opens.
+- The patched registers run ends 5% short of its watchdog.
+- The weaknesses of release 2.0 stand, except the pending testbench items,
+  which are closed.
+
 Release 2.0
 -----------
 
@@ -57,7 +138,8 @@ What changed
 - The scan chains are stitched anew: seven eq_clk chains of 544 or 545
   flip-flops and one hclk chain of 54.
 - The bench runs the release 1.1 testbench, unchanged, inside
-  ``fast/fde_fast_tb.sv``, which keeps hclk at 16.276 ns.
+  ``fast/fde_fast_tb.sv``, which keeps hclk at 16.276 ns. Release 2.0.1
+  corrects the testbench and removes the wrapper.
 
 What is signed off
 ~~~~~~~~~~~~~~~~~~

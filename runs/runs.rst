@@ -248,6 +248,14 @@ table give the paths and the figures behind each change.
      - 0
      - 0
      - 1,595,377
+   * - 20-release-2.0.1 (testbench corrected, clean rebuild, sign-off)
+     - all three releases PASS; layouts byte-equal to 19
+     - +0.554
+     - 0
+     - +0.142
+     - 0
+     - 0
+     - 1,595,377
 
 The sign-off timing of the layout of record 08 (slack, electrical and clocks) read
 +0.962 ns of setup slack and +0.124 ns of hold slack, with all three groups
