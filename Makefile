@@ -302,6 +302,7 @@ clean:
 include scripts/checks.mk
 include eco/eco.mk
 include fast/fast.mk
+include scripts/power.mk
 
 # Reference model tests
 .PHONY: model-test bench ci signoff
