@@ -7,3 +7,8 @@ RESET_GATE_SIMULATOR = $(RESET_SIMULATOR) -nospecify
 
 # Scan shift simulation of the stitched netlist
 SCAN_SIMULATOR = poppy sim --top fde_scan_tb --threads $(CHECK_THREADS) --seed 1 -nospecify
+
+# Gate-level workload run for the power estimate, with the activity of the
+# design under the testbench written as SAIF
+POWER_SIMULATOR = poppy sim --top fde_tb --threads $(CHECK_THREADS) --seed 1
+POWER_ACTIVITY_OPTIONS = --activity $(1) --activity-scope fde_tb.dut
