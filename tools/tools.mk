@@ -28,3 +28,27 @@ EQ_RUN = cd $(EQ_DIR) && $(EQCHECK) --config job.yaml
 
 # Equivalence job in a folder of its own, such as a probe's
 EQ_RUN_IN = cd $(1) && $(EQCHECK) --config job.yaml
+
+# Equivalence of two RTL releases. The older release is the reference, and
+# the newer one enters as generic gates from synthesis stopped before mapping,
+# because eqcheck takes word-level cells in the golden design alone.
+EQ_RTL_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+
+# Reference of an RTL release: $(call EQ_RTL_REFERENCE,OUTPUT.v,SOURCES)
+EQ_RTL_REFERENCE = $(GATESYN) ref --top fde --threads $(THREADS) $(addprefix --lib ,$(EQ_RTL_LIBS)) \
+    --findings $(basename $(1)).found -o $(1) $(2)
+
+# Generic gates of an RTL release: $(call EQ_RTL_GATES,NAME.gates.v,SOURCES)
+# The suffix .gates.v selects the generic gates; any other writes Verilog
+# with attributes that eqcheck refuses.
+EQ_RTL_GATES = $(GATESYN) -e $(foreach lib,$(EQ_RTL_LIBS),"read_liberty $(lib)") "set_thread_count $(THREADS)" \
+    "set_register_policy keep" "set_keep_registers" "read_rtl -top fde $(strip $(2))" \
+    "synthesize -dump blast=$(1) -stop_after blast"
+
+# Job of a golden and a candidate in the folder in/: $(call EQ_RTL_JOB,GOLDEN,CANDIDATE,STEM)
+EQ_RTL_JOB = sed -e 's|@PLATFORM_DIR@|$(PLATFORM_DIR)|g' -e 's|@THREADS@|$(THREADS)|g' \
+    -e 's|@GOLDEN@|$(1)|g' -e 's|@CANDIDATE@|$(2)|g' -e 's|@STEM@|$(3)|g' tools/eqcheck_rtl_job.yaml
+
+# Run a named job in its folder: $(call EQ_RTL_RUN,FOLDER,JOB)
+EQ_RTL_RUN = cd $(1) && $(EQCHECK) --config $(2)
