@@ -302,6 +302,7 @@ clean:
 include scripts/checks.mk
 include eco/eco.mk
 include fast/fast.mk
+include lp/lp.mk
 include scripts/power.mk
 
 # Reference model tests
@@ -337,29 +338,32 @@ bench-probe: eco-sources
 
 # Continuous integration: model, bench and mutants, the flow to global
 # placement with its gate, equivalence of the placed netlist, the early
-# sign-off run and the floorplan and scan targets, for release 1.0 and then
-# for the 122.88 MHz grade
-ci: model-test bench eco-bench fast-design
+# sign-off run and the floorplan and scan targets, for release 1.0, then for
+# the 122.88 MHz grade and for release 3.0
+ci: model-test bench eco-bench fast-design lp-design
 	$(MAKE) place equivalence early check-floorplan
 	$(MAKE) fast-early
+	$(MAKE) lp-early
 
 # Every level from a clean build to GDS, the whole sign-off run and the
 # project's own checks, with the equivalence of the final netlist, which
 # stands in for the sign-off's comparison with the RTL, and its probes. The
 # checks run even when the sign-off run fails. Release 1.1, the ECO on
-# release 1.0, and release 2.0, the 122.88 MHz grade, run beside it once
-# release 1.0 is built, with their logs in build/eco-signoff.log and
-# build/fast-signoff.log.
+# release 1.0, release 2.0, the 122.88 MHz grade, and release 3.0, the
+# low-power build, run beside it once release 1.0 is built, with their logs
+# in build/eco-signoff.log, build/fast-signoff.log and build/lp-signoff.log.
 .PHONY: signoff-release
 signoff:
-	$(MAKE) place gds views
+	$(MAKE) place gds views eco-sources lp-sources
 	status=0; \
 	$(MAKE) eco-signoff > $(dir $(BUILD))eco-signoff.log 2>&1 & eco=$$!; \
 	$(MAKE) fast-signoff > $(dir $(BUILD))fast-signoff.log 2>&1 & fast=$$!; \
+	$(MAKE) lp-signoff > $(dir $(BUILD))lp-signoff.log 2>&1 & lp=$$!; \
 	$(MAKE) signoff-release || status=1; \
 	wait $$eco || status=1; \
 	wait $$fast || status=1; \
-	for log in eco-signoff fast-signoff; do \
+	wait $$lp || status=1; \
+	for log in eco-signoff fast-signoff lp-signoff; do \
 	    echo "$$log:"; \
 	    grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF) |check: |probe: |Verdict' $(dir $(BUILD))$$log.log || true; \
 	done; \

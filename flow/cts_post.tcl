@@ -71,6 +71,11 @@ foreach bterm [$block getBTerms] {
 }
 detailed_placement
 
+# Free the buffers that the tree was built without
+if {[info exists ::fde_cts_barred]} {
+    unset_dont_use $::fde_cts_barred
+}
+
 # Repair setup and hold in both modes at both corners, then legalize
 repair_timing_helper
 detailed_placement

@@ -90,7 +90,8 @@ puts [format "Clock trunk: %d buffers over %.0f um, %d loads moved to eq_clk_tap
 # row: the output stage's gate landed between the rows there and drove its
 # tree through 0.66 ns instead of 0.33 ns, which the whole tree then matched.
 set gated_nets {}
-foreach iterm [$net getITerms] {
+set hclk_net [[$block findBTerm hclk] getNet]
+foreach iterm [concat [$net getITerms] [$hclk_net getITerms]] {
     set gate [$iterm getInst]
     if {![string match *gcp* [[$gate getMaster] getName]]} continue
     set gated [[$gate findITerm GCLK] getNet]
@@ -122,7 +123,24 @@ set option $::env(FDE_CTS_OPTIONS)
 set tree_options [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     [dict get $option skew] $::env(FDE_CTS_MAX_SKEW) [dict get $option slew] $::env(FDE_CTS_MAX_SLEW) \
     [dict get $option buffers_only]]
-clock_tree_synthesis -clk_nets [concat $gated_nets [[[$block findBTerm hclk] getNet] getName]] {*}$tree_options
+
+# Build the trees of the listed buffers alone where a build names them
+# The builder sizes its cells by load from every buffer of the library,
+# whatever -buf_list says, so the others are barred until the trees stand.
+# The post-tree hook frees them again for timing repair.
+if {[info exists ::env(FDE_CTS_BUFFERS)]} {
+    lappend tree_options -buf_list $::env(FDE_CTS_BUFFERS)
+    set ::fde_cts_barred {}
+    foreach cell [get_lib_cells */sg13g2_buf_*] {
+        set name [get_name $cell]
+        if {$name ni $::env(FDE_CTS_BUFFERS) && ![get_property $cell dont_use]} {
+            lappend ::fde_cts_barred $cell
+        }
+    }
+    set_dont_use $::fde_cts_barred
+    puts "Clock tree: [llength $::fde_cts_barred] buffers barred, trees of $::env(FDE_CTS_BUFFERS)"
+}
+clock_tree_synthesis -clk_nets [concat $gated_nets [$hclk_net getName]] {*}$tree_options
 
 # Leave the tap's tree to the flow's step
 set ::env(CTS_ARGS) [concat [list -clk_nets eq_clk_tap] $tree_options]

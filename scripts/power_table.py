@@ -121,6 +121,7 @@ def main():
     parser.add_argument("--activity", required=True, help="activity/activity.tcl of the same run, or activity.tsv")
     parser.add_argument("--report", required=True, help="report.json of the same run, or figures.json")
     parser.add_argument("--period-ns", type=float, default=8.695)
+    parser.add_argument("--hclk-period-ns", type=float, default=16.276)
     parser.add_argument("--json", help="write every table here")
     args = parser.parse_args()
 
@@ -159,6 +160,7 @@ def main():
     # Clock trees: walk down from each clock port through buffers and gates
     branch_of = {}
     clock_nets = {}
+    gates = {}
     for root in ("eq_clk", "hclk"):
         start = [net for net, (inst, pin) in driver.items() if inst == "PIN" and pin == root]
         queue = [(net, f"{root} free") for net in start]
@@ -172,6 +174,7 @@ def main():
                 if GATE.match(cell) and pin == "CLK":
                     gate = inst.split(".")[0].replace("_clock_gate", "")
                     branch_of[inst] = branch
+                    gates[inst] = f"{root} gated {gate}"
                     for out in outputs[inst]:
                         queue.append((out, f"{root} gated {gate}"))
                 elif BUFFER.match(cell) and pin == "A":
@@ -199,6 +202,7 @@ def main():
     register_edges = collections.defaultdict(float)
     register_loads = collections.defaultdict(float)
     register_count = collections.Counter()
+    register_free_edges = collections.defaultdict(float)
     clock_rows = collections.defaultdict(lambda: collections.Counter())
     for name, (cell, values) in power.items():
         total = sum(values[:3]) * 1e3
@@ -207,6 +211,7 @@ def main():
             continue
         if name in branch_of:
             rows["clock tree"]["total"] += total
+            rows["clock tree"]["cells"] += 1
             clock_rows[branch_of[name]]["total"] += total
             clock_rows[branch_of[name]]["cells"] += 1
             continue
@@ -225,6 +230,11 @@ def main():
             if clock is None or output is None:
                 sys.exit(f"power table: FAIL, no activity on the pins of register {name}")
             register_edges[unit] += clock[0] / 2
+            clock_net = next((net for net, pin in inputs.get(name, []) if pin == "CLK"), None)
+            if clock_net not in clock_nets:
+                sys.exit(f"power table: FAIL, the clock pin of register {name} is on no clock tree")
+            period = args.hclk_period_ns if clock_nets[clock_net].startswith("hclk") else args.period_ns
+            register_free_edges[unit] += 1e9 / period
             register_loads[unit] += output[0]
             register_count[unit] += 1
         elif MACRO.match(cell):
@@ -232,14 +242,12 @@ def main():
         else:
             rows[unit]["logic"] += total
 
-    workload_s = figures["workload_ns"] * 1e-9
-    free_edges = 1e9 / args.period_ns
     print(f"power table: {figures['power_mw']:.2f} mW over {figures['workload_ns']:.0f} ns of workload")
     print()
     print(f"{'unit':32} {'cells':>7} {'mW':>7} {'regs':>6} {'flops':>6} {'logic':>6} {'macro':>6} {'edges':>7} {'loads':>7}")
     table = []
     for unit, row in sorted(rows.items(), key=lambda item: -item[1]["total"]):
-        edges = register_edges[unit] / free_edges / max(register_count[unit], 1)
+        edges = register_edges[unit] / max(register_free_edges[unit], 1e-9)
         loads_share = register_loads[unit] / max(register_edges[unit], 1e-9)
         table.append({"unit": unit, "cells": row["cells"], "mw": row["total"], "registers_mw": row["registers"],
                       "flops": row["flops"], "logic_mw": row["logic"], "macro_mw": row["macros"],
@@ -257,11 +265,21 @@ def main():
         branches.append({"branch": branch, "cells": row["cells"], "mw": row["total"]})
         print(f"{branch:32} {row['cells']:7d} {row['total']:7.3f}")
     print()
+    print(f"{'clock gate':64} {'edges passed':>12}")
+    gate_rows = []
+    for gate, branch in sorted(gates.items()):
+        clock = activity.get(f"{gate}.CLK")
+        gated = activity.get(f"{gate}.GCLK")
+        if clock is None or gated is None or clock[0] <= 0:
+            sys.exit(f"power table: FAIL, no activity on the pins of clock gate {gate}")
+        gate_rows.append({"gate": gate, "branch": branch, "passed": gated[0] / clock[0]})
+        print(f"{gate:64} {gated[0] / clock[0]:12.1%}")
+    print()
     groups = {key: figures[f"{key}_power_mw"] for key in ("clock", "sequential", "combinational", "macro", "leakage")}
     for key, value in groups.items():
         print(f"{key:32} {value:7.3f}")
     if args.json:
-        json.dump({"units": table, "branches": branches, "groups": groups, "power_mw": figures["power_mw"],
+        json.dump({"units": table, "branches": branches, "gates": gate_rows, "groups": groups, "power_mw": figures["power_mw"],
                    "workload_ns": figures["workload_ns"]}, open(args.json, "w"), indent=1)
     print("power table: PASS")
 
