@@ -53,3 +53,21 @@ fde_fast,setup_slack_ns,0.554
 fde_fast,synth_cells,35651
 fde_fast,timed_endpoints,16824
 fde_fast,wire_length_um,2.61326e+06
+fde_lp,bench_block_cycles,2823
+fde_lp,bench_contended_latency_cycles,5661
+fde_lp,bench_latency_cycles,2834
+fde_lp,bench_line_rate_block_cycles,2894
+fde_lp,bench_line_rate_dropped_blocks,0
+fde_lp,cell_area_um2,589812
+fde_lp,core_area_um2,2.89246e+06
+fde_lp,die_area_um2,2.95109e+06
+fde_lp,excepted_endpoints,296
+fde_lp,exceptions,16
+fde_lp,hold_slack_ns,0.143681
+fde_lp,max_delays_ns,48.695
+fde_lp,period_ns,8.695
+fde_lp,power_mw,34.096
+fde_lp,setup_slack_ns,0.969204
+fde_lp,synth_cells,33640
+fde_lp,timed_endpoints,16631
+fde_lp,wire_length_um,2.67019e+06
