@@ -15,7 +15,14 @@ come from the review of the plan of the 122.88 MHz grade (release 2.0),
 again by a reviewer who had only the requirements and the plan. Rows T1 to
 T8 come from the review of the testbench correction of release 2.0.1, by a
 reviewer who had only the interface, the plan and the diff of the
-testbench, its patched copy included.
+testbench, its patched copy included. Rows P1 to P9 come from the review
+of release 3.0's power measures, by a reviewer who had only the plan with
+its power section, the interface and the RTL patch of clock gates. That
+review worked each of the 19 gates against the release 1.1 code it
+replaces, and found no fault in the patch: every gated register keeps
+release 1.1's value, no synchronizer stage or hclk register is gated, every
+asynchronous reset still acts with the gate closed, scan_en opens every
+gate in shift, and the goal's arithmetic holds.
 
 The same review found the cycle arithmetic, the macro area against the
 outline at 53% utilization, the pin counts on each edge, the clock trunk
@@ -615,5 +622,89 @@ A test or run stays open until it has been run and has passed.
      - The line prints only when ``+hclk_start_ns`` is given, and names
        the first rising edge. The integration notes warn against aligned
        edges, and the plan's Testbench section is rewritten.
+     - reading
+     - closed (documented)
+   * - P1
+     - The plan said the two measures were judged on different bases and
+       did not add up. They add up exactly to the first layout with both
+       (40.22 - 2.12 - 4.49 = 33.61 mW), and the step to the final layout
+       (+0.47 mW at global route) was not accounted for.
+     - minor
+     - The plan gives the reconciliation, the cost of the slew margin and
+       the shared block start gate, and the offset of the estimate on
+       release 1.0.
+     - the estimates at global route and the sign-off runs
+     - closed (runs/23-lp-gates.rst, runs/24-release-3.0.rst)
+   * - P2
+     - The judged layouts had one block start gate for each carrier, 20
+       gates, where the plan said 19.
+     - note
+     - The plan says 20 in the judged layouts and 19 in the final one.
+     - reading
+     - closed (documented)
+   * - P3
+     - The savings are counted from release 1.0's estimate at global
+       route, which lies 0.36 mW above its sign-off figure, so they
+       overstate the sign-off saving by about 0.3 mW.
+     - note
+     - The plan states the base and the offset. Release 1.1 is an ECO on
+       release 1.0's routed database and has no global route of its own.
+       The sign-off figures (39.92 to 34.10 mW) are the ones that count.
+     - the sign-off runs of releases 1.1 and 3.0
+     - closed (documented)
+   * - P4
+     - The plan said each SRAM wrapper drives A_REN with the read request,
+       while the rejected measure said the lane banks hold A_REN high when
+       idle. The wrapper drives A_REN with the complement of the write.
+     - minor
+     - The Memories section now says so. The activity of the workload
+       gives A_REN high in 72.6% of a lane bank's cycles, the 45.5% idle
+       ones included, and the measure row is worded from that.
+     - the workload's activity of the release 1.1 run
+     - closed (documented)
+   * - P5
+     - The group table's rows add up to 0.010 mW more than its totals.
+     - note
+     - Leakage is a part of each group, and the table now says so.
+     - reading
+     - closed (documented)
+   * - P6
+     - The enable slacks were given only at synthesis, with ideal clocks.
+       Each gate's clock arrives early by its own tree.
+     - note
+     - The plan gives the least setup and hold slack of the new gates'
+       enables on the final layout with its parasitics and the 5% derate:
+       3.167 ns at the slow corner (``u_input_clock_gate``, from
+       chip_in_valid) and 0.348 ns at the fast corner
+       (``u_ring1_port.u_read_data_clock_gate``). The sign-off's slack
+       check times them too.
+     - the final layout, slow and fast corners; sign-off slack
+     - passed (runs/24-release-3.0.rst)
+   * - P7
+     - The reason for the shared block start gate contradicted the patch,
+       which writes the pointer arrays on two clocks too.
+     - minor
+     - The plan states the condition: the block starts have no reset, so
+       the RTL comparison maps them as a memory, which it cannot map on two
+       clocks. The pointers have a reset and are mapped as registers. The
+       sign-off's rtl check passes on the release's RTL.
+     - sign-off rtl
+     - passed (runs/24-release-3.0.rst)
+   * - P8
+     - The rules were stated too strictly: the chip counts have a
+       synchronous clear under their gate, and several registers load on a
+       narrower condition than their gate's enable.
+     - note
+     - The plan says that each gate's enable covers every load condition
+       of its registers, that narrower conditions stay inside the blocks,
+       and that a synchronous clear acts only inside the enable. The
+       equivalence checker proves the RTL equal to release 1.1's.
+     - make lp-rtl-equivalence-probe
+     - passed (runs/24-release-3.0.rst)
+   * - P9
+     - The Register fanout section gave ``input_valid_q`` as a 64-bit
+       multiplexer enable, which in release 3.0 enables a clock gate.
+     - note
+     - The example says so.
      - reading
      - closed (documented)

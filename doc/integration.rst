@@ -21,13 +21,56 @@ antenna data. The figures below that the ECO moved are given for release
 1.1: the clock insertion in the views, the scan chain lengths, the IR drop
 and the power.
 
+Release 3.0
+-----------
+
+Release 3.0 is release 1.1 at lower power. Its function, registers and
+cycles are release 1.1's, and its pins, their layers and places, the
+outline, the power grid and the timing budgets are release 1.0's, so it
+takes release 1.1's slot. It is a new layout, so take its own views from
+``build/lp/views``. For you three things change:
+
+* Power and drop. The workload draws 34.10 mW at the typical corner, against
+  39.92 mW in release 1.1. The block's own static drop at that power is
+  0.098% (1.17 mV) on VDD and 0.073% (0.87 mV) on VSS, which leaves the
+  modem's grid up to 2.90% down to the block's pins. The worst DC current
+  density is 12.4% of the Metal1 limit (``make lp-checks``).
+* Clock arcs. The eq_clk tree is built of smaller buffers and is about 0.4
+  ns later. At an input transition of 0.0186 ns on the clock pin, rising
+  edge, the views give:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 14 22 22 42
+
+     * - Clock
+       - Slow corner (ns), min to max
+       - Fast corner (ns), min to max
+       - Also measured
+     * - eq_clk
+       - 2.177 to 2.386
+       - 0.934 to 1.005
+       - clock report: latest arrival 2.549 ns, skew 0.220 ns
+     * - hclk
+       - 0.280 to 0.285
+       - 0.125 to 0.128
+       - 54 flip-flops in the south strip
+
+  Balance the modem's tree against these arcs. The port budgets count from
+  the block's mean clock arrival, as in every release, so they hold in ns.
+* Scan. The chains are stitched anew: chains 0 to 6 hold 537 or 538
+  eq_clk flip-flops and chain 7 the 54 hclk flip-flops. Every clock gate
+  passes every edge while scan_en is high, so each shift cycle clocks every
+  flip-flop. In a capture cycle, with scan_en low, a gate passes the edge
+  only where its enable is high, as the lanes' gates do in every release.
+
 Choosing a grade
 ----------------
 
 The block comes in two grades of the same function. Take release 2.0, the
 122.88 MHz grade, if the modem clocks the equalizer from the same 122.88 MHz
-source as its despreaders (32 times the chip rate), and release 1.1 if it
-supplies 115 MHz. Both grades have the outline, the pins, their layers and
+source as its despreaders (32 times the chip rate), and release 1.1 or
+release 3.0, its lower-power build, if it supplies 115 MHz. Both grades have the outline, the pins, their layers and
 places, the power grid and the register map of release 1.0, so either one
 fits the same slot of the modem top, and hclk stays at 61.44 MHz in both.
 Release 1.0 lacks the saturation flags of STATUS. The port budgets in ns

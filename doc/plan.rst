@@ -240,8 +240,9 @@ Memories
        31:0 and w_r1 in bits 63:32.
 
 Each SRAM wrapper ties A_DLY to 1, the BIST inputs to 0 and A_BM to all
-ones, drives A_REN with the read request, and holds A_MEN low while scan_en
-is 1. The macro keeps its last read data on A_DOUT.
+ones, drives A_WEN with the write and A_REN with its complement, so A_REN
+is high in every cycle without a write, idle ones included, and holds A_MEN
+low while scan_en is 1. The macro keeps its last read data on A_DOUT.
 
 The bank port next to each wrapper selects one request a cycle:
 
@@ -588,7 +589,8 @@ writer included: the sequencer's and the output stage's pass control, the
 bank and carrier selects (such as the output stage's ``flight2_bank_q``,
 which selects bank a or bank b for the 64-bit read data of both lanes), the
 buffer and ring pointers (such as ``head_slot_q``), the enables of the
-64-bit multiplexers (such as the input writer's ``input_valid_q``), and the
+64-bit multiplexers (such as the input writer's ``input_valid_q``, which in
+release 3.0 enables a clock gate instead), and the
 stage (``b_``, ``m_`` and ``c_``), capture and operand registers. The one
 class left out is the synchronizer stages (``u_*sync``): a copy of a
 synchronizer stage would resolve the asynchronous input a second time, so
@@ -608,8 +610,11 @@ Clock gates (``fde_clock_gate`` on sg13g2_slgcp_1) stop each lane, the
 weight unit's pipeline and the output stage when idle. Their test enable is
 scan_en. Each gate stands beside the register nearest the centre of the
 registers that it drives, since the centre of a unit spread over two
-channels can lie in a macro row. The bank ports, the sequencer, the input writer and the weight
-holding register run on the free clock.
+channels can lie in a macro row. In releases 1.0 to 2.0 the bank ports, the
+sequencer, the input writer and the weight holding register run on the free
+clock. Release 3.0 adds 19 gates on registers of those units and of the AHB
+registers (see Release 3.0 power). The weight holding register stays on the
+free clock.
 
 Scan
 ----
@@ -931,6 +936,582 @@ parity to choose the carrier of the chip taken at the first edge. It runs
 twice, with the chips offered through the reset all of carrier 1 and then
 all of carrier 0, and counts the rest of the carrier 1 block through STATUS
 (G2 in the design review).
+
+Release 3.0 power
+-----------------
+
+Release 3.0 is release 1.1's function at 115 MHz with less power on the
+same workload, in release 1.0's outline and with its pins, so that it drops
+into release 1.1's slot. Its ports, registers and cycles are release 1.1's,
+cycle for cycle, and so are its timing budgets. make builds it into
+``build/lp`` from ``lp/``, as the grade is built from ``fast/``.
+
+Goal
+~~~~
+
+Power is the sign-off's figure for the workload run of the testbench
+(``+test=workload``, 275.76 us at 8.695 ns, about 31,700 eq_clk cycles)
+on the final netlist with its extracted parasitics, at the typical corner
+(1.20 V, 25 C). Releases 1.0 and 1.1 draw 39.86 and 39.92 mW. The goal is a
+tenth below release 1.1: 0.9 x 39.92 = 35.93 mW, held as at most 35.9 mW,
+a cut of at least 4.02 mW.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The tables below split release 1.1's sign-off power run by unit, by group
+and by clock branch, beside release 3.0's. ``scripts/power_table.py``
+reads the run's instance power, the workload's activity and the final DEF,
+gives each cell that repair or scan added to the unit that drives it, and
+counts for each unit's registers the share of their clock's edges that
+reach them (edges) and the share of those edges that load a new value (new
+values). ``scripts/power_compare.py`` prints the tables side by side.
+
+.. list-table:: Power by unit (mW), share of the clock's edges that reach the unit's registers, and share of those edges that load a new value
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.1 mW
+     - Release 3.0 mW
+     - Release 1.1 edges
+     - Release 1.1 new values
+     - Release 3.0 edges
+     - Release 3.0 new values
+   * - lane 0 banks
+     - 6.538
+     - 6.541
+     - 
+     - 
+     - 
+     - 
+   * - lane 1 banks
+     - 6.535
+     - 6.533
+     - 
+     - 
+     - 
+     - 
+   * - clock tree
+     - 6.522
+     - 3.780
+     - 
+     - 
+     - 
+     - 
+   * - FFT lane 0
+     - 3.168
+     - 3.188
+     - 58.2 %
+     - 34.0 %
+     - 58.2 %
+     - 34.0 %
+   * - FFT lane 1
+     - 3.159
+     - 3.171
+     - 58.2 %
+     - 33.9 %
+     - 58.2 %
+     - 33.9 %
+   * - weight banks
+     - 1.575
+     - 1.576
+     - 
+     - 
+     - 
+     - 
+   * - weight multipliers
+     - 1.365
+     - 1.401
+     - 13.1 %
+     - 46.8 %
+     - 13.1 %
+     - 46.8 %
+   * - weight unit
+     - 1.247
+     - 1.246
+     - 41.2 %
+     - 4.2 %
+     - 41.2 %
+     - 4.2 %
+   * - lane 0 bank ports
+     - 1.202
+     - 0.853
+     - 100.0 %
+     - 12.6 %
+     - 32.3 %
+     - 39.1 %
+   * - fanout copies
+     - 1.166
+     - 0.914
+     - 65.4 %
+     - 21.5 %
+     - 57.6 %
+     - 27.6 %
+   * - lane 1 bank ports
+     - 1.138
+     - 0.801
+     - 100.0 %
+     - 12.6 %
+     - 32.3 %
+     - 39.0 %
+   * - ring banks
+     - 0.983
+     - 0.982
+     - 
+     - 
+     - 
+     - 
+   * - FFT lane 0 twiddle multiplier
+     - 0.862
+     - 0.876
+     - 
+     - 
+     - 
+     - 
+   * - FFT lane 1 twiddle multiplier
+     - 0.861
+     - 0.868
+     - 
+     - 
+     - 
+     - 
+   * - input writer
+     - 0.856
+     - 0.172
+     - 100.0 %
+     - 1.5 %
+     - 11.9 %
+     - 12.4 %
+   * - weight bank ports
+     - 0.676
+     - 0.160
+     - 100.0 %
+     - 3.4 %
+     - 7.9 %
+     - 42.8 %
+   * - AHB registers
+     - 0.620
+     - 0.177
+     - 100.0 %
+     - 0.0 %
+     - 27.2 %
+     - 0.1 %
+   * - sequencer
+     - 0.526
+     - 0.377
+     - 100.0 %
+     - 3.1 %
+     - 55.0 %
+     - 5.7 %
+   * - output stage
+     - 0.449
+     - 0.379
+     - 7.4 %
+     - 9.0 %
+     - 7.4 %
+     - 9.0 %
+   * - ring bank ports
+     - 0.440
+     - 0.069
+     - 100.0 %
+     - 1.5 %
+     - 5.0 %
+     - 29.7 %
+   * - reset synchronizers
+     - 0.015
+     - 0.015
+     - 100.0 %
+     - 0.0 %
+     - 100.0 %
+     - 0.0 %
+   * - ports
+     - 0.012
+     - 0.017
+     - 
+     - 
+     - 
+     - 
+   * - total
+     - 39.916
+     - 34.096
+     - 
+     - 
+     - 
+     - 
+
+.. list-table:: Power by group (mW)
+   :header-rows: 1
+
+   * - Group
+     - Release 1.1
+     - Release 3.0
+     - Change
+   * - clock
+     - 6.522
+     - 3.780
+     - -2.742
+   * - sequential
+     - 11.910
+     - 8.946
+     - -2.964
+   * - combinational
+     - 5.867
+     - 5.751
+     - -0.116
+   * - macro
+     - 15.617
+     - 15.619
+     - +0.003
+   * - leakage, within the groups above
+     - 0.010
+     - 0.010
+     - -0.000
+   * - total
+     - 39.916
+     - 34.096
+     - -5.820
+
+.. list-table:: Clock tree by branch: buffers and gates, and their power (mW)
+   :header-rows: 1
+
+   * - Branch
+     - Release 1.1 cells
+     - Release 1.1 mW
+     - Release 3.0 cells
+     - Release 3.0 mW
+   * - eq_clk free
+     - 313
+     - 2.500
+     - 116
+     - 1.236
+   * - eq_clk gated u_lane0
+     - 114
+     - 1.593
+     - 99
+     - 0.878
+   * - eq_clk gated u_lane1
+     - 110
+     - 1.536
+     - 107
+     - 0.926
+   * - eq_clk gated u_weight
+     - 226
+     - 0.659
+     - 143
+     - 0.296
+   * - eq_clk gated u_output
+     - 106
+     - 0.197
+     - 98
+     - 0.117
+   * - hclk free
+     - 8
+     - 0.037
+     - 8
+     - 0.063
+   * - eq_clk gated u_lane1_bank_b_port
+     - 
+     - 
+     - 13
+     - 0.054
+   * - eq_clk gated u_lane1_bank_a_port
+     - 
+     - 
+     - 13
+     - 0.053
+   * - eq_clk gated u_lane0_bank_a_port
+     - 
+     - 
+     - 13
+     - 0.053
+   * - eq_clk gated u_lane0_bank_b_port
+     - 
+     - 
+     - 12
+     - 0.051
+   * - eq_clk gated u_input_writer
+     - 
+     - 
+     - 44
+     - 0.021
+   * - eq_clk gated u_weight_row0_port
+     - 
+     - 
+     - 13
+     - 0.013
+   * - eq_clk gated u_weight_row1_port
+     - 
+     - 
+     - 12
+     - 0.012
+   * - eq_clk gated u_ring0_port
+     - 
+     - 
+     - 8
+     - 0.004
+   * - eq_clk gated u_ring1_port
+     - 
+     - 
+     - 7
+     - 0.003
+   * - eq_clk gated u_sequencer
+     - 
+     - 
+     - 12
+     - 0.000
+   * - eq_clk gated u_ahb_regs
+     - 
+     - 
+     - 21
+     - 0.000
+
+.. list-table:: Clock gates of Release 3.0: share of the clock's edges that each passes
+   :header-rows: 1
+
+   * - Gate
+     - Edges passed
+   * - u_ahb_regs.u_eq_regs.u_blocks_clock_gate
+     - 0.0 %
+   * - u_ahb_regs.u_eq_regs.u_cycles_clock_gate
+     - 0.0 %
+   * - u_ahb_regs.u_eq_regs.u_read_data_clock_gate
+     - 0.1 %
+   * - u_input_writer.g_carrier[0].u_pointer_clock_gate
+     - 2.4 %
+   * - u_input_writer.g_carrier[1].u_pointer_clock_gate
+     - 2.4 %
+   * - u_input_writer.u_input_clock_gate
+     - 4.8 %
+   * - u_input_writer.u_queue_clock_gate
+     - 0.1 %
+   * - u_input_writer.u_ring_write_clock_gate
+     - 4.8 %
+   * - u_lane0_bank_a_port.u_read_data_clock_gate
+     - 27.0 %
+   * - u_lane0_bank_b_port.u_read_data_clock_gate
+     - 27.0 %
+   * - u_lane0_clock_gate
+     - 58.2 %
+   * - u_lane1_bank_a_port.u_read_data_clock_gate
+     - 27.0 %
+   * - u_lane1_bank_b_port.u_read_data_clock_gate
+     - 27.0 %
+   * - u_lane1_clock_gate
+     - 58.2 %
+   * - u_output_clock_gate
+     - 7.4 %
+   * - u_ring0_port.u_read_data_clock_gate
+     - 3.0 %
+   * - u_ring1_port.u_read_data_clock_gate
+     - 3.0 %
+   * - u_sequencer.u_block_start_clock_gate
+     - 0.0 %
+   * - u_sequencer.u_finish_clock_gate
+     - 0.0 %
+   * - u_sequencer.u_pass_clock_gate
+     - 0.4 %
+   * - u_weight_clock_gate
+     - 13.1 %
+   * - u_weight_row0_port.u_read_data_clock_gate
+     - 6.5 %
+   * - u_weight_row1_port.u_read_data_clock_gate
+     - 6.5 %
+
+The release 1.1 columns show where a cut can come from:
+
+* The SRAMs draw 15.6 mW, and the four lane banks 13.1 mW of it. A lane
+  bank is enabled in 54.5% of the cycles: 27.4% writes and 27.0% reads, and
+  the read data of every read is captured. No idle access was found, so the
+  banks' energy per access sets this figure. Whether every captured word is
+  used later was not traced.
+* The clock network draws 6.5 mW. The tree builder drove 440 of the 675
+  leaf clusters of at most eight clock pins with sg13g2_buf_16, whose
+  internal power alone is 2.4 mW.
+* Registers on the free clock take every edge and seldom load: the lane
+  bank ports (276 flip-flops, 1.74 mW, 12.6% new values), the input writer
+  (193, 0.81 mW, 1.5%), the weight and ring bank ports (228, 1.02 mW, 3.4%
+  and 1.5%), the sequencer (91, 0.41 mW, 3.1%) and the AHB registers (156,
+  0.62 mW, none in the workload). Most of their power is the clock pins'.
+* The weight holding register is loaded in every cycle in which the weight
+  port is ready, 98.3% of them, so a gate on its enable would pass nearly
+  every edge.
+* The lanes, the weight unit's pipeline and the output stage are already
+  gated (58.2%, 13.1% and 7.4% of the edges).
+
+Measures
+~~~~~~~~
+
+Each measure was judged on the layout at global route, with the workload
+run on that layout's netlist (``make power-estimate``, which reads the
+route guides for the wires). The estimate at global route lay within 0.9%
+of the sign-off's figure on every layout that went on to sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Estimate at global route (mW)
+     - Sign-off (mW)
+   * - Release 1.0
+     - 40.22
+     - 39.86
+   * - Clock tree of small buffers alone, release 1.1's RTL
+     - 37.88
+     - 37.68
+   * - Release 3.0
+     - 34.08
+     - 34.10
+
+The measures taken are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Reason from the tables
+     - Saving at global route
+   * - Clock trees of sg13g2_buf_2, _4 and _8 only. The other buffers are
+       barred while the trees are built and freed again for timing repair
+       (``lp/config.mk``, ``flow/cts_pre.tcl``)
+     - sg13g2_buf_16 at the leaves; the builder sizes by load from every
+       buffer of the library, whatever list it is given
+     - 2.1 mW (40.22 to 37.88 mW with the leaves resized as below, less
+       their 0.22 mW)
+   * - Clock gates on the free clock, an RTL patch (``lp/low_power.patch``,
+       see below): 20 in the judged layouts, 19 in the final one
+     - registers that take every edge and load on 0 to 13% of them
+     - 4.49 mW (37.88 to 33.39 mW on the same tree settings)
+
+The two measures were judged one after the other, and add up to the first
+layout with both: 40.22 - 2.12 - 4.49 = 33.61 mW at global route, 33.66 mW
+at sign-off. The final layout adds the slew margin below and one gate for
+the block starts of both carriers in place of one for each, which cost
+0.47 mW at global route (34.08 mW) and 0.44 mW at sign-off (34.10 mW). The
+savings are judged from release 1.0's layout at global route, since
+release 1.1 is an ECO on release 1.0's routed database and has no global
+route of its own; release 1.0's estimate lies 0.36 mW above its sign-off
+figure, and release 1.1 draws 0.06 mW more than release 1.0. At sign-off
+release 3.0 is 1.80 mW under the goal and 5.82 mW (14.6%) under release
+1.1.
+
+The clock gates follow the rules for every gate in the design. Each one's
+test enable is scan_en. Its enable covers every load condition that its
+registers had in release 1.1, and a register that loads on a narrower
+condition keeps that condition inside its block, so every register holds
+release 1.1's value in every cycle. A synchronous clear, such as that of
+the chip counts at the last chip of a block, acts only inside the enable.
+Each gate stands beside the register nearest the centre of those it
+drives. No synchronizer stage is gated. Fanout copies are made from their
+original after the first placement and take its clock net, so they sit
+behind the same gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gate
+     - Registers
+     - Bits
+     - Enable
+   * - Lane, weight and ring bank ports (8)
+     - ``u_read_data_clock_gate``
+     - ``read_data_q``
+     - 64 (48 used on the rings)
+     - ``read_issued_q``
+   * - Input writer
+     - ``u_input_clock_gate``
+     - ``input_carrier_q``, ``input_data_q``
+     - 49
+     - ``chip_in_valid``
+   * - Input writer
+     - ``u_ring_write_clock_gate``
+     - ``ring_write_address``, ``ring_write_data``
+     - 57
+     - ``input_valid_q``
+   * - Input writer (one for each carrier)
+     - ``g_carrier[c].u_pointer_clock_gate``
+     - ``write_pointer[c]``, ``chip_count[c]``
+     - 17
+     - ``carrier_write[c]``
+   * - Input writer
+     - ``u_queue_clock_gate``
+     - ``queue_start`` of both carriers
+     - 36
+     - a pop or a new block of either carrier
+   * - Sequencer
+     - ``u_pass_clock_gate``
+     - pass index and pass control
+     - 13
+     - a pass is loaded
+   * - Sequencer
+     - ``u_block_start_clock_gate``, ``u_finish_clock_gate``
+     - block start, finished block's report
+     - 9, 19
+     - a block starts, a block finishes
+   * - AHB registers, eq_clk side
+     - ``u_blocks_clock_gate``, ``u_cycles_clock_gate``,
+       ``u_read_data_clock_gate``
+     - BLOCKS, BLOCK_CYCLES, the read data held for hclk
+     - 32 each
+     - a block report, a read request
+
+The block starts of both carriers share one gate. They have no reset, so
+the sign-off's comparison with the RTL maps their array as a memory, and it
+cannot map a memory written on two clocks. The pointers and chip counts
+have a reset and are mapped as registers, so their gates stay one for each
+carrier. The gate enables are timed at the slow corner against each gate's
+own clock, as every path is. On the final layout, with its parasitics and
+the 5% derate, the least setup slack of a new gate's enable is 3.167 ns
+at the slow corner (``u_input_writer.u_input_clock_gate``, from the
+chip_in_valid port) and the least hold slack 0.348 ns at the fast corner
+(``u_ring1_port.u_read_data_clock_gate``).
+
+Measures not taken, with their estimated saving:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Estimated saving
+     - Reason
+   * - Leaves of the tree resized to sg13g2_buf_4 after it is built
+     - 0.22 mW at global route
+     - the leaves are resized after the tree is balanced, and eq_clk skew
+       rose from 0.34 to 0.51 ns of the 0.6 ns limit
+   * - A gate on the weight holding register
+     - none
+     - its enable is high in 98.3% of the cycles. A narrower enable would
+       change what the register holds
+   * - A_REN held low while an SRAM is not enabled
+     - about 4.4 mW in the sign-off's figure, nothing in the macro
+     - the SRAM views price a clock edge by the state of A_MEN, A_WEN and
+       A_REN, and the power run takes the three as independent. A lane
+       bank's A_REN is high in every cycle without a write (72.6% of
+       cycles, the 45.5% idle ones included), which puts much of a read's
+       energy on idle cycles in the estimate. Holding it low while A_MEN is
+       low would bring its duty to the 27.0% of reads and cut the estimate,
+       not the energy per access
+   * - A_DIN held while an SRAM is not written
+     - at most 0.35 mW for each lane bank, if every toggle outside a
+       write were saved (A_DIN toggles about once a write)
+     - the macro pins would no longer carry release 1.1's values, so the
+       RTL could not be proved equal to release 1.1's, which compares the
+       SRAMs at their pins; and the goal is met without it
+   * - Downsizing of cells with spare slack after route
+     - under 0.5 mW (the 202 sg13g2_sdfrbpq_2 flip-flops draw 1.1 mW, and
+       the combinational logic 5.9 mW)
+     - not tried, since the goal is met
+   * - Finer gates inside the lanes
+     - not estimated (the lanes' registers draw 4.4 mW and take 58% of the
+       edges)
+     - an RTL change inside the datapath that the tables did not single
+       out
+
+The layout keeps release 1.0's floorplan, macro placement and grid, since
+the tables give no reason to change them. The flow's repair aims 10% under
+each slew limit (``SLEW_MARGIN``), because the sign-off's extraction read
+0.629 ns on a lane bank's A_MEN net against the SRAM pin's limit of
+0.595 ns where the flow's own read it within the limit.
 
 RTL freeze
 ----------

@@ -57,7 +57,9 @@ def main():
            f"{second} new values"], rows)
 
     # Groups
-    rows = [[group, f"{runs[0]['groups'][group]:.3f}", f"{runs[1]['groups'][group]:.3f}",
+    # Leakage is a part of each group, not a group of its own
+    label = {"leakage": "leakage, within the groups above"}
+    rows = [[label.get(group, group), f"{runs[0]['groups'][group]:.3f}", f"{runs[1]['groups'][group]:.3f}",
              f"{runs[1]['groups'][group] - runs[0]['groups'][group]:+.3f}"] for group in runs[0]["groups"]]
     rows.append(["total", f"{runs[0]['power_mw']:.3f}", f"{runs[1]['power_mw']:.3f}",
                  f"{runs[1]['power_mw'] - runs[0]['power_mw']:+.3f}"])
