@@ -90,11 +90,11 @@ lp-rtl-equivalence: lp-sources
 	@test -d "$(realpath $(LP_BUILD))" || { echo "rtl equivalence: FAIL, no folder $(LP_BUILD)"; exit 1; }
 	@rm -rf $(LP_RTL_EQ_DIR) && mkdir -p $(LP_RTL_EQ_DIR)/in
 	@echo "rtl equivalence: references of releases 1.1 and 3.0, gates of release 3.0"
-	$(call EQ_RTL_REFERENCE,$(LP_RTL_EQ_DIR)/in/release_1_1.v,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))) \
+	$(call EQ_RTL_REFERENCE,$(LP_RTL_EQ_DIR)/in/release_1_1.v,$(addprefix $(ECO_SRC)/rtl/,$(notdir $(RTL_FILES)))) \
 	    > $(LP_RTL_EQ_DIR)/release_1_1.log 2>&1 || { tail -20 $(LP_RTL_EQ_DIR)/release_1_1.log; exit 1; }
-	$(call EQ_RTL_REFERENCE,$(LP_RTL_EQ_DIR)/in/release_3_0.v,$(sort $(wildcard $(LP_SRC)/rtl/*.sv))) \
+	$(call EQ_RTL_REFERENCE,$(LP_RTL_EQ_DIR)/in/release_3_0.v,$(LP_RTL_FILES)) \
 	    > $(LP_RTL_EQ_DIR)/release_3_0.log 2>&1 || { tail -20 $(LP_RTL_EQ_DIR)/release_3_0.log; exit 1; }
-	$(call EQ_RTL_GATES,$(LP_RTL_EQ_DIR)/in/release_3_0.gates.v,$(sort $(wildcard $(LP_SRC)/rtl/*.sv))) \
+	$(call EQ_RTL_GATES,$(LP_RTL_EQ_DIR)/in/release_3_0.gates.v,$(LP_RTL_FILES)) \
 	    > $(LP_RTL_EQ_DIR)/release_3_0_gates.log 2>&1 || { tail -20 $(LP_RTL_EQ_DIR)/release_3_0_gates.log; exit 1; }
 	$(call EQ_RTL_JOB,release_3_0,release_3_0.gates,gates) > $(LP_RTL_EQ_DIR)/gates_job.yaml
 	$(call EQ_RTL_JOB,release_1_1,release_3_0.gates,release) > $(LP_RTL_EQ_DIR)/release_job.yaml
@@ -122,7 +122,7 @@ lp-rtl-equivalence-probe: lp-rtl-equivalence
 	@! cmp -s $(LP_SRC)/rtl/fde_bank_port.sv $(LP_RTL_PROBE_DIR)/rtl/fde_bank_port.sv \
 	    || { echo "rtl equivalence probe: FAIL, the capture gate enable was not found"; exit 1; }
 	cp $(LP_RTL_EQ_DIR)/in/release_1_1.v $(LP_RTL_EQ_DIR)/in/release_1_1.v.boxes $(LP_RTL_PROBE_DIR)/in/
-	$(call EQ_RTL_GATES,$(LP_RTL_PROBE_DIR)/in/probe.gates.v,$(sort $(wildcard $(LP_RTL_PROBE_DIR)/rtl/*.sv))) \
+	$(call EQ_RTL_GATES,$(LP_RTL_PROBE_DIR)/in/probe.gates.v,$(addprefix $(LP_RTL_PROBE_DIR)/rtl/,$(notdir $(LP_RTL_FILES)))) \
 	    > $(LP_RTL_PROBE_DIR)/probe_gates.log 2>&1 || { tail -20 $(LP_RTL_PROBE_DIR)/probe_gates.log; exit 1; }
 	$(call EQ_RTL_JOB,release_1_1,probe.gates,probe) > $(LP_RTL_PROBE_DIR)/probe_job.yaml
 	@status=0; \
