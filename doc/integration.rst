@@ -34,7 +34,7 @@ takes release 1.1's slot. It is a new layout, so take its own views from
   39.92 mW in release 1.1. The block's own static drop at that power is
   0.098% (1.17 mV) on VDD and 0.073% (0.87 mV) on VSS, which leaves the
   modem's grid up to 2.90% down to the block's pins. The worst DC current
-  density is 12.4% of the Metal1 limit (``make lp-checks``).
+  density is 13.5% of the Metal1 limit, on VSS (``make lp-checks``).
 * Clock arcs. The eq_clk tree is built of smaller buffers and is about 0.4
   ns later. At an input transition of 0.0186 ns on the clock pin, rising
   edge, the views give:

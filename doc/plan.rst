@@ -1265,7 +1265,7 @@ values). ``scripts/power_compare.py`` prints the tables side by side.
      - 21
      - 0.000
 
-.. list-table:: Clock gates of Release 3.0: share of the clock's edges that each passes
+.. list-table:: Clock gates of release 3.0: share of the clock's edges that each passes
    :header-rows: 1
 
    * - Gate
@@ -1343,7 +1343,7 @@ Measures
 
 Each measure was judged on the layout at global route, with the workload
 run on that layout's netlist (``make power-estimate``, which reads the
-route guides for the wires). The estimate at global route lay within 0.9%
+route guides for the wires). The estimate at global route lay within 1%
 of the sign-off's figure on every layout that went on to sign-off:
 
 .. list-table::
@@ -1501,6 +1501,11 @@ Measures not taken, with their estimated saving:
      - under 0.5 mW (the 202 sg13g2_sdfrbpq_2 flip-flops draw 1.1 mW, and
        the combinational logic 5.9 mW)
      - not tried, since the goal is met
+   * - Fewer hold buffers
+     - at most 0.34 mW, all that the 1,732 hold buffers of the final
+       layout draw (release 1.1: 1,535 and 0.28 mW)
+     - not tried. The hold margin of 0.1 ns is the one that hold into the
+       SRAMs needs, and the goal is met
    * - Finer gates inside the lanes
      - not estimated (the lanes' registers draw 4.4 mW and take 58% of the
        edges)

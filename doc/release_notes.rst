@@ -1,6 +1,111 @@
 Andkhoy-FDE release notes
 =========================
 
+Release 3.0
+-----------
+
+Release 3.0 is release 1.1's function at 115 MHz with less power: 34.10 mW
+on the workload at the typical corner, against release 1.1's 39.92 mW and
+the goal of at most 35.9 mW. Its ports, registers and cycles are release
+1.1's, cycle for cycle, and it has release 1.0's outline, pins and power
+grid, so it drops into release 1.1's slot. It is a new layout, built by
+``make lp`` into ``build/lp`` from release 1.1's patched RTL with a second
+patch of clock gates (``lp/low_power.patch``) and release 1.0's scripts
+with the release's settings (``lp/config.mk``). The specification gives
+the power tables, the goal's derivation, the measures and those not taken
+(Release 3.0 power). Its sign-off configuration is ``signoff/fde_lp.toml``
+with the locked limits ``signoff/fde_lp.limits.toml`` (release 1.0's with
+``power_mw`` at most 35.9) and a ``[frozen]`` table that holds pins, pin
+order and outline to release 1.0's final DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 3.0
+   * - Commit
+     - 7331cb1; code and build inputs as of d1fd44c. ``make signoff`` in a
+       clean clone rebuilt the four layouts, with release 3.0's final DEF
+       byte-equal to the one signed off and the other three byte-equal to
+       releases 1.0, 1.1 and 2.0
+   * - RTL
+     - release 1.0's frozen RTL with ``eco/status_saturation.patch`` and
+       ``lp/low_power.patch``; proved equal to release 1.1's RTL by the
+       equivalence checker (``make lp-rtl-equivalence-probe``)
+   * - Outline, pins, pin order
+     - release 1.0's (sign-off frozen, 3 of 3)
+   * - Sign-off
+     - SIGNOFF PASS for ``signoff/fde_lp.toml``, 30 checks, power 34.096
+       mW; record and release runs pass
+   * - Record
+     - ``runs/21-power-analysis.rst`` to ``runs/24-release-3.0.rst``;
+       figures in ``runs/signoff.csv`` under fde_lp
+
+What changed
+~~~~~~~~~~~~
+
+- 19 clock gates on registers of the free clock: the read data of the
+  eight bank ports, the input writer's input, ring write, pointer and
+  block start registers, the sequencer's pass control, block start and
+  finished-block registers, and the AHB registers' block counters, block
+  lengths and read data. Each is enabled by its registers' own load
+  condition and tested by scan_en.
+- The clock trees are built of sg13g2_buf_2, _4 and _8 alone, where the
+  builder had driven 440 leaf clusters with sg13g2_buf_16.
+- The repairs aim 10% under every slew limit.
+- The eq_clk tree is later: the Liberty views' clock tree arcs at the slow
+  corner are 2.177 to 2.386 ns, against release 1.1's 1.749 to 2.009 ns.
+  The port budgets in ns are release 1.0's and count from the block's mean
+  clock arrival, as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 3.0
+   * - power, workload at the typical corner
+     - 39.92 mW
+     - 34.10 mW
+   * - clock, sequential, combinational, macro
+     - 6.52, 11.91, 5.87, 15.62 mW
+     - 3.78, 8.95, 5.75, 15.62 mW
+   * - static IR drop, VDD and VSS
+     - 0.1125% and 0.156%
+     - 0.098% and 0.073%
+   * - setup and hold slack
+     - +0.946 and +0.125 ns
+     - +0.969 and +0.144 ns
+   * - eq_clk insertion and skew, clock report
+     - 2.152 and 0.272 ns
+     - 2.549 and 0.220 ns
+   * - clock pin slew, typical corner
+     - 122.1 ps
+     - 102.8 ps
+   * - logic cells, buffers and ties aside (synthesized cells)
+     - 33,651 (35,570)
+     - 31,899 (33,640), since the gates replace the enable multiplexers
+   * - block cycles and latency
+     - 2,823 and 2,834
+     - 2,823 and 2,834
+
+Weaknesses of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Three mutants survive the locked testbench: 13 (a lane 0 bank a read
+  grant stuck at 1), 26 (the weight unit's capture flag left out of the
+  reset) and 99 (the output stage's second slot loaded in every cycle),
+  release 1.0's survivors 13, 27 and 98 in a new draw. Each needs a better
+  test in a later release.
+- The input writer's pointer and chip count arrays are written behind one
+  gate for each carrier, and the simulator warns of an array driven on two
+  clocks. Both the RTL comparison and the equivalence checker prove them.
+- The lane banks' power rests on the SRAM views' state tables, which the
+  power run reads with A_MEN, A_WEN and A_REN taken as independent.
+- The clock arcs of the views are about 0.4 ns later than release 1.1's.
+- The weaknesses of release 1.1 stand.
+
 Release 2.0.1
 -------------
 

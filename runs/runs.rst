@@ -256,6 +256,32 @@ table give the paths and the figures behind each change.
      - 0
      - 0
      - 1,595,377
+   * - 22-lp-clock-tree (small clock buffers alone, sign-off)
+     - whole run; power 37.68 mW over the 35.9 mW goal
+     - +1.033
+     - 0
+     - +0.147
+     - 0
+     - 0
+     - 1,571,334
+   * - 23-lp-gates (clock gates, first sign-off run)
+     - whole run; power 33.66 mW, rtl, electrical and mutants failed
+     - +1.125
+     - 0
+     - +0.141
+     - 0
+     - 0
+     - 1,559,562
+   * - 24-release-3.0 (record run, sign-off)
+     - whole run PASS, power 34.10 mW
+     - +0.969
+     - 0
+     - +0.144
+     - 0
+     - 0
+     - 1,562,944
+
+Record 21 holds the power analysis of release 1.1, which built no layout.
 
 The sign-off timing of the layout of record 08 (slack, electrical and clocks) read
 +0.962 ns of setup slack and +0.124 ns of hold slack, with all three groups
