@@ -25,8 +25,8 @@ order and outline to release 1.0's final DEF.
    * - Item
      - Release 3.0
    * - Commit
-     - 7331cb1; code and build inputs as of d1fd44c. ``make signoff`` in a
-       clean clone rebuilt the four layouts, with release 3.0's final DEF
+     - 9cc69b8; code and build inputs of the layout as of d1fd44c.
+       ``make signoff`` in a clean clone rebuilt the four layouts, with release 3.0's final DEF
        byte-equal to the one signed off and the other three byte-equal to
        releases 1.0, 1.1 and 2.0
    * - RTL
