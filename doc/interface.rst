@@ -479,10 +479,11 @@ formats). The equalized chips are exactly those of release 1.0, saturation
 included, and the flags only report it. When a flag is set, scale that
 carrier's weights down and write 1 to the bit.
 
-Only the weighting pass is watched. With weights of a gain above one, the
-inverse transform can still saturate where the weighting pass did not (for
-example, two bins of 31,998 that the first inverse pass adds), and no flag
-reports that.
+Only the weighting pass sets these bits. With weights of a gain above one,
+the inverse transform can still saturate where the weighting pass did not
+(for example, two bins of 31,998 that the first inverse pass adds). Releases
+1.1 to 3.0 report that nowhere. From release 3.1 STATUS bits 6 and 7 report
+it (see Inverse saturation flags).
 
 The weight unit forms one stream of one bin a cycle in its last stage, the
 cycle in which the result is written to the lane memory (the odd position
@@ -516,6 +517,88 @@ cycle is seen by the next read. The flags are zero after an eq_clk reset,
 and the reset also drops a pulse that has not yet reached STATUS. hresetn
 alone leaves them as they are.
 
+Inverse saturation flags
+------------------------
+
+From release 3.1, STATUS bits 6 and 7 (INV_SATURATED0 and INV_SATURATED1)
+tell you that the inverse transform of a block of that carrier saturated,
+so that its equalized chips are clipped. A bit is set when a result of any
+inverse pass (I1 to I8) of a block of that carrier, in either lane, lies
+outside [-32768, 32767] in its real or its imaginary part before it is
+saturated. The results are those of the butterfly (see the specification,
+Number formats):
+
+* the sum a + b of a pass that does not halve (I1, I3, I5 and I7)
+* the product of the difference and the conjugate twiddle after rounding,
+  (p + 2^(k-1)) >> k with the rounding offset included, in every pass
+
+The halved sum (s + 1) >> 1 of passes I2, I4, I6 and I8 never sets the bit,
+because s lies in [-65536, 65534], so the halved sum always fits. The
+forward passes and the weighting pass never set these bits, and a block
+that saturates only in its weighting pass sets SATURATED0 or SATURATED1
+alone. The equalized chips are exactly those of release 3.0.
+
+A forward pass can saturate only with chips near full scale in both parts.
+If no chip of a block has a modulus above 2,046 (I^2 + Q^2 <= 2046^2), no
+forward pass of that block saturates. With chips at the corners of the
+input range, whose modulus is up to 2,896, and a phase that follows one
+bin, it can. No flag reports a forward saturation, so keep the chips below
+that modulus.
+
+Each lane forms a butterfly's sum and difference in its last stage. If a
+result formed in cycle T saturates, a pulse for the block's carrier is
+registered at the end of T, and the STATUS bit is set at the end of T + 1,
+so it reads 1 from cycle T + 2 on. The last result of a block is formed at
+least two cycles before BLOCKS counts the block, so a STATUS read that
+follows a read of BLOCKS counting the block always shows the block's flag.
+
+When a bit is set, scale that carrier's weights down (halving every weight
+halves the inverse transform's input) and write 1 to the bit. The clear, the
+crossing and the order of a pulse and a clear in one cycle follow the rules
+of SATURATED0 and SATURATED1: a write of 1 in byte lane 0 clears the bit in
+the eq_clk cycle in which the crossing acts on the write, together with any
+other STATUS bit written as 1, and a write of 0 leaves it. If a pulse reaches
+the bit in that same cycle, the saturation wins and the bit stays set. A
+pulse one cycle later sets the bit again.
+
+A block's inverse passes run from about 1,730 cycles after the block starts
+to its end. Whether a write of 1 that meets a saturating inverse pass of
+that carrier leaves the bit set is free. The block that was running at the
+clear may still have been weighted with the old weights, so after you
+rescale a carrier's weights and clear its flag, trust the flag once BLOCKS,
+read after the clear, shows two more blocks of that carrier.
+
+A read returns the bits as they stand in the eq_clk cycle in which the
+crossing acts on the read. The flags are zero after an eq_clk reset, and
+the reset also drops a pulse that has not yet reached STATUS. hresetn alone
+leaves them as they are.
+
+Release identity
+----------------
+
+The ID register tells you the release. Bits 31:8 read 24'h464445 ("FDE" in
+ASCII), bits 7:4 the major and bits 3:0 the minor release number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ID
+     - STATUS bits that it sets
+   * - 1.0
+     - 32'h4644_4501
+     - 1:0, 5:4
+   * - 1.1, 2.0 and 3.0
+     - 32'h4644_4501
+     - 3:0, 5:4
+   * - 3.1
+     - 32'h4644_4531
+     - 7:0
+
+Releases 1.0 to 3.0 carry the same ID, so firmware that reads 32'h4644_4501
+must not trust STATUS bits 3:2, and must take bits 7:6 as unused. A part
+that reads 32'h4644_4531 has all eight bits.
+
 Registers
 ---------
 
@@ -540,7 +623,8 @@ fields are ignored.
      - hclk
      - 31:0
      - RO
-     - 32'h4644_4501
+     - release identity, 32'h4644_4531 in release 3.1 (see Release
+       identity)
    * - 0x004
      - STATUS
      - eq_clk
@@ -579,6 +663,20 @@ fields are ignored.
      - 5
      - RO
      - WEIGHT_HELD, the weight holding register is full
+   * -
+     -
+     -
+     - 6
+     - W1C
+     - INV_SATURATED0, sticky, set when a result of an inverse pass of a
+       carrier 0 block saturated, cleared by writing 1 (release 3.1, reads
+       0 before)
+   * -
+     -
+     -
+     - 7
+     - W1C
+     - INV_SATURATED1, the same for carrier 1
    * -
      -
      -
@@ -729,10 +827,14 @@ Where requests meet
      - No effect on the transfer.
    * - overrun and a write of 1 to the same STATUS bit in the same cycle
      - The overrun wins and the bit stays set.
-   * - saturation pulse and a write of 1 to the same STATUS bit in the same
-       cycle
+   * - saturation pulse (of the weighting or an inverse pass) and a write
+       of 1 to the same STATUS bit in the same cycle
      - The saturation wins and the bit stays set.
    * - a write of 1 to a SATURATED bit while a weighting pass of that
+       carrier saturates
+     - Whether the bit ends set is free. It is set by any pulse after the
+       cycle in which the crossing acts on the write.
+   * - a write of 1 to an INV_SATURATED bit while an inverse pass of that
        carrier saturates
      - Whether the bit ends set is free. It is set by any pulse after the
        cycle in which the crossing acts on the write.

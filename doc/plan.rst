@@ -72,6 +72,19 @@ sum and the difference are formed at 17 bits.
 Passes 2, 4, 6 and 8 of each transform halve, so each transform scales by
 1/16 and the pair scales by 1/256, which is 1/N.
 
+A forward pass can saturate, but only near full scale. A pass that does not
+halve at most doubles the modulus of a sample, and one that halves at most
+keeps it. The largest stored twiddle has a modulus of 1.0000146, and each
+rounding adds at most 0.71 to the modulus, so after the eight forward
+passes a chip of modulus M gives results of modulus at most 16.0005 M + 25.
+For M = 2,046 that is 32,761, and a part can leave [-32768, 32767] only if
+the modulus exceeds 32,767, so no forward pass of a block whose chips all
+have a modulus of 2,046 or less saturates. The input range allows a modulus
+of up to 2,896 (both parts at -2,048). Chips at the corners of that range
+whose phase follows bin 32 saturate a sum of pass F7, which the model's
+tests show. No flag reports a forward saturation, and the interface tells
+the user to keep the chips below the bound.
+
 Weights are Q2.14. The weighted sum of a bin for stream s is
 w_s0 X0 + w_s1 X1, formed exactly, rounded half up by (p + 2^13) >> 14 and
 saturated to 16 bits, for each part.
@@ -1517,6 +1530,83 @@ the tables give no reason to change them. The flow's repair aims 10% under
 each slew limit (``SLEW_MARGIN``), because the sign-off's extraction read
 0.629 ns on a lane bank's A_MEN net against the SRAM pin's limit of
 0.595 ns where the flow's own read it within the limit.
+
+Release 3.1 ECO
+---------------
+
+Release 3.1 reports a saturated inverse transform in STATUS bits 7:6 and
+carries its own ID (see the interface, Inverse saturation flags and Release
+identity). It is a functional ECO on the routed database of release 3.0,
+which make still rebuilds from its patches and scripts. The RTL, model,
+testbench and case changes are a patch in ``lp_eco/`` that make applies to
+a copy of release 3.0's sources under ``build/lp_eco/src``. The sign-off
+level is ``fde_lp_eco``, and it holds release 3.0's limits, the power goal
+of 35.9 mW included.
+
+Inverse saturation report
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane checks the results of its last stage (``m_``), where the sum and
+the scaled difference are saturated to 16 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Saturates when
+   * - sum of a pass that does not halve
+     - bits 16 and 15 of the 17-bit sum differ
+   * - halved sum
+     - never, so it is not checked
+   * - difference
+     - bits 17 to 15 of the 18-bit scaled product, which includes the
+       rounding offset, are not all equal
+
+The check is qualified by the stage's valid flag and by the pass kind
+(inverse) of the lane's copy of the pass control, and split by that copy's
+carrier. The lane gives one bit for each carrier in the cycle in which the
+result is formed. The top ORs both lanes' bits into the pulse register
+``inverse_saturation_q[1:0]`` on the free clock, with eq_rst_n. The lane's
+clock stops only once the sequencer has seen both lanes drained, when the
+valid flag is low, so a stopped lane never holds a pulse. The AHB
+registers keep the sticky bits ``u_eq_regs.inverse_saturated_q[1:0]``
+beside ``saturated_q``, set and cleared in the same way, and STATUS reads
+them as bits 7:6. ``u_ahb_regs.cross_clear_q`` grows from four to six bits
+(hwdata[3:0] and hwdata[7:6]), and the ID constant becomes 32'h4644_4531.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Clock
+     - Reset
+     - Change
+   * - ``inverse_saturation_q[1:0]``
+     - eq_clk, free
+     - eq_rst_n
+     - new
+   * - ``u_eq_regs.inverse_saturated_q[1:0]``
+     - eq_clk, free
+     - eq_rst_n
+     - new
+   * - ``u_ahb_regs.cross_clear_q[5:4]``
+     - hclk, free, loaded at launch
+     - none, as bits 3:0
+     - new
+   * - ``u_eq_regs.cross_read_data_q[7:6]``
+     - eq_clk, behind the read data gate (enable execute)
+     - none
+     - next state, the STATUS read path
+   * - ``u_ahb_regs.hrdata_q[5:4]``
+     - hclk, free
+     - hresetn
+     - next state, the new ID bits
+
+The difference check rebuilds, from the four product registers of each
+lane, the two 33-bit sums that the lane already forms for its saturation,
+because no tool maps new logic onto existing nets (as in release 1.1). The
+equalized chips, every handshake and every other register are release
+3.0's.
 
 RTL freeze
 ----------
