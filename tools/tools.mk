@@ -46,6 +46,15 @@ EQ_RTL_GATES = $(GATESYN) -e $(foreach lib,$(EQ_RTL_LIBS),"read_liberty $(lib)")
     "set_register_policy keep" "set_keep_registers" "read_rtl -top fde $(strip $(2))" \
     "synthesize -dump blast=$(1) -stop_after blast"
 
+# The same without some outputs of the top and the logic that only they need:
+# $(call EQ_RTL_REFERENCE_WITHOUT,OUTPUT.v,SOURCES,PORTS) and
+# $(call EQ_RTL_GATES_WITHOUT,NAME.gates.v,SOURCES,PORTS)
+EQ_RTL_REFERENCE_WITHOUT = $(GATESYN) ref --top fde --threads $(THREADS) $(addprefix --lib ,$(EQ_RTL_LIBS)) \
+    $(addprefix --remove-port ,$(3)) --findings $(basename $(1)).found -o $(1) $(2)
+EQ_RTL_GATES_WITHOUT = $(GATESYN) -e $(foreach lib,$(EQ_RTL_LIBS),"read_liberty $(lib)") "set_thread_count $(THREADS)" \
+    "set_register_policy keep" "set_keep_registers" "read_rtl -top fde $(strip $(2))" "remove_ports $(strip $(3))" \
+    "synthesize -dump blast=$(1) -stop_after blast"
+
 # Job of a golden and a candidate in the folder in/: $(call EQ_RTL_JOB,GOLDEN,CANDIDATE,STEM)
 EQ_RTL_JOB = sed -e 's|@PLATFORM_DIR@|$(PLATFORM_DIR)|g' -e 's|@THREADS@|$(THREADS)|g' \
     -e 's|@GOLDEN@|$(1)|g' -e 's|@CANDIDATE@|$(2)|g' -e 's|@STEM@|$(3)|g' tools/eqcheck_rtl_job.yaml
