@@ -508,7 +508,8 @@ Whether a write of 1 that meets a saturating weighting pass of that carrier
 leaves the bit set is free. After you rescale a carrier's weights and clear
 its flag, trust the flag once BLOCKS, read after the clear, shows two more
 blocks of that carrier, because the block that was running at the clear
-may still be weighted with the old weights.
+may still be weighted with the old weights. Read BLOCKS once the write of
+the clear has completed, and count the two blocks from that read.
 
 A read returns STATUS as it stands in the eq_clk cycle in which the crossing
 acts on the read, which comes a few cycles of each clock after the address
@@ -538,19 +539,20 @@ forward passes and the weighting pass never set these bits, and a block
 that saturates only in its weighting pass sets SATURATED0 or SATURATED1
 alone. The equalized chips are exactly those of release 3.0.
 
-A forward pass can saturate only with chips near full scale in both parts.
-If no chip of a block has a modulus above 2,046 (I^2 + Q^2 <= 2046^2), no
-forward pass of that block saturates. With chips at the corners of the
-input range, whose modulus is up to 2,896, and a phase that follows one
-bin, it can. No flag reports a forward saturation, so keep the chips below
-that modulus.
+A forward pass can saturate once a chip's modulus exceeds 2,046. If no
+chip of a block has a modulus above 2,046 (I^2 + Q^2 <= 2046^2), no forward
+pass of that block saturates (see the specification, Number formats). A
+rounded tone of amplitude 2,048, which the input range allows, already
+saturates one. No flag reports a forward saturation, so keep every chip's
+modulus within 2,046.
 
 Each lane forms a butterfly's sum and difference in its last stage. If a
 result formed in cycle T saturates, a pulse for the block's carrier is
 registered at the end of T, and the STATUS bit is set at the end of T + 1,
-so it reads 1 from cycle T + 2 on. The last result of a block is formed at
-least two cycles before BLOCKS counts the block, so a STATUS read that
-follows a read of BLOCKS counting the block always shows the block's flag.
+so it reads 1 from cycle T + 2 on. The last inverse pass never saturates,
+so the last pulse of a block comes more than 100 cycles before BLOCKS
+counts the block, and a STATUS read that follows a read of BLOCKS counting
+the block always shows the block's flag.
 
 When a bit is set, scale that carrier's weights down (halving every weight
 halves the inverse transform's input) and write 1 to the bit. The clear, the
@@ -564,9 +566,10 @@ pulse one cycle later sets the bit again.
 A block's inverse passes run from about 1,730 cycles after the block starts
 to its end. Whether a write of 1 that meets a saturating inverse pass of
 that carrier leaves the bit set is free. The block that was running at the
-clear may still have been weighted with the old weights, so after you
-rescale a carrier's weights and clear its flag, trust the flag once BLOCKS,
-read after the clear, shows two more blocks of that carrier.
+clear may still have been weighted with the old weights. After you rescale
+a carrier's weights and clear its flag, read BLOCKS once the write of the
+clear has completed, and trust the flag once that carrier's count has grown
+by two from that read.
 
 A read returns the bits as they stand in the eq_clk cycle in which the
 crossing acts on the read. The flags are zero after an eq_clk reset, and
@@ -577,7 +580,9 @@ Release identity
 ----------------
 
 The ID register tells you the release. Bits 31:8 read 24'h464445 ("FDE" in
-ASCII), bits 7:4 the major and bits 3:0 the minor release number.
+ASCII). From release 3.1 on, bits 7:4 give the major and bits 3:0 the minor
+release number. Releases 1.0 to 3.0 read 8'h01 there, which carries no
+release number.
 
 .. list-table::
    :header-rows: 1

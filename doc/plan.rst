@@ -72,18 +72,22 @@ sum and the difference are formed at 17 bits.
 Passes 2, 4, 6 and 8 of each transform halve, so each transform scales by
 1/16 and the pair scales by 1/256, which is 1/N.
 
-A forward pass can saturate, but only near full scale. A pass that does not
-halve at most doubles the modulus of a sample, and one that halves at most
-keeps it. The largest stored twiddle has a modulus of 1.0000146, and each
-rounding adds at most 0.71 to the modulus, so after the eight forward
-passes a chip of modulus M gives results of modulus at most 16.0005 M + 25.
-For M = 2,046 that is 32,761, and a part can leave [-32768, 32767] only if
-the modulus exceeds 32,767, so no forward pass of a block whose chips all
-have a modulus of 2,046 or less saturates. The input range allows a modulus
-of up to 2,896 (both parts at -2,048). Chips at the corners of that range
-whose phase follows bin 32 saturate a sum of pass F7, which the model's
-tests show. No flag reports a forward saturation, and the interface tells
-the user to keep the chips below the bound.
+A forward pass can saturate once a chip's modulus exceeds 2,046. A pass
+that does not halve at most doubles the modulus of a sample, and one that
+halves at most keeps it. The largest stored twiddle has a modulus of
+1.0000146, and each rounding adds at most 0.71 to the modulus, so after
+pass s the modulus is at most M_s, with M_s = 2.00003 M_(s-1) + 0.71 for
+a pass that does not halve and 1.00002 M_(s-1) + 0.71 for one that does.
+Over the eight forward passes this gives at most 16.0019 M + 21.2 for
+chips of modulus M, which is 32,761 for M = 2,046 and 32,777 for M =
+2,047. A part can leave [-32768, 32767] only if the modulus exceeds 32,767,
+so no forward pass of a block whose chips all have a modulus of 2,046 or
+less saturates, with 6 LSB to spare. The input range allows a modulus of up
+to 2,896 (both parts at -2,048), and far smaller chips already saturate: a
+rounded tone of amplitude 2,048 on bin 1 saturates a sum of pass F7, and so
+do chips at the corners of the range whose phase follows bin 32, as the
+model's tests show. No flag reports a forward saturation, and the interface
+tells the user to keep the chips within the bound.
 
 Weights are Q2.14. The weighted sum of a bin for stream s is
 w_s0 X0 + w_s1 X1, formed exactly, rounded half up by (p + 2^13) >> 14 and
@@ -353,7 +357,8 @@ writer writes the carrier's ring. In I1 to I8 it inserts bubbles of two
 cycles, between pairs, for the output stage (see below).
 
 The pass control (kind, span, halving, source bank, destination bank, half,
-ring carrier) is held stable for the whole pass and changes only while both
+and the block's carrier, which selects the ring in F1, the weight rows in W
+and the STATUS flags of every pass) is held stable for the whole pass and changes only while both
 lanes and the weight unit report that nothing is in flight. The bank ports
 and lanes keep registered local copies of it, so the sequencer leaves one
 cycle between the last write of a pass and the first read of the next.
@@ -403,7 +408,8 @@ p = 2^29 - 2^13 is flagged, since it rounds to 32,768. The unit registers a
 pulse for the pass's carrier (``saturation_q``, two bits) on the free
 eq_clk. The pass control holds the carrier until both lanes and the weight
 unit have drained, so the carrier of the last result of a pass is still
-valid. The inverse passes are not watched. The sticky flags
+valid. In releases 1.1 to 3.0 the inverse passes are not watched (see
+Release 3.1 ECO). The sticky flags
 (``saturated_q``) sit beside OVERRUN in the eq_clk half of the register
 crossing, which gains two clear bits (``cross_clear_q``, four bits, hclk,
 no reset, as the other request data). The equalized chips do not change.
@@ -1546,8 +1552,9 @@ of 35.9 mW included.
 Inverse saturation report
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each lane checks the results of its last stage (``m_``), where the sum and
-the scaled difference are saturated to 16 bits:
+Each lane checks the results that its stage C forms from the ``m_``
+registers, where the sum and the scaled difference are saturated to 16
+bits:
 
 .. list-table::
    :header-rows: 1
@@ -1602,11 +1609,21 @@ them as bits 7:6. ``u_ahb_regs.cross_clear_q`` grows from four to six bits
      - hresetn
      - next state, the new ID bits
 
-The difference check rebuilds, from the four product registers of each
-lane, the two 33-bit sums that the lane already forms for its saturation,
-because no tool maps new logic onto existing nets (as in release 1.1). The
-equalized chips, every handshake and every other register are release
-3.0's.
+In the RTL the difference check reads the lane's own scaled differences.
+The ECO copies its cone from the patched netlist, in which synthesis builds
+the check again from the four product registers of each lane, with the
+two 33-bit sums that the lane already forms for its saturation, because no
+tool maps new logic onto existing nets (as in release 1.1). The equalized
+chips, every handshake and every other register are release 3.0's.
+
+Pass I8 never sets a flag. It uses only twiddle 0 (32,767 + 0j) and halves,
+so its sums always fit and a difference of at most 65,535 gives at most
+(65,535 x 32,767 + 2^15) >> 16 = 32,767. The last pulse of a block
+therefore comes from I7, more than 100 cycles before the sequencer reports
+the block done and BLOCKS counts it, which is why a STATUS read that
+follows a read of BLOCKS counting the block shows the block's flag. The
+check is the same logic in every inverse pass, so nothing of it serves I8
+alone.
 
 RTL freeze
 ----------
