@@ -566,6 +566,87 @@ module fde_tb;
         hsize <= 3'd2;
     endfunction
 
+    // Timing of STATUS reads
+    //
+    // WEIGHT_HELD is the full flag of the holding register whose empty flag is weight_in_ready, so
+    // the port shows its value in every cycle. Either value may be read in reset and shortly after.
+    localparam int HELD_HISTORY = 256;
+    localparam int HCLK_HISTORY = 128;
+    localparam int HELD_EITHER = 2;
+    localparam int HELD_SETTLE_EDGES = 24;
+    realtime held_history_time [HELD_HISTORY];
+    int held_history_value [HELD_HISTORY];
+    int held_history_count = 0;
+    int held_edges_after_release = 0;
+    realtime hclk_edge_time [HCLK_HISTORY];
+    int status_reads_timed = 0;
+    int status_reads_decisive = 0;
+
+    // Record the flag at every eq_clk edge
+    always @(posedge eq_clk) begin : held_history
+        int index;
+        if (eq_rst_n !== 1'b1)
+            held_edges_after_release = 0;
+        else if (held_edges_after_release < 1000)
+            held_edges_after_release += 1;
+        index = held_history_count % HELD_HISTORY;
+        held_history_time[index] = $realtime;
+        if (eq_rst_n !== 1'b1 || held_edges_after_release <= HELD_SETTLE_EDGES || $isunknown(weight_in_ready))
+            held_history_value[index] = HELD_EITHER;
+        else
+            held_history_value[index] = weight_in_ready ? 0 : 1;
+        held_history_count += 1;
+    end
+
+    // A STATUS read returns WEIGHT_HELD as it stood in the eq_clk cycle in which the crossing acted
+    // on it. That cycle ends after the address phase, and the acknowledge then passes two hclk
+    // synchronizer stages, so it ends at least two hclk edges before the transfer does. A read whose
+    // window holds one value while the next hclk cycle shows the other is counted as decisive.
+    function automatic void check_status_timing(int item);
+        realtime address_time;
+        realtime act_limit;
+        realtime late_limit;
+        int index;
+        int window_values;
+        int late_values;
+        logic held;
+
+        // Take only STATUS reads that waited on the crossing
+        if (!item_select[item] || !item_trans[item][1] || item_write[item] || item_address[item][11:2] != 10'd1)
+            return;
+        if (item_end[item] - 2 <= item_start[item] || item_end[item] - item_start[item] >= HCLK_HISTORY)
+            return;
+
+        // Collect the values of the window and of the hclk cycle after it
+        address_time = hclk_edge_time[item_start[item] % HCLK_HISTORY];
+        act_limit = hclk_edge_time[(item_end[item] - 2) % HCLK_HISTORY];
+        late_limit = hclk_edge_time[(item_end[item] - 1) % HCLK_HISTORY];
+        window_values = 0;
+        late_values = 0;
+        for (int back = 1; back <= HELD_HISTORY && back <= held_history_count; back++) begin
+            index = (held_history_count - back) % HELD_HISTORY;
+            if (held_history_time[index] <= address_time)
+                break;
+            if (held_history_value[index] == HELD_EITHER)
+                return;
+            if (held_history_time[index] <= act_limit)
+                window_values |= 1 << held_history_value[index];
+            else if (held_history_time[index] <= late_limit)
+                late_values |= 1 << held_history_value[index];
+        end
+        if (window_values == 0)
+            return;
+
+        // Check the value read
+        status_reads_timed += 1;
+        if (window_values != 3 && (late_values & ~window_values) != 0)
+            status_reads_decisive += 1;
+        held = item_rdata[item][5];
+        if ($isunknown(held) || !window_values[held])
+            report_error($sformatf("STATUS read from hclk edge %0d to %0d returns WEIGHT_HELD %b, which weight_in_ready showed in no eq_clk cycle from the address phase to two hclk edges before the end",
+                                   item_start[item], item_end[item], held));
+    endfunction
+
     // Run the listed transfers back to back, as a pipelined master does. The first
     // address phase is driven at the next hclk edge, or at once when called between
     // edges. The master is an always block, so that it samples the bus before the
@@ -594,6 +675,7 @@ module fde_tb;
 
     always @(posedge hclk) begin : ahb_master
         bit presented;
+        hclk_edge_time[hcycle % HCLK_HISTORY] = $realtime;
         presented = 1'b1;
         if (!master_running && ahb_requests != ahb_served) begin
             master_running = 1'b1;
@@ -616,6 +698,7 @@ module fde_tb;
                     item_rdata[data_item] = hrdata;
                     item_end[data_item] = hcycle;
                     item_end_cycle[data_item] = cycle;
+                    check_status_timing(data_item);
                 end
                 data_item = -1;
                 if (address_item < item_count) begin
@@ -1845,6 +1928,7 @@ module fde_tb;
         logic [31:0] block_cycles;
         power_up();
         check_register_map();
+        check_status_read_timing();
         check_test_mode_resets();
         ready_mode = READY_ALTERNATE;
         start_chips(cycle + 4, HALF_BLOCK_PERIOD, 1, 1);
@@ -1916,6 +2000,50 @@ module fde_tb;
         chip_mode[carrier] = CHIPS_OFF;
         $display("cycle %0d: carrier %0d chips from the release under test_mode: STATUS %h after chip %0d, %h after chip %0d",
                  cycle, carrier, status_first, NEW_CHIPS - 1, status, NEW_CHIPS);
+    endtask
+
+    // Offer one weight at each offset from the address phase of a STATUS read in turn, twice, so
+    // that the one-cycle WEIGHT_HELD pulse also falls after the crossing has acted, where the read
+    // must not show it
+    localparam int HELD_PULSE_OFFSETS = 32;
+    localparam int HELD_PULSE_TRIALS = 2 * HELD_PULSE_OFFSETS;
+
+    task automatic check_status_read_timing();
+        int decisive;
+        int timed;
+        int held_reads;
+        decisive = status_reads_decisive;
+        timed = status_reads_timed;
+        held_reads = 0;
+        for (int trial = 0; trial < HELD_PULSE_TRIALS; trial++) begin
+
+            // Read STATUS and offer a weight the trial's number of cycles after the address phase
+            repeat (1 + trial % 3) @(negedge hclk);
+            item_count = 0;
+            ahb_add(1'b1, 2'b10, 1'b0, STATUS_ADDRESS, 3'd2, 32'h0);
+            fork
+                ahb_run();
+                begin
+                    while (item_start[0] < 0)
+                        @(negedge eq_clk);
+                    eq_cycles(trial % HELD_PULSE_OFFSETS);
+                    queue_weight(9'(trial), weight_words[trial]);
+                end
+            join
+            if (item_rdata[0][5] === 1'b1)
+                held_reads += 1;
+            item_count = 0;
+            wait_weights();
+        end
+
+        // Require reads that decide
+        $display("cycle %0d: STATUS read timing: %0d reads timed, %0d show WEIGHT_HELD, %0d with the pulse after the crossing acted",
+                 cycle, status_reads_timed - timed, held_reads, status_reads_decisive - decisive);
+        if (status_reads_timed - timed != HELD_PULSE_TRIALS)
+            report_error($sformatf("only %0d of %0d STATUS reads could be timed against weight_in_ready",
+                                   status_reads_timed - timed, HELD_PULSE_TRIALS));
+        if (status_reads_decisive == decisive)
+            report_error("no STATUS read saw WEIGHT_HELD change only after its crossing had acted, so the read timing was not tested");
     endtask
 
     task automatic check_register_map();
