@@ -113,6 +113,15 @@ foreach {unit instance} {lane0 u_lane0 lane1 u_lane1 weight u_weight_unit} {
     }
 }
 
+# Release 3.1's inverse saturation report, where the layout has it: from the
+# lanes to the pulse registers, a stage of the lanes' pipeline, and on to the
+# sticky bits, which is reported only
+set pulses [get_cells -quiet inverse_saturation_q*]
+if {[llength $pulses]} {
+    measure S lanes 1 all $pulses
+    measure S flags 0 $pulses [get_cells -quiet u_ahb_regs.u_eq_regs.inverse_saturated_q*]
+}
+
 # Table beside the layout
 set out_dir [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : [file dirname $def_file]}]
 set table_file $out_dir/stage_table.csv
