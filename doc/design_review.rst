@@ -23,6 +23,13 @@ replaces, and found no fault in the patch: every gated register keeps
 release 1.1's value, no synchronizer stage or hclk register is gated, every
 asynchronous reset still acts with the gate closed, scan_en opens every
 gate in shift, and the goal's arithmetic holds.
+Rows V1 to V12 come from the review of release 3.1, by a reviewer who had
+only the changed specification, the interface and the RTL and model part of
+the release's patch. That review ran the lane's check, copied from the
+patch, against 9,105 vectors at every edge of every twiddle, and the
+patched STATUS registers against their clear and reset rules, and found no
+fault in the RTL. Its findings are in the documents and the plan of the
+ECO.
 
 The same review found the cycle arithmetic, the macro area against the
 outline at 53% utilization, the pin counts on each edge, the clock trunk
@@ -708,3 +715,115 @@ A test or run stays open until it has been run and has passed.
      - The example says so.
      - reading
      - closed (documented)
+   * - V1
+     - The interface said a forward pass saturates only with chips near full
+       scale in both parts. A rounded tone of amplitude 2,048 on bin 1,
+       whose chip (2,047, 0) has one part at full scale, saturates a sum of
+       F7, and so do 201 of 4,096 tone patterns of that amplitude.
+     - moderate
+     - The interface and the specification say that a forward pass can
+       saturate once a chip's modulus exceeds 2,046, and give the tone as
+       the example.
+     - the model test test_forward_pass_clips_a_tone_just_above_the_bound,
+       and the inverse_halving phase of the bench, whose corner chips
+       saturate F7 and set no flag
+     - passed (release 3.1 bench)
+   * - V2
+     - The forward bound's figures (16.0005 M + 25, 32,761) did not follow
+       from the argument, which gives 16.0019 M + 21.2.
+     - minor
+     - The specification gives the recurrence by pass, 16.0019 M + 21.2,
+       32,761 at 2,046 and 32,777 at 2,047, and the margin of 6 LSB.
+     - reading, and the model test of a constant chip of 2,046
+     - closed (documented)
+   * - V3
+     - The plan said the ECO rebuilds the two 33-bit sums of each lane,
+       while the RTL reads the lane's own scaled differences, and gave no
+       power or stage figure for the copies.
+     - moderate
+     - The plan says that the RTL reads the lane's nets and that the ECO
+       copies the cone of the patched netlist, which builds the sums again
+       from the product registers. The sign-off gives their power, and the
+       stage table their stage use.
+     - the equivalence proof of the final netlist, and the sign-off's power
+       and the stage table on the ECO layout
+     - see runs/25-lp-eco-layout.rst
+   * - V4
+     - The pulse register ``inverse_saturation_q`` is a new endpoint fed
+       from both lanes that the stage table did not report.
+     - moderate
+     - The stage table reports, where they exist, the path from the lanes'
+       product registers to the pulse register and the path from the pulse
+       register to the sticky bits. The sign-off's slack check times both
+       at every corner.
+     - the stage table of the ECO layout
+     - see runs/25-lp-eco-layout.rst
+   * - V5
+     - The plan said nothing of scan or crossings for the six new
+       registers.
+     - moderate
+     - The new registers are scan flip-flops in the chains of their clocks,
+       and the chains stay balanced. ``cross_clear_q[5:4]`` is held by the
+       constraints' maximum delay between the clocks, which names the
+       clocks and no register, and by the sign-off's qualified crossing of
+       ``u_ahb_regs.cross_clear_q``.
+     - the sign-off's crossings and slack checks, and the project's scan
+       check on the ECO layout
+     - see runs/25-lp-eco-layout.rst
+   * - V6
+     - The Saturation report section still said the inverse passes are not
+       watched, and the new section called stage C's results those of the
+       ``m_`` stage.
+     - minor
+     - Both sentences are corrected.
+     - reading
+     - closed (documented)
+   * - V7
+     - The ID's major and minor release fields decode releases 1.0 to 3.0
+       as 0.1.
+     - minor
+     - The interface says the fields hold the release from 3.1 on, and
+       earlier parts read 8'h01 there.
+     - reading
+     - closed (documented)
+   * - V8
+     - The plan called the pass carrier the ring carrier, although the
+       lanes now rely on it through I1 to I8.
+     - minor
+     - The plan says the carrier is the block's for all 17 passes.
+     - the inverse_sum, inverse_halving and inverse_late phases, which read
+       each block's flags as soon as BLOCKS counts it; a copy of the RTL
+       that sets the other carrier's bit fails them
+     - passed (release 3.1 bench)
+   * - V9
+     - Pass I8 can never saturate, since it uses only twiddle 0 and halves.
+     - note
+     - The plan says so. The check is the same logic in every inverse pass,
+       so nothing of it serves I8 alone.
+     - the model (inverse_clipped_passes never lists pass 8)
+     - closed (documented)
+   * - V10
+     - The promise that a STATUS read after a BLOCKS read counting the
+       block shows its flag rested on the sequencer's timing of the block
+       report, which the interface did not give.
+     - note
+     - The interface gives the reason: the last pulse comes from I7, more
+       than 100 cycles before BLOCKS counts the block.
+     - the bench reads BLOCKS until it counts each block of the new phases,
+       then STATUS
+     - passed (release 3.1 bench)
+   * - V11
+     - The rule for trusting a flag after a clear did not say from which
+       BLOCKS read to count the two blocks.
+     - minor
+     - Both flag sections say to read BLOCKS once the write of the clear has
+       completed and to count from that read.
+     - reading
+     - closed (documented)
+   * - V12
+     - The model computes both forward transforms again for the inverse
+       flags of each block.
+     - note
+     - Stands. It costs the model's run time only.
+     - the model tests
+     - closed (not fixed)
