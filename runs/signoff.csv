@@ -71,3 +71,21 @@ fde_lp,setup_slack_ns,0.969204
 fde_lp,synth_cells,33640
 fde_lp,timed_endpoints,16631
 fde_lp,wire_length_um,2.67019e+06
+fde_lp_eco,bench_block_cycles,2823
+fde_lp_eco,bench_contended_latency_cycles,5661
+fde_lp_eco,bench_latency_cycles,2834
+fde_lp_eco,bench_line_rate_block_cycles,2894
+fde_lp_eco,bench_line_rate_dropped_blocks,0
+fde_lp_eco,cell_area_um2,601791
+fde_lp_eco,core_area_um2,2.89246e+06
+fde_lp_eco,die_area_um2,2.95109e+06
+fde_lp_eco,excepted_endpoints,304
+fde_lp_eco,exceptions,16
+fde_lp_eco,hold_slack_ns,0.143725
+fde_lp_eco,max_delays_ns,48.695
+fde_lp_eco,period_ns,8.695
+fde_lp_eco,power_mw,34.5828
+fde_lp_eco,setup_slack_ns,0.511483
+fde_lp_eco,synth_cells,34138
+fde_lp_eco,timed_endpoints,16669
+fde_lp_eco,wire_length_um,2.72841e+06
