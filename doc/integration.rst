@@ -21,6 +21,52 @@ antenna data. The figures below that the ECO moved are given for release
 1.1: the clock insertion in the views, the scan chain lengths, the IR drop
 and the power.
 
+Release 3.1
+-----------
+
+Release 3.1 is the part that carries the new ID and the inverse saturation
+flags. It is release 3.0 with a functional ECO: the same pins, their layers
+and places, outline, power grid, placement and clock tree, and the same
+timing budgets, so it takes release 3.0's slot, and release 1.1's. Take its
+views from ``build/lp_eco/views``. Firmware reads the ID register (0x000)
+first:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - ID
+     - What firmware does
+   * - 32'h4644_4531
+     - Release 3.1. STATUS bits 3:2 report a saturated weighting pass and
+       bits 7:6 a saturated inverse transform, for carriers 0 and 1.
+   * - 32'h4644_4501
+     - Releases 1.0 to 3.0, which firmware cannot tell apart by reading
+       the block. Take bits 7:6 as unused, and trust bits 3:2 only where
+       the modem is known to carry release 1.1 or later.
+
+When SATURATED or INV_SATURATED of a carrier is set, that carrier's
+weights have too much gain for its signal, and its chips are clipped. Scale
+the carrier's weights down (halving every weight halves the inverse
+transform's input), write 1 to the bit, read BLOCKS once the write has
+completed, and trust the bit again once that carrier's count has grown by
+two. Keep every chip's modulus within 2,046 LSB, because no flag reports a
+saturated forward pass. The interface gives the rules (Saturation flags,
+Inverse saturation flags, Release identity).
+
+For you, beside the register map, these change:
+
+* Power. The workload draws 34.58 mW at the typical corner, 0.49 mW more
+  than release 3.0, almost all of it in the two lanes' new checks. The
+  block's own static drop is 0.098% on VDD and 0.072% on VSS.
+* hwdata[7:6], which release 3.0 left unread, now load the block, so the
+  LEF gives them antenna data.
+* Clock arcs. The tree gained only sinks on leaves with a free load, and
+  the views' clock tree arcs are release 3.0's within 1 ps (eq_clk at the
+  slow corner, 0.0186 ns at the pin, rising edge: 2.177 to 2.386 ns).
+* Scan. Chains 0 to 6 hold 538 or 539 eq_clk flip-flops and chain 7 the 56
+  hclk flip-flops.
+
 Release 3.0
 -----------
 
@@ -69,8 +115,10 @@ Choosing a grade
 
 The block comes in two grades of the same function. Take release 2.0, the
 122.88 MHz grade, if the modem clocks the equalizer from the same 122.88 MHz
-source as its despreaders (32 times the chip rate), and release 1.1 or
-release 3.0, its lower-power build, if it supplies 115 MHz. Both grades have the outline, the pins, their layers and
+source as its despreaders (32 times the chip rate), and release 1.1,
+release 3.0, its lower-power build, or release 3.1, which adds the inverse
+saturation flags and its own ID, if it supplies 115 MHz. Both grades have
+the outline, the pins, their layers and
 places, the power grid and the register map of release 1.0, so either one
 fits the same slot of the modem top, and hclk stays at 61.44 MHz in both.
 Release 1.0 lacks the saturation flags of STATUS. The port budgets in ns
@@ -78,8 +126,8 @@ are the same in both grades, and the port delays count from the block's
 mean clock arrival at its registers, so time the neighbours of the block
 against that arrival, which the views carry as their clock tree arcs.
 
-The block reads the same ID in every release, so firmware cannot tell the
-grades apart. The modem that fits a part and supplies its clock has to know
+Releases 1.0 to 3.0 read the same ID, so firmware cannot tell the grades
+apart. Release 3.1, at 115 MHz, reads its own. The modem that fits a part and supplies its clock has to know
 its grade: a 115 MHz part run at 122.88 MHz is not signed off.
 
 .. list-table::

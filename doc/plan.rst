@@ -1625,6 +1625,87 @@ follows a read of BLOCKS counting the block shows the block's flag. The
 check is the same logic in every inverse pass, so nothing of it serves I8
 alone.
 
+ECO layout
+~~~~~~~~~~
+
+The patched RTL is synthesized with release 3.0's script and constraints
+(34,146 cells, 3,620 registers), and the fan-in cones of the new and
+changed registers are copied into a copy of release 3.0's routed database,
+as in release 1.1. The counts, which are the goals of the sign-off
+configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Source
+   * - gates of the copied cones
+     - 1,248
+     - patched netlist: 595 and 593 in the lanes, 58 in the AHB registers,
+       and the two ORs of the pulse registers
+   * - scan flip-flops
+     - 6
+     - the new registers
+   * - register copies
+     - 2
+     - each lane's ``halve_q``, whose every instance already drives 24 loads
+   * - tie cells
+     - 2
+     - the two clear registers, which have no reset
+   * - input buffers
+     - 2
+     - hwdata[7:6], which release 3.0 leaves unread
+   * - fanout buffers
+     - 3
+     - nets that the new loads take past 8
+   * - wire buffers
+     - 11
+     - new nets over 250 um
+   * - delay cells
+     - at most 2
+     - hold on the two new hwdata paths
+   * - added, the ECO's goal
+     - at most 1,276
+     -
+   * - removed
+     - at most 8
+     - the old cones of ``hrdata_q[5:4]`` and ``cross_read_data_q[7:6]``
+   * - moved and resized
+     - 0
+     - every cell of release 3.0 keeps its place and size
+
+A new register is placed by the logic on its data input. Its clock pin
+joins a leaf of its branch in the patched netlist (the free eq_clk or
+hclk) that has a free load under the fanout limit of 8, chosen from every
+leaf of the branch with the distance back to the logic at half weight, so
+the tree gains no level and no buffer. The new scan flip-flops are shared
+out so that each clock's chains end within one flip-flop of each other
+(538 or 539 on eq_clk, 56 on hclk), and none is stitched next to a
+synchronizer stage. Gates are placed at the mean of the cells that they
+connect to, the new nets are buffered before routing, and only the new
+cells are legalized. Every net whose pins changed is routed again
+incrementally.
+
+The repair times the routed ECO on the sign-off's extraction of its DEF,
+with every cell and net of release 3.0 held. It asks for 0.45 ns of setup
+slack, so that the new path from the lanes to the pulse registers stays
+within 92% of the period once the 0.25 ns of uncertainty is counted, and
+it leaves the clock tree alone. A second round on the repaired layout's own
+parasitics closes what the first round's estimate of the new wires missed.
+The stage table reports the new paths as stage S: from the lanes' product
+registers to the pulse registers, held to 55 to 92% like the lanes' stages,
+and from the pulse registers to the sticky bits, reported only.
+
+The sign-off configuration of release 3.1 keeps pins, pin order, outline,
+placement and clock tree frozen against release 3.0's final DEF, with the
+eight removed gates and the eight new clock sinks (six registers and two
+copies) as its only exceptions. The final netlist is proved equal to the
+release's RTL, with release 1.0's seven probes and one for each new
+register. Release 3.1's RTL is proved equal to release 3.0's on every
+output but hrdata, and a copy whose lanes let a difference wrap instead of
+saturating is found different.
+
 RTL freeze
 ----------
 
