@@ -747,7 +747,8 @@ A test or run stays open until it has been run and has passed.
        stage table their stage use.
      - the equivalence proof of the final netlist, and the sign-off's power
        and the stage table on the ECO layout
-     - see runs/25-lp-eco-layout.rst
+     - passed (runs/25-lp-eco-layout.rst: the lanes draw 0.43 mW more,
+       34.58 mW in all, and stage S is 91.2%)
    * - V4
      - The pulse register ``inverse_saturation_q`` is a new endpoint fed
        from both lanes that the stage table did not report.
@@ -757,7 +758,8 @@ A test or run stays open until it has been run and has passed.
        register to the sticky bits. The sign-off's slack check times both
        at every corner.
      - the stage table of the ECO layout
-     - see runs/25-lp-eco-layout.rst
+     - passed (runs/25-lp-eco-layout.rst: 91.2% from the lanes, 19.0% to
+       the sticky bits)
    * - V5
      - The plan said nothing of scan or crossings for the six new
        registers.
@@ -769,7 +771,7 @@ A test or run stays open until it has been run and has passed.
        ``u_ahb_regs.cross_clear_q``.
      - the sign-off's crossings and slack checks, and the project's scan
        check on the ECO layout
-     - see runs/25-lp-eco-layout.rst
+     - passed (runs/25-lp-eco-layout.rst: chains of 538 or 539 and 56)
    * - V6
      - The Saturation report section still said the inverse passes are not
        watched, and the new section called stage C's results those of the

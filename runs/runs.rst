@@ -280,8 +280,33 @@ table give the paths and the figures behind each change.
      - 0
      - 0
      - 1,562,944
+   * - 25-lp-eco-layout (first routed ECO, release 1.1's scripts)
+     - routed ECO, repaired; two pulse registers miss
+     - -0.807
+     -
+     -
+     -
+     - 0
+     -
+   * - 25-lp-eco-layout (placement by data logic, wire buffers)
+     - routed ECO, repaired; new path at 94.4% of the period
+     - +0.233
+     - 0
+     - +0.144
+     -
+     - 0
+     -
+   * - 27-release-3.1 (record run, sign-off)
+     - whole run PASS, power 34.58 mW
+     - +0.511
+     - 0
+     - +0.144
+     - 0
+     - 0
+     - 1,574,923
 
-Record 21 holds the power analysis of release 1.1, which built no layout.
+Record 21 holds the power analysis of release 1.1, which built no layout,
+and record 26 the testbench's survivors, which built none either.
 
 The sign-off timing of the layout of record 08 (slack, electrical and clocks) read
 +0.962 ns of setup slack and +0.124 ns of hold slack, with all three groups
