@@ -352,25 +352,27 @@ ci: model-test bench eco-bench fast-design lp-design lp-eco-bench
 # project's own checks, with the equivalence of the final netlist, which
 # stands in for the sign-off's comparison with the RTL, and its probes. The
 # checks run even when the sign-off run fails. Release 1.1, the ECO on
-# release 1.0, release 2.0, the 122.88 MHz grade, release 3.0, the
-# low-power build, and release 3.1, the ECO on release 3.0, run beside it
-# once releases 1.0 and 3.0 are built, with their logs in
-# build/eco-signoff.log, build/fast-signoff.log, build/lp-signoff.log and
-# build/lp-eco-signoff.log.
+# release 1.0, release 2.0, the 122.88 MHz grade, and release 3.0, the
+# low-power build, run beside it once releases 1.0 and 3.0 are built, and
+# release 3.1, the ECO on release 3.0, follows release 1.1, with their logs
+# in build/eco-signoff.log, build/fast-signoff.log, build/lp-signoff.log and
+# build/lp-eco-signoff.log. Five whole runs at once need more than the
+# machine's 47 GB, and one was killed for memory.
 .PHONY: signoff-release
 signoff:
 	$(MAKE) place gds views eco-sources lp-sources lp-eco-sources
 	$(MAKE) lp-views
 	status=0; \
-	$(MAKE) eco-signoff > $(dir $(BUILD))eco-signoff.log 2>&1 & eco=$$!; \
+	{ eco_status=0; \
+	  $(MAKE) eco-signoff > $(dir $(BUILD))eco-signoff.log 2>&1 || eco_status=1; \
+	  $(MAKE) lp-eco-signoff > $(dir $(BUILD))lp-eco-signoff.log 2>&1 || eco_status=1; \
+	  exit $$eco_status; } & eco=$$!; \
 	$(MAKE) fast-signoff > $(dir $(BUILD))fast-signoff.log 2>&1 & fast=$$!; \
 	$(MAKE) lp-signoff > $(dir $(BUILD))lp-signoff.log 2>&1 & lp=$$!; \
-	$(MAKE) lp-eco-signoff > $(dir $(BUILD))lp-eco-signoff.log 2>&1 & lp_eco=$$!; \
 	$(MAKE) signoff-release || status=1; \
 	wait $$eco || status=1; \
 	wait $$fast || status=1; \
 	wait $$lp || status=1; \
-	wait $$lp_eco || status=1; \
 	for log in eco-signoff fast-signoff lp-signoff lp-eco-signoff; do \
 	    echo "$$log:"; \
 	    grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF) |check: |probe: |Verdict' $(dir $(BUILD))$$log.log || true; \
