@@ -1,6 +1,94 @@
 Andkhoy-FDE release notes
 =========================
 
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with two STATUS flags that report a saturated
+inverse transform, INV_SATURATED0 and INV_SATURATED1 (bits 6 and 7), and
+an ID that names the release, 32'h4644_4531. Its equalized chips, ports,
+handshakes, cycles and every other register are release 3.0's, and so are
+its pins, outline, power grid, placement and clock tree: it is a
+functional ECO on release 3.0's routed database, built by ``make lp-eco``
+into ``build/lp_eco`` from release 3.0's patched sources with a third
+patch (``lp_eco/inverse_saturation.patch``). The interface gives the flags'
+rules (Inverse saturation flags, Release identity), and the specification
+the check, the ECO and the bound below which no forward pass saturates
+(Number formats, Release 3.1 ECO). Its sign-off configuration is
+``signoff/fde_lp_eco.toml``, which includes release 3.0's locked limits,
+the power goal of at most 35.9 mW included, and freezes pins, pin order,
+outline, placement and clock tree against release 3.0's final DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 3.1
+   * - Commit
+     - 9239f04; code and build inputs of the layout as of fd00170, the
+       patch as of 8a20851. ``make signoff`` in a clean clone rebuilt the
+       five layouts, with release 3.1's final DEF byte-equal to the one
+       signed off and the other four byte-equal to releases 1.0 to 3.0
+   * - RTL
+     - release 3.0's RTL with ``lp_eco/inverse_saturation.patch``; proved
+       equal to release 3.0's RTL on every output but hrdata by the
+       equivalence checker (``make lp-eco-rtl-equivalence-probe``)
+   * - Outline, pins, pin order, placement, clock tree
+     - release 3.0's (sign-off frozen, 6 of 6): 1,275 cells added, 8
+       removed, none moved or resized
+   * - Sign-off
+     - SIGNOFF PASS for ``signoff/fde_lp_eco.toml``, 30 checks, power
+       34.583 mW; record and release runs pass
+   * - Record
+     - ``runs/25-lp-eco-layout.rst``, ``runs/26-testbench-survivors.rst``
+       and ``runs/27-release-3.1.rst``; figures in ``runs/signoff.csv``
+       under fde_lp_eco
+
+What changed
+~~~~~~~~~~~~
+
+- Each FFT lane flags a result of an inverse pass that lies outside the
+  16-bit range before it is saturated: the sum of a pass that does not
+  halve, and the rounded product of the difference and the twiddle in
+  every pass. A pulse register for each carrier takes both lanes' flags,
+  and STATUS keeps them as sticky W1C bits 7:6, cleared by writing 1 in
+  byte lane 0 with the crossing and clear rules of SATURATED0 and
+  SATURATED1.
+- The ID register reads 32'h4644_4531: "FDE", release 3.1.
+- hwdata[7:6] now load the block, so the LEF gives them antenna data.
+- The testbench catches the AHB read data taken late in the crossing, a
+  mutant that survived releases 1.0 to 2.0, and covers the new flags and
+  the ID (``runs/26-testbench-survivors.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0
+     - Release 3.1
+   * - power, workload at the typical corner
+     - 34.10 mW
+     - 34.58 mW
+   * - setup and hold slack
+     - +0.969 and +0.144 ns
+     - +0.511 and +0.144 ns
+   * - worst setup path
+     - lane stage C
+     - a lane's product register to the pulse register, 91.2% of the period
+   * - eq_clk insertion and skew, clock report
+     - 2.549 and 0.220 ns
+     - 2.547 and 0.219 ns
+   * - scan chains, eq_clk and hclk
+     - 537 or 538, and 54
+     - 538 or 539, and 56
+   * - mutants caught, all and control draws
+     - 28 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+
+The eq_clk clock arcs of the views are release 3.0's within a few ps, since
+the tree only gained sinks on leaves with a free load.
+
 Release 3.0
 -----------
 
