@@ -141,3 +141,21 @@ From ``scripts/power_table.py`` on release 3.0's record run and release
 
 The lanes' rebuilt sums switch in every pass, the forward ones included,
 which is most of the 0.49 mW that the release adds.
+
+Checks seen to fail
+-------------------
+
+The project's new checks were each run once on a bad input:
+
+- The stage table's stage S, judged against the grade's constraints
+  (8.138 ns) on release 3.1's layout, fails: ``S lanes 7.934 ns 97.5%``
+  and ``stage table: FAIL, 1 stages outside 55 to 92% of 8.138 ns``.
+- The RTL proof's port cut, asked to cut hready, an input, stops:
+  ``rtl equivalence: FAIL, hready is still in ...``.
+- Without the cut, the checker refuses the generic gates (exit 3,
+  ``candidate-undriven-net``), which the proof counts as a failure.
+- The RTL proof's probe, with a wrapping difference, is found different
+  (exit 1), and the final netlist's 13 probes each are.
+- The testbench's new checks failed on 17 hand-made copies of the RTL, and
+  its guards on the case files and the weight timing on bad inputs
+  (design review V1 to V12 and the testbench's phases).
