@@ -156,6 +156,51 @@ The project's new checks were each run once on a bad input:
   ``candidate-undriven-net``), which the proof counts as a failure.
 - The RTL proof's probe, with a wrapping difference, is found different
   (exit 1), and the final netlist's 13 probes each are.
-- The testbench's new checks failed on 17 hand-made copies of the RTL, and
-  its guards on the case files and the weight timing on bad inputs
-  (design review V1 to V12 and the testbench's phases).
+- The bench's guards stop on a case whose flags disagree with the plan
+  of its phase, on a missing case file, on a STATUS access that meets a
+  pass of the block under test, and on weights that come after the block
+  is ready.
+
+Each new check of the release's testbench was seen to fail on a hand-made
+copy of the release's RTL, all twelve runs each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Copy of the RTL
+     - Caught by
+   * - flag from one lane only
+     - full_scale (inverse_sum), weight_race, line_rate_despreader
+   * - real part only
+     - full_scale, weight_race, line_rate_despreader
+   * - forward passes watched too
+     - weight_race (inverse_halving): STATUS 00000040, expected 0
+   * - flag for the wrong carrier
+     - full_scale, weight_race, line_rate_despreader, ahb_reset (E2)
+   * - rounding offset left out
+     - full_scale, weight_race
+   * - halved sum checked before halving
+     - full_scale, line_rate_despreader
+   * - sum of a non-halving pass not checked
+     - full_scale, line_rate_despreader, ahb_reset, registers
+   * - ID left at 32'h4644_4501
+     - registers, eq_reset, ahb_reset, both_resets (both), reset_sweep
+   * - difference of a halving pass not checked
+     - weight_race
+   * - a sum of 32,767 flagged
+     - full_scale, weight_race, line_rate_despreader, registers
+   * - weighting pulse sets the inverse flag
+     - weight_race: STATUS 00000044
+   * - clear bits swapped
+     - full_scale, ahb_reset
+   * - flag cleared by the SATURATED bits
+     - ahb_reset
+   * - flag never cleared
+     - full_scale, weight_race, line_rate_despreader, ahb_reset
+   * - hresetn clears the flags
+     - ahb_reset
+   * - eq_rst_n leaves the flags
+     - ahb_reset, registers
+   * - flag set 400 cycles late
+     - line_rate_despreader (the I7 case) alone
