@@ -48,8 +48,11 @@ $(BUILD)/synth/fde.v: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 # Core width and height, frozen with the RTL
 include flow/frozen_outline.mk
 
-$(BUILD)/outline.tcl: $(BUILD)/synth/fde.v flow/outline.tcl flow/scan_cells.tcl flow/frozen_outline.mk
-	env FROZEN_CORE="$(FROZEN_CORE)" NETLIST=$(BUILD)/synth/fde.v DESIGN_NAME=fde TECH_LEF=$(word 1,$(LEFS)) SC_LEF=$(word 2,$(LEFS)) \
+# A build with an outline of its own names its settings file
+OUTLINE_SETTINGS ?=
+
+$(BUILD)/outline.tcl: $(BUILD)/synth/fde.v flow/outline.tcl flow/scan_cells.tcl flow/frozen_outline.mk $(OUTLINE_SETTINGS)
+	env FROZEN_CORE="$(FROZEN_CORE)" FDE_OUTLINE_SETTINGS="$(OUTLINE_SETTINGS)" NETLIST=$(BUILD)/synth/fde.v DESIGN_NAME=fde TECH_LEF=$(word 1,$(LEFS)) SC_LEF=$(word 2,$(LEFS)) \
 	    ADDITIONAL_LEFS="$(wordlist 3,4,$(LEFS))" OUTLINE_MK=$(BUILD)/outline.mk OUTLINE_TCL=$@ \
 	    $(OPENROAD) flow/outline.tcl | tee $(BUILD)/outline.txt
 
@@ -305,6 +308,7 @@ include fast/fast.mk
 include lp/lp.mk
 include lp_eco/lp_eco.mk
 include lp_eco/rtl_equivalence.mk
+include compact/compact.mk
 include scripts/power.mk
 
 # Reference model tests
@@ -341,39 +345,46 @@ bench-probe: eco-sources
 # Continuous integration: model, bench and mutants, the flow to global
 # placement with its gate, equivalence of the placed netlist, the early
 # sign-off run and the floorplan and scan targets, for release 1.0, then for
-# the 122.88 MHz grade and for release 3.0, and release 3.1's patched model
-# tests and bench
-ci: model-test bench eco-bench fast-design lp-design lp-eco-bench
+# the 122.88 MHz grade, release 3.0 and the compact build, with the compact
+# build's outline checks, and release 3.1's patched model tests and bench
+ci: model-test bench eco-bench fast-design lp-design lp-eco-bench compact-design
 	$(MAKE) place equivalence early check-floorplan
 	$(MAKE) fast-early
 	$(MAKE) lp-early
+	$(MAKE) compact-early
 
 # Every level from a clean build to GDS, the whole sign-off run and the
 # project's own checks, with the equivalence of the final netlist, which
 # stands in for the sign-off's comparison with the RTL, and its probes. The
 # checks run even when the sign-off run fails. Release 1.1, the ECO on
 # release 1.0, release 2.0, the 122.88 MHz grade, and release 3.0, the
-# low-power build, run beside it once releases 1.0 and 3.0 are built, and
-# release 3.1, the ECO on release 3.0, follows release 1.1, with their logs
-# in build/eco-signoff.log, build/fast-signoff.log, build/lp-signoff.log and
-# build/lp-eco-signoff.log. Five whole runs at once need more than the
+# low-power build, run beside it once releases 1.0 and 3.0 are built.
+# Release 3.1, the ECO on release 3.0, follows release 1.1, and release 4.0,
+# the compact build, follows the 122.88 MHz grade, so that four whole runs
+# go at once. Their logs are build/eco-signoff.log, build/fast-signoff.log,
+# build/lp-signoff.log, build/lp-eco-signoff.log and
+# build/compact-signoff.log. Five whole runs at once need more than the
 # machine's 47 GB, and one was killed for memory.
 .PHONY: signoff-release
 signoff:
 	$(MAKE) place gds views eco-sources lp-sources lp-eco-sources
 	$(MAKE) lp-views
+	$(MAKE) lp-eco compact-views
 	status=0; \
 	{ eco_status=0; \
 	  $(MAKE) eco-signoff > $(dir $(BUILD))eco-signoff.log 2>&1 || eco_status=1; \
 	  $(MAKE) lp-eco-signoff > $(dir $(BUILD))lp-eco-signoff.log 2>&1 || eco_status=1; \
 	  exit $$eco_status; } & eco=$$!; \
-	$(MAKE) fast-signoff > $(dir $(BUILD))fast-signoff.log 2>&1 & fast=$$!; \
+	{ fast_status=0; \
+	  $(MAKE) fast-signoff > $(dir $(BUILD))fast-signoff.log 2>&1 || fast_status=1; \
+	  $(MAKE) compact-signoff > $(dir $(BUILD))compact-signoff.log 2>&1 || fast_status=1; \
+	  exit $$fast_status; } & fast=$$!; \
 	$(MAKE) lp-signoff > $(dir $(BUILD))lp-signoff.log 2>&1 & lp=$$!; \
 	$(MAKE) signoff-release || status=1; \
 	wait $$eco || status=1; \
 	wait $$fast || status=1; \
 	wait $$lp || status=1; \
-	for log in eco-signoff fast-signoff lp-signoff lp-eco-signoff; do \
+	for log in eco-signoff fast-signoff lp-signoff lp-eco-signoff compact-signoff; do \
 	    echo "$$log:"; \
 	    grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF) |check: |probe: |Verdict' $(dir $(BUILD))$$log.log || true; \
 	done; \

@@ -27,10 +27,15 @@ foreach x [list $west_x $east_x] {
 # Keep the spine free of logic where macros flank it on both sides
 # The ring and weight buses pass here between the channels. Soft blockages
 # still take buffers and the clock trunk.
+# A build that sets FDE_SPINE_SOUTH_OPEN leaves the spine between the rings
+# open, since no bus between the channels passes there.
+set spine_south_open [expr {[info exists ::env(FDE_SPINE_SOUTH_OPEN)] && $::env(FDE_SPINE_SOUTH_OPEN)}]
 set mouths [list \
-    $::outline(ring_y) [expr {$::outline(ring_y) + $::outline(wide_height)}] \
     $::outline(weight_y) [expr {$::outline(lane_b_y) + $::outline(narrow_height)}] \
     $::outline(lane_a_y) [expr {$::outline(lane_a_y) + $::outline(narrow_height)}]]
+if {!$spine_south_open} {
+    set mouths [concat [list $::outline(ring_y) [expr {$::outline(ring_y) + $::outline(wide_height)}]] $mouths]
+}
 foreach {y1 y2} $mouths {
     set blockage [odb::dbBlockage_create $block {*}[box $spine_x $y1 $east_x $y2]]
     $blockage setSoft
@@ -38,12 +43,18 @@ foreach {y1 y2} $mouths {
 
 # Keep the mouths where the spine opens into the channels free as well, so
 # that the vertical buses can fan out before they meet the channels' cells
-set mouth_depth 45.36
-set mouths [list \
-    [expr {$::outline(ring_y) + $::outline(wide_height)}] [expr {$::outline(ring_y) + $::outline(wide_height) + $mouth_depth}] \
+# (45.36 um deep unless the build sets FDE_MOUTH_DEPTH). Where the spine
+# south of channel B is open, its mouth into channel B is left open too.
+set mouth_depth [expr {[info exists ::env(FDE_MOUTH_DEPTH)] ? $::env(FDE_MOUTH_DEPTH) : 45.36}]
+set mouths {}
+if {!$spine_south_open} {
+    set mouths [list \
+        [expr {$::outline(ring_y) + $::outline(wide_height)}] [expr {$::outline(ring_y) + $::outline(wide_height) + $mouth_depth}]]
+}
+lappend mouths \
     [expr {$::outline(weight_y) - $mouth_depth}] $::outline(weight_y) \
     $channel_a_y1 [expr {$channel_a_y1 + $mouth_depth}] \
-    [expr {$channel_a_y2 - $mouth_depth}] $channel_a_y2]
+    [expr {$channel_a_y2 - $mouth_depth}] $channel_a_y2
 foreach {y1 y2} $mouths {
     set blockage [odb::dbBlockage_create $block {*}[box $spine_x $y1 $east_x $y2]]
     $blockage setSoft
@@ -128,8 +139,9 @@ proc guide {name patterns x1 y1 x2 y2 {aside {}}} {
 # Bank ports in bands along the pin edge of their SRAMs
 # Each read is captured within the band, a few microns from the output
 # pins, and the write data leaves the band straight into the input pins.
+# The bands are 22.68 um deep unless the build sets FDE_PORT_DEPTH.
 set halo 7.56
-set port_depth 22.68
+set port_depth [expr {[info exists ::env(FDE_PORT_DEPTH)] ? $::env(FDE_PORT_DEPTH) : 22.68}]
 set width $::outline(macro_width)
 set ring_top [expr {$::outline(ring_y) + $::outline(wide_height) + $halo}]
 set weight_bottom [expr {$::outline(weight_y) - $halo}]
@@ -152,8 +164,8 @@ foreach {unit x y1 y2} [list \
 # ports' bands free, and the output stage, which reads all four lane banks,
 # finds its own place. The weight unit is centred on the spine and the lanes
 # sit on either side, each sized for the given fill where the channel allows.
-set fill 0.6
-set output_column 150.0
+set fill [expr {[info exists ::env(FDE_GUIDE_FILL)] ? $::env(FDE_GUIDE_FILL) : 0.6}]
+set output_column [expr {[info exists ::env(FDE_OUTPUT_COLUMN)] ? $::env(FDE_OUTPUT_COLUMN) : 150.0}]
 set guide_y1 [expr {$lane_b_top + $port_depth}]
 set guide_y2 [expr {$lane_a_bottom - $port_depth}]
 set height [expr {$guide_y2 - $guide_y1}]
@@ -161,24 +173,41 @@ set weight_units {u_weight_unit.* u_weight_clock_gate.*}
 set holding [registers_and_inputs {u_weight_unit.held_* u_weight_unit.ready_q*}]
 set weight_half [expr {[lindex [members $weight_units $holding] 1] / $fill / $height / 2}]
 set lane_area [expr {max([lindex [members {u_lane0.* u_lane0_clock_gate.*}] 1], [lindex [members {u_lane1.* u_lane1_clock_gate.*}] 1])}]
-set lane_width [expr {min($lane_area / $fill / $height, $core_x2 - $output_column - $spine_centre - $weight_half)}]
-guide weight $weight_units [expr {$spine_centre - $weight_half}] $guide_y1 [expr {$spine_centre + $weight_half}] $guide_y2 $holding
-guide lane0 {u_lane0.* u_lane0_clock_gate.*} [expr {$spine_centre - $weight_half - $lane_width}] $guide_y1 \
-    [expr {$spine_centre - $weight_half}] $guide_y2
-guide lane1 {u_lane1.* u_lane1_clock_gate.*} [expr {$spine_centre + $weight_half}] $guide_y1 \
-    [expr {$spine_centre + $weight_half + $lane_width}] $guide_y2
+# A build that sets FDE_GUIDE_CENTRE to channel centres the three guides
+# between the core's west edge and the output column instead, where the
+# channel is too narrow to leave both ends free.
+set guide_centre $spine_centre
+if {[info exists ::env(FDE_GUIDE_CENTRE)] && $::env(FDE_GUIDE_CENTRE) eq "channel"} {
+    set guide_centre [expr {($core_x1 + $core_x2 - $output_column) / 2}]
+}
+set lane_width [expr {min($lane_area / $fill / $height, $core_x2 - $output_column - $guide_centre - $weight_half)}]
+guide weight $weight_units [expr {$guide_centre - $weight_half}] $guide_y1 [expr {$guide_centre + $weight_half}] $guide_y2 $holding
+guide lane0 {u_lane0.* u_lane0_clock_gate.*} [expr {$guide_centre - $weight_half - $lane_width}] $guide_y1 \
+    [expr {$guide_centre - $weight_half}] $guide_y2
+guide lane1 {u_lane1.* u_lane1_clock_gate.*} [expr {$guide_centre + $weight_half}] $guide_y1 \
+    [expr {$guide_centre + $weight_half + $lane_width}] $guide_y2
 
 # Weight holding register in channel B, centred on the spine between the
 # weight input pins and the weight rows that it writes
-set hold_y1 [expr {$ring_top + $port_depth}]
-set hold_y2 [expr {$weight_bottom - $port_depth}]
 set hold_area 0.0
 foreach inst [dict keys $holding] {
     set master [$inst getMaster]
     set hold_area [expr {$hold_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
+set hold_y1 [expr {$ring_top + $port_depth}]
+set hold_y2 [expr {$weight_bottom - $port_depth}]
 set hold_half [expr {$hold_area / $fill / ($hold_y2 - $hold_y1) / 2}]
 set hold_box [list [expr {$spine_centre - $hold_half}] $hold_y1 [expr {$spine_centre + $hold_half}] $hold_y2]
+
+# A build with the spine's south end open puts the register at its foot,
+# over the weight input pins, across the spine's width between the rings'
+# halos
+set macro_halo_x 4.8
+if {$spine_south_open} {
+    set hold_y1 $::outline(ring_y)
+    set hold_y2 [expr {$hold_y1 + $hold_area / $fill / ($east_x - $spine_x - 2 * $macro_halo_x)}]
+    set hold_box [list [expr {$spine_x + $macro_halo_x}] $hold_y1 [expr {$east_x - $macro_halo_x}] $hold_y2]
+}
 set region [odb::dbRegion_create $block weight_hold]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region {*}[box {*}$hold_box]
@@ -187,4 +216,23 @@ foreach inst [dict keys $holding] {
     $group addInst $inst
 }
 puts [format "Region guide %-20s %5d cells %7.0f um2 in %4.0f x %3.0f um" weight_hold [dict size $holding] $hold_area \
-    [expr {2 * $hold_half}] [expr {$hold_y2 - $hold_y1}]]
+    [expr {[lindex $hold_box 2] - [lindex $hold_box 0]}] [expr {$hold_y2 - $hold_y1}]]
+
+# Sequencer above the register, where the spine's south end is open
+# Left unguided, it spread along channel B, whose horizontal tracks the
+# buses between the rows and the spine already fill.
+if {$spine_south_open} {
+    set sequencer_area [lindex [members {u_sequencer.*}] 1]
+    set sequencer_y2 [expr {$hold_y2 + $sequencer_area / $fill / ($east_x - $spine_x - 2 * $macro_halo_x)}]
+    guide sequencer {u_sequencer.*} [expr {$spine_x + $macro_halo_x}] $hold_y2 [expr {$east_x - $macro_halo_x}] $sequencer_y2
+}
+
+# Output stage in its column at the east end of channel A, where the build
+# sets FDE_OUTPUT_GUIDE
+# The guide stops 14.4 um short of the core's edge. The chip output ports'
+# buffers, which placement adds after the guides, stay outside it, and the
+# placer pushed them 400 um south of their pins when it reached the edge.
+if {[info exists ::env(FDE_OUTPUT_GUIDE)] && $::env(FDE_OUTPUT_GUIDE)} {
+    guide output {u_output_stage.* u_output_clock_gate.*} [expr {$core_x2 - $output_column}] $guide_y1 \
+        [expr {$core_x2 - 14.4}] $guide_y2
+}

@@ -51,7 +51,15 @@ foreach inst [$block getInsts] {
 }
 
 # Core at the starting utilization, long side east-west
+# A build with an outline of its own names a settings file, which may set
+# utilization, spine_width and row_shares.
 set utilization 0.53
+set spine_width 200.0
+set row_shares {100 175 440}
+if {[info exists ::env(FDE_OUTLINE_SETTINGS)] && $::env(FDE_OUTLINE_SETTINGS) ne ""} {
+    source $::env(FDE_OUTLINE_SETTINGS)
+}
+set target $utilization
 set aspect 1.6
 set site_width 0.48
 set row_height 3.78
@@ -65,8 +73,8 @@ if {[info exists ::env(FROZEN_CORE)] && [llength $::env(FROZEN_CORE)] == 2} {
     lassign $::env(FROZEN_CORE) core_width core_height
     set utilization [expr {($cell_area + $macro_area) / $core_width / $core_height}]
     puts [format "Outline: frozen core, %.2f%% utilization" [expr {100 * $utilization}]]
-    if {abs($utilization - 0.53) > 0.01} {
-        error "the netlist gives [format %.2f [expr {100 * $utilization}]]% in the frozen core, not 53 +-1%"
+    if {abs($utilization - $target) > 0.01} {
+        error "the netlist gives [format %.2f [expr {100 * $utilization}]]% in the frozen core, not [format %.0f [expr {100 * $target}]] +-1%"
     }
 }
 
@@ -87,7 +95,6 @@ set back_gap 30.0
 # data, sequencer controls, scan enable). At the planned 117 um the first
 # global route overflowed there, so the spine is 200 um wide and the side
 # columns share the rest.
-set spine_width 200.0
 set free_x [expr {$core_width - 2 * $macro_width}]
 set west_column [expr {floor(($free_x - $spine_width) / 2 / $site_width) * $site_width}]
 set west_macro_x [expr {$margin_x + $west_column}]
@@ -95,10 +102,13 @@ set east_macro_x [expr {$die_width - $margin_x - $west_column - $macro_width}]
 set east_macro_x [expr {floor($east_macro_x / $site_width) * $site_width}]
 set spine [expr {$east_macro_x - $west_macro_x - $macro_width}]
 
-# Rows, south to north, with strip and channels in the planned proportions 100 : 175 : 440
+# Rows, south to north, with strip and channels in the planned proportions
+# (100 : 175 : 440 unless the settings give others)
 set free_y [expr {$core_height - 2 * $wide_height - 2 * $narrow_height - $back_gap}]
-set south_strip [expr {round($free_y * 100.0 / 715.0 / $row_height) * $row_height}]
-set channel_b [expr {round($free_y * 175.0 / 715.0 / $row_height) * $row_height}]
+lassign $row_shares strip_share channel_b_share channel_a_share
+set shares [expr {double($strip_share + $channel_b_share + $channel_a_share)}]
+set south_strip [expr {round($free_y * $strip_share / $shares / $row_height) * $row_height}]
+set channel_b [expr {round($free_y * $channel_b_share / $shares / $row_height) * $row_height}]
 set ring_y [expr {$margin_y + $south_strip}]
 set weight_y [expr {$ring_y + $wide_height + $channel_b}]
 set lane_b_y [expr {$weight_y + $wide_height + $back_gap}]

@@ -38,14 +38,21 @@ set test_to [expr {$::outline(west_macro_x) + 200.0}]
 set_io_pin_constraint -region bottom:[span $test_from $test_to] -group -order \
     -pin_names [concat test_mode scan_en [bus scan_in 8] [bus scan_out 8]]
 
-# Weights on the south edge, centred on the spine below channel B
+# Weights on the south edge, centred on the spine below channel B, over
+# 600 um unless the build sets FDE_WEIGHT_PIN_SPAN
 set spine_centre [expr {$::outline(west_macro_x) + $::outline(macro_width) + $::outline(spine) / 2}]
-set_io_pin_constraint -region bottom:[span [expr {$spine_centre - 300.0}] [expr {$spine_centre + 300.0}]] -group -order \
+set weight_half [expr {([info exists ::env(FDE_WEIGHT_PIN_SPAN)] ? $::env(FDE_WEIGHT_PIN_SPAN) : 600.0) / 2}]
+set_io_pin_constraint -region bottom:[span [expr {$spine_centre - $weight_half}] [expr {$spine_centre + $weight_half}]] -group -order \
     -pin_names [concat weight_in_valid weight_in_ready [bus weight_in_addr 9] [bus weight_in_data 128]]
 
-# AHB slave on the south edge, under the east macro column
+# AHB slave on the south edge, under the east macro column, or at the
+# edge's east end over the span that the build sets in FDE_AHB_PIN_SPAN
 set ahb_from [expr {$::outline(east_macro_x) + 100.0}]
 set ahb_to [expr {$::outline(east_macro_x) + 600.0}]
+if {[info exists ::env(FDE_AHB_PIN_SPAN)]} {
+    set ahb_to [expr {$::outline(margin_x) + $::outline(core_width)}]
+    set ahb_from [expr {$ahb_to - $::env(FDE_AHB_PIN_SPAN)}]
+}
 set_io_pin_constraint -region bottom:[span $ahb_from $ahb_to] -group -order \
     -pin_names [concat hclk hresetn hsel hwrite hready [bus htrans 2] [bus hsize 3] [bus haddr 12] \
                     [bus hwdata 32] [bus hrdata 32] hreadyout hresp]

@@ -1,6 +1,13 @@
 # Floorplan and scan check
 
 source [file dirname [info script]]/../flow/scan_cells.tcl
+foreach name {OUTLINE DEF_FILE CONFIG LIMITS} {
+    if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+        puts "FAIL: $name names no readable file"
+        puts "Floorplan check: 1 failed"
+        exit 1
+    }
+}
 source $::env(OUTLINE)
 foreach lef $::env(LEFS) {
     read_lef $lef
@@ -23,7 +30,50 @@ proc result {name passed detail} {
     }
 }
 
-# Outline: 1.6:1, long side east-west, 53% from the synthesized scan netlist
+# Read a layout settings file, each include in its place, so that a later
+# setting wins as it does in make
+set root [expr {[info exists ::env(FDE_ROOT)] ? $::env(FDE_ROOT) : [file normalize [file dirname [info script]]/..]}]
+set settings [dict create]
+set settings_files {}
+proc read_settings {path depth} {
+    global settings settings_files root
+    if {$depth > 8 || ![file readable $path]} {
+        error "cannot read $path"
+    }
+    lappend settings_files [string map [list $root/ ""] $path]
+    set channel [open $path]
+    set text [regsub -all {\\\n} [read $channel] " "]
+    close $channel
+    foreach line [split $text \n] {
+        regsub {#.*} $line "" line
+        if {[regexp {^\s*(-?)include\s+(.+?)\s*$} $line -> optional paths]} {
+            foreach included [string map [list {$(FDE_ROOT)} $root] $paths] {
+                if {$optional eq "-" && ([string match {*$(*} $included] || ![file exists $included])} continue
+                read_settings $included [expr {$depth + 1}]
+            }
+        } elseif {[regexp {^\s*(?:export\s+)?([A-Za-z_]\w*)\s*([:?+]?=)\s*(.*?)\s*$} $line -> name operator value]} {
+            if {$operator eq "?=" && [dict exists $settings $name]} continue
+            if {$operator eq "+=" && [dict exists $settings $name]} {
+                set value "[dict get $settings $name] $value"
+            }
+            dict set settings $name $value
+        }
+    }
+}
+if {[catch {read_settings $::env(CONFIG) 0} problem]} {
+    result "flow settings" 0 "$::env(CONFIG): $problem"
+} else {
+    result "flow settings" 1 [join $settings_files ", "]
+}
+proc setting {name} {
+    if {![dict exists $::settings $name]} {
+        return ""
+    }
+    dict get $::settings $name
+}
+set spine_south_open [string is true -strict [setting FDE_SPINE_SOUTH_OPEN]]
+
+# Outline: 1.6:1, long side east-west, at the scan netlist's utilization
 set core [$block getCoreArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
@@ -32,7 +82,8 @@ result outline [expr {abs($ratio - 1.6) <= 0.01}] [format "core %.2f x %.2f um, 
 set start [expr {($::outline(cell_area) + $::outline(macro_area)) / ($core_width * $core_height)}]
 result "starting utilization" [expr {abs($start - $::outline(utilization)) <= 0.005}] [format "%.1f%% of the core" [expr {100 * $start}]]
 
-# Placed utilization, counted as the sign-off does
+# Placed utilization, counted as the sign-off does, at most 60% unless the
+# build gives PLACED_CAP in percent
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -49,22 +100,144 @@ foreach inst [$block getInsts] {
     }
 }
 set placed [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-result "placed utilization" [expr {$placed <= 0.60}] [format "%.1f%% of the core (at most 60%%)" [expr {100 * $placed}]]
+set placed_cap 60
+if {[info exists ::env(PLACED_CAP)] && $::env(PLACED_CAP) ne ""} {
+    set placed_cap $::env(PLACED_CAP)
+}
+if {![string is double -strict $placed_cap]} {
+    result "placed utilization" 0 "PLACED_CAP is \"$placed_cap\", not a percentage"
+} else {
+    result "placed utilization" [expr {100 * $placed <= $placed_cap}] \
+        [format "%.1f%% of the core (at most %g%%)" [expr {100 * $placed}] $placed_cap]
+}
 
-# Cell density by channel, for the record
-foreach {label y1 y2} [list \
-    "south strip" $::outline(margin_y) $::outline(ring_y) \
-    "channel B" [expr {$::outline(ring_y) + $::outline(wide_height)}] $::outline(weight_y) \
-    "channel A" [expr {$::outline(lane_b_y) + $::outline(narrow_height)}] $::outline(lane_a_y)] {
+# Cell density by channel, over the rows less the blockages, the spine
+# between macro rows and the back gap
+proc box_set {x1 y1 x2 y2} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    odb::newSetFromRect {*}[lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $dbu)} }]
+}
+proc set_area {shapes} {
     set area 0.0
-    foreach inst $cells {
-        set y [um [lindex [$inst getLocation] 1]]
-        if {$y >= $y1 && $y < $y2} {
-            set master [$inst getMaster]
-            set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    foreach rect [odb::getRectangles $shapes] {
+        set area [expr {$area + [um [$rect dx]] * [um [$rect dy]]}]
+    }
+    return $area
+}
+set core_x1 [um [$core xMin]]
+set core_y1 [um [$core yMin]]
+set core_x2 [um [$core xMax]]
+set core_y2 [um [$core yMax]]
+set west_x $::outline(west_macro_x)
+set east_x $::outline(east_macro_x)
+set spine_x [expr {$west_x + $::outline(macro_width)}]
+set east_edge [expr {$east_x + $::outline(macro_width)}]
+set ring_top [expr {$::outline(ring_y) + $::outline(wide_height)}]
+set weight_top [expr {$::outline(weight_y) + $::outline(wide_height)}]
+set lane_b_top [expr {$::outline(lane_b_y) + $::outline(narrow_height)}]
+
+# Collect the rows, then what no cell may take
+set open_area [odb::newSetFromRect 0 0 0 0]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set open_area [odb::orSet $open_area [odb::newSetFromRect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+}
+set closed {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend closed [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+lappend closed \
+    [list $spine_x $::outline(weight_y) $east_x $lane_b_top] \
+    [list $spine_x $::outline(lane_a_y) $east_x $core_y2] \
+    [list $west_x $weight_top $spine_x $::outline(lane_b_y)] \
+    [list $east_x $weight_top $east_edge $::outline(lane_b_y)]
+if {!$spine_south_open} {
+    lappend closed [list $spine_x $::outline(ring_y) $east_x $ring_top]
+}
+foreach box $closed {
+    set open_area [odb::subtractSet $open_area [box_set {*}$box]]
+}
+
+# Channels, south to north, then the side columns
+set channels [list \
+    "south strip" [list $core_x1 $core_y1 $core_x2 $::outline(ring_y)] \
+    "spine's south end" [list $spine_x $::outline(ring_y) $east_x $ring_top] \
+    "channel B" [list $west_x $ring_top $east_edge $::outline(weight_y)] \
+    "channel A" [list $west_x $lane_b_top $east_edge $::outline(lane_a_y)] \
+    "west column" [list $core_x1 $::outline(ring_y) $west_x $core_y2] \
+    "east column" [list $east_edge $::outline(ring_y) $core_x2 $core_y2]]
+
+# Sum the cells by their centres, physical-only cells left out
+set cells_in [dict create]
+set cells_closed 0.0
+set cells_elsewhere 0.0
+foreach inst $cells {
+    set master [$inst getMaster]
+    if {[regexp {^sg13g2_(fill|decap|antenna)} [$master getName]] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} continue
+    set box [$inst getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set inside 0
+    foreach closed_box $closed {
+        lassign $closed_box x1 y1 x2 y2
+        if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+            set inside 1
+            break
         }
     }
-    puts [format "     %-34s %.0f um2 of cells, %.0f%% of its area" $label $area [expr {100 * $area / ($y2 - $y1) / $core_width}]]
+    if {$inside} {
+        set cells_closed [expr {$cells_closed + $area}]
+        continue
+    }
+    set channel ""
+    foreach {label channel_box} $channels {
+        lassign $channel_box x1 y1 x2 y2
+        if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+            set channel $label
+            break
+        }
+    }
+    if {$channel eq ""} {
+        set cells_elsewhere [expr {$cells_elsewhere + $area}]
+    } else {
+        dict set cells_in $channel [expr {([dict exists $cells_in $channel] ? [dict get $cells_in $channel] : 0.0) + $area}]
+    }
+}
+
+# Judge each channel against the settings' cap, or print it where none is set
+set cap [setting FDE_CHANNEL_DENSITY_CAP]
+if {$cap ne "" && !([string is double -strict $cap] && $cap > 0 && $cap <= 1)} {
+    result "channel density cap" 0 "FDE_CHANNEL_DENSITY_CAP is \"$cap\", not a fraction of the area"
+    set cap ""
+}
+set total_cells 0.0
+set total_open 0.0
+foreach {label channel_box} $channels {
+    set open [set_area [odb::andSet $open_area [box_set {*}$channel_box]]]
+    set area [expr {[dict exists $cells_in $label] ? [dict get $cells_in $label] : 0.0}]
+    set total_cells [expr {$total_cells + $area}]
+    set total_open [expr {$total_open + $open}]
+    if {$open <= 0} {
+        if {$label in {"south strip" "channel B" "channel A"} || ($label eq "spine's south end" && $spine_south_open)} {
+            result "$label density" 0 "no area where cells can go"
+        }
+        continue
+    }
+    set density [expr {100 * $area / $open}]
+    set figures [format "%.0f um2 of cells in %.0f um2 where cells can go, %.1f%%" $area $open $density]
+    if {$cap eq ""} {
+        puts [format "     %-34s %s" "$label density" $figures]
+    } else {
+        result "$label density" [expr {$density <= 100 * $cap}] [format "%s (at most %g%%)" $figures [expr {100 * $cap}]]
+    }
+}
+set rest [expr {$cells_elsewhere > 0 ? [format ", %.0f um2 outside the channels" $cells_elsewhere] : ""}]
+puts [format "     %-34s %.0f um2 of cells in %.0f um2, %.1f%%, and %.0f um2 of cells in blockages%s" "all channels" \
+    $total_cells $total_open [expr {100 * $total_cells / max($total_open, 1.0)}] $cells_closed $rest]
+if {[setting FDE_CHANNEL_DENSITY_CAP] eq ""} {
+    puts [format "     %-34s %s" "channel density cap" "none in the settings (FDE_CHANNEL_DENSITY_CAP), figures only"]
 }
 
 # Every instance is placed
@@ -148,7 +321,8 @@ foreach blockage [$block getBlockages] {
 result "macro keep-outs" [expr {$near == 0}] "$near cells within 4.8 um across or 7.56 um along a macro edge"
 result "hard blockages" [expr {$hard >= 2 && $inside == 0}] "$hard blockages, $inside cells inside"
 set soft_fill [expr {$soft_area > 0 ? 100 * $soft_used / $soft_area : 100}]
-result "soft blockages" [expr {$soft >= 7 && $soft_fill <= 5}] [format "%d blockages, %.1f%% filled with logic (at most 5%%)" $soft $soft_fill]
+set soft_expected [expr {$spine_south_open ? 5 : 7}]
+result "soft blockages" [expr {$soft >= $soft_expected && $soft_fill <= 5}] [format "%d blockages, %.1f%% filled with logic (at most 5%%)" $soft $soft_fill]
 
 # Pin sides
 set die [$block getDieArea]
@@ -210,11 +384,8 @@ result "supply layers" [expr {![dict exists $layers TopMetal2] && [dict keys $su
     "grid on [lsort [dict keys $layers]], supply pins on [dict keys $supply_pins]"
 set limits [read [open $::env(LIMITS)]]
 regexp {top_layer\s*=\s*"(\w+)"} $limits -> top_layer
-set config [read [open $::env(CONFIG)]]
-foreach {line included} [regexp -all -inline -line {^include\s+\$\(FDE_ROOT\)/(\S+)} $config] {
-    append config \n [read [open $included]]
-}
-if {![regexp {MAX_ROUTING_LAYER\s*=\s*(\w+)} $config -> max_layer]} {
+set max_layer [setting MAX_ROUTING_LAYER]
+if {$max_layer eq ""} {
     set max_layer "none in $::env(CONFIG)"
 }
 result "routing layers" [expr {$max_layer eq $top_layer}] "flow routes up to $max_layer, the limit is $top_layer"

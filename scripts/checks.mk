@@ -55,8 +55,15 @@ clock-report:
 	done
 
 # Outline at the first placement
+# A build away from the requirements' 53% names its target in percent, its
+# outline file, whose scan netlist then gives the starting figure, and a cap
+# in percent on the placed utilization. Each is passed only when set.
+OUTLINE_TARGET ?=
+OUTLINE_FILE ?=
+PLACED_CAP ?=
+OUTLINE_ENV = $(if $(OUTLINE_TARGET),UTILIZATION_TARGET=$(OUTLINE_TARGET) )$(if $(OUTLINE_FILE),OUTLINE=$(OUTLINE_FILE) )$(if $(PLACED_CAP),PLACED_CAP=$(PLACED_CAP) )
 check-outline:
-	$(CHECK_ENV) DEF_FILE=$(PLACED_DEF) $(CHECK_OPENROAD) scripts/check_outline.tcl
+	$(CHECK_ENV) DEF_FILE=$(PLACED_DEF) $(OUTLINE_ENV)$(CHECK_OPENROAD) scripts/check_outline.tcl
 
 # Current density of a sign-off run's grid analysis
 check-current:
