@@ -32,7 +32,8 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 FLOORPLAN_SCRIPTS := $(addprefix flow/,config.mk floorplan_post.tcl pins.tcl scan_cells.tcl scan_swap.tcl macros.tcl \
     guides.tcl rows.tcl pdn.tcl tracks.tcl fastroute.tcl) \
     $(if $(filter-out flow/config.mk,$(FLOW_CONFIG)),$(FLOW_CONFIG) $(wildcard $(dir $(FLOW_CONFIG))*.tcl))
-PLACE_SCRIPTS := $(addprefix flow/,place_post.tcl register_copies.tcl register_classes.tcl scan_stitch.tcl scan_enable_tree.tcl)
+PLACE_SCRIPTS := $(addprefix flow/,place_post.tcl register_copies.tcl register_classes.tcl scan_stitch.tcl scan_enable_tree.tcl \
+    port_buffers.tcl spares.tcl)
 
 .PHONY: all synth floorplan place cts grt route route-eco gds views timing congestion equivalence equivalence-probe early check-floorplan clean
 all: place

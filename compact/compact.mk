@@ -14,6 +14,9 @@ include compact/frozen_outline.mk
 COMPACT_PLACED_CAP := 72
 include compact/checks.mk
 
+# Spare-cell islands: their list and its check
+include compact/spares.mk
+
 # The main makefile's rules, run on the build's folder with release 3.1's
 # sources and the build's own outline, settings and limits
 COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) RTL_FILES="$(COMPACT_RTL_FILES)" \

@@ -38,3 +38,6 @@ export FDE_AHB_PIN_SPAN = 120
 export FDE_OUTPUT_GUIDE = 1
 export FDE_PORT_BUFFERS_AT_PINS = 1
 export FDE_GUIDES_GLOBAL_ONLY = 1
+
+# Spare-cell islands after the first global placement
+export FDE_SPARES = 1

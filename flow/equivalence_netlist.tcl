@@ -10,6 +10,16 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# Free the cells and nets that the layout holds dont_touch, such as the
+# scan output buffers, since a chain can end on a register copy whose loads
+# move to its original below
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
+
 # Driver instance of a net, or NULL
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
