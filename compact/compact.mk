@@ -25,7 +25,7 @@ COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) RTL_FILES="$(
     FLOW_EXTRACTION=def OUTLINE_SETTINGS=compact/outline_settings.tcl FROZEN_CORE="$(COMPACT_FROZEN_CORE)"
 
 .PHONY: compact-synth compact-floorplan compact-place compact-timing compact-congestion compact-cts compact-grt \
-    compact-route compact compact-views compact-design compact-early compact-checks compact-equivalence compact-signoff
+    compact-route compact compact-congestion-map compact-views compact-design compact-early compact-checks compact-equivalence compact-signoff
 
 ifneq ($(BUILD),$(COMPACT_BUILD))
 # Flow stages of the build, on release 3.1's patched sources
@@ -36,10 +36,25 @@ compact-synth compact-floorplan compact-place compact-timing compact-congestion 
 compact: lp-eco-sources
 	$(COMPACT_MAKE) place gds
 
-# Views, with the spare list
+# Views, with the spare list, and a picture with the spare islands
 compact-views: compact
 	$(COMPACT_MAKE) views
-	$(MAKE) --no-print-directory compact-spare-list
+	$(MAKE) --no-print-directory compact-spare-list $(COMPACT_BUILD)/fde_spares.png
+
+$(COMPACT_BUILD)/fde_spares.png: $(COMPACT_VIEWS)/spare_list.csv eco/eco_image.tcl
+	awk -F, 'NR > 1 { print "added", $$2, $$3 }' $< > $(COMPACT_BUILD)/spares.txt
+	LEFS="$(LEFS)" DEF_FILE=$(COMPACT_BUILD)/results/final.def CHANGES_FILE=$(COMPACT_BUILD)/spares.txt \
+	    IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) eco/eco_image.tcl
+
+# Congestion map of the placed layout, from the open global router with the
+# routing stage's settings
+compact-congestion-map: $(COMPACT_BUILD)/fde_congestion.png
+
+$(COMPACT_BUILD)/fde_congestion.png: $(COMPACT_BUILD)/fde_place.def scripts/congestion_image.tcl flow/fastroute.tcl
+	env FDE_ROOT=$(CURDIR) LEFS="$(LEFS)" DEF_FILE=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) \
+	    scripts/congestion_image.tcl > $(COMPACT_BUILD)/fde_congestion.log 2>&1 \
+	    || { tail -5 $(COMPACT_BUILD)/fde_congestion.log; exit 1; }
+	grep -A8 'Final congestion report' $(COMPACT_BUILD)/fde_congestion.log
 
 # The lock and the design description of the build, for CI
 compact-design: lp-eco-sources
@@ -51,11 +66,14 @@ compact-early: lp-eco-sources
 	$(COMPACT_MAKE) place equivalence early
 	$(MAKE) --no-print-directory compact-check-outline compact-outline-probe compact-check-floorplan
 
-# The project's checks on the build's layout
+# The project's checks on the build's layout, each run even when another fails
 compact-checks: lp-eco-sources
+	status=0; \
 	$(COMPACT_MAKE) -k checks CURRENT_DIR=$(COMPACT_SIGNOFF_DIR)/ir SOURCE_DIR=$(LP_ECO_SRC) \
-	    OUTLINE_TARGET=70 OUTLINE_FILE=$(COMPACT_BUILD)/outline.tcl PLACED_CAP=$(COMPACT_PLACED_CAP)
-	$(MAKE) --no-print-directory -k compact-check-floorplan compact-spare-list compact-spare-list-probe
+	    OUTLINE_TARGET=$(COMPACT_UTILIZATION) OUTLINE_FILE=$(COMPACT_BUILD)/outline.tcl \
+	    PLACED_CAP=$(COMPACT_PLACED_CAP) || status=1; \
+	$(MAKE) --no-print-directory -k compact-check-floorplan compact-spare-list compact-spare-list-probe || status=1; \
+	exit $$status
 
 # Equivalence of the final netlist with release 3.1's RTL, and the probes of
 # release 3.1

@@ -17,6 +17,24 @@ fde,setup_slack_ns,0.946084
 fde,synth_cells,35603
 fde,timed_endpoints,16790
 fde,wire_length_um,2.51195e+06
+fde_compact,bench_block_cycles,2823
+fde_compact,bench_contended_latency_cycles,5661
+fde_compact,bench_latency_cycles,2834
+fde_compact,bench_line_rate_block_cycles,2894
+fde_compact,bench_line_rate_dropped_blocks,0
+fde_compact,cell_area_um2,601813
+fde_compact,core_area_um2,2.16716e+06
+fde_compact,die_area_um2,2.21795e+06
+fde_compact,excepted_endpoints,304
+fde_compact,exceptions,16
+fde_compact,hold_slack_ns,0.139007
+fde_compact,max_delays_ns,48.695
+fde_compact,period_ns,8.695
+fde_compact,power_mw,34.6014
+fde_compact,setup_slack_ns,0.711401
+fde_compact,synth_cells,34138
+fde_compact,timed_endpoints,16769
+fde_compact,wire_length_um,2.40589e+06
 fde_eco,bench_block_cycles,2823
 fde_eco,bench_contended_latency_cycles,5661
 fde_eco,bench_latency_cycles,2834

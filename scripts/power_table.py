@@ -28,6 +28,7 @@ UNITS = [
     ("output stage", r"u_output_stage\."),
     ("AHB registers", r"u_ahb_regs\."),
     ("reset synchronizers", r"u_(eq|h)_reset_sync\."),
+    ("spare cells", r"spare_"),
 ]
 UNIT_PATTERNS = [(name, re.compile(pattern)) for name, pattern in UNITS]
 
