@@ -30,6 +30,14 @@ patch, against 9,105 vectors at every edge of every twiddle, and the
 patched STATUS registers against their clear and reset rules, and found no
 fault in the RTL. Its findings are in the documents and the plan of the
 ECO.
+Rows K1 to K4 are the findings C1 to C4 of the review of the compact
+build's plan (release 4.0), under "Design review of the compact build" in
+the architecture review, which found each with a failing case before the
+outline was frozen. Rows K5 to K16 come from the review of the
+specification's section The compact build, by a reviewer who had only the
+specification with that section and the build's limits. That review
+recomputed the outline, the row stack, the gcell grid, the pin spans and
+pitches, the trunk and the tie fanout, and found them sound.
 
 The same review found the cycle arithmetic, the macro area against the
 outline at 53% utilization, the pin counts on each edge, the clock trunk
@@ -829,3 +837,162 @@ A test or run stays open until it has been run and has passed.
      - Stands. It costs the model's run time only.
      - the model tests
      - closed (not fixed)
+   * - K1
+     - Density was counted over area that holds no cells. Of the
+       1,231,640 um2 outside the macros, about 275,900 um2 holds no cells
+       (the spine between the macro rows, the back gap, the halos and the
+       spine mouths), so 570,000 um2 of cells fill the rest to about 60% at
+       the start, not 46%, and release 1.0 was 34%, not 29%.
+     - moderate
+     - The plan counts only the area where cells can go. The floorplan
+       check prints the density of each channel on that basis and holds
+       each to at most 70%.
+     - the density of each channel at the trial placement, in the run
+       records
+     - passed (floorplan check: channel A 68.9% at placement, runs/29-compact-layout.rst)
+   * - K2
+     - Channel A's height left out its halos, port bands and mouths. At
+       380 um the lanes and the weight unit fill it to about 72% at the
+       start and 76% after repair, and the plan's 20,000 cells were
+       25,900.
+     - serious
+     - Channel A of about 415 um, channel B of about 91 um and a south
+       strip of about 20 um, with the AHB slave and the weight holding
+       register in channel B and the spine's south end, and a trial
+       placement and global route before the outline is frozen that ends
+       with no overflow at the spine mouths.
+     - the trial route, with its congestion map and overflow by region
+     - passed (trial 7, no overflow, runs/28-compact-trial-route.rst)
+   * - K3
+     - A spare scan flip-flop with its clock tied is on no chain, or fails
+       the shift if stitched, and an ECO that later joins its clock to a
+       leaf finds the leaves at the kit's fanout limit of 8.
+     - moderate
+     - Each spare flip-flop is clocked from an eq_clk leaf that had at
+       most seven other loads, has D tied low and RESET_B tied high, and
+       is stitched into the nearest eq_clk chain.
+     - the scan shift simulation through every chain with the spares, the
+       spare list with each leaf's load count, and the clock report
+     - passed (scan check through 8 chains with the 60 spare flip-flops, spare list, clock report, runs/29-compact-layout.rst)
+   * - K4
+     - The build's utilization departed from the requirements' 53% without
+       saying so, and the outline check stops a netlist outside 53 +-1%.
+     - minor
+     - The specification states that 70% replaces 53% for fde_compact
+       alone, and the build's outline check holds it to 70 +-1% at the
+       start and to a placed cap from the trial route.
+     - the compact build's outline check, seen to fail on release 1.0's
+       53% outline (make compact-outline-probe)
+     - passed (make compact-outline-probe, in CI)
+   * - K5
+     - Islands at the centroid of a register grid cannot reach 150 um and
+       stay within 1 to 2% of the cells: a grid of 106 um needs 95 to 112
+       islands (4.5 to 5.2%), and 2% allows 42 islands, one per 151 um
+       square. The section stated neither pitch nor count, and the spare
+       list did not check the distance.
+     - moderate
+     - The section describes the placement as built: islands added at the
+       register farthest from every island, then moved towards their
+       farthest registers, until every register is within 140 um, after
+       the register copies exist. It gives the count (30 islands, 480
+       cells, 1.3%) and the distance measure (straight line).
+     - the spare list, which stops on a register over 150 um from every
+       island and on a share outside 1 to 2%
+     - passed (spare list: 135.5 um at most, 1.18%, runs/29-compact-layout.rst)
+   * - K6
+     - The 72% placed cap and the 70% channel cap leave less room than
+       release 1.0's growth after repair (53 to 56%, 4 points in this
+       core), and the section did not say at which step they apply.
+     - moderate
+     - Both caps apply at placement, after repair and legalization and
+       before the clock tree. The run records give the utilization and
+       the channel densities at placement and of the final layout.
+     - the outline and floorplan checks on the placed layout, and the
+       final layout's figures in the run records
+     - passed (71.05% and 68.9% at placement; 72.67% and 72.0% final, reported in runs/29-compact-layout.rst)
+   * - K7
+     - The side columns (46 um) are narrower than the TopMetal1 pitch
+       (50.4 um), and the rails of their rows beside the macro rows reach
+       the grid only inside the column. A column that misses a strap of a
+       net leaves its cells unpowered.
+     - moderate
+     - The grid keeps its pitch and offset, which put one strap of each
+       net over each column's rows (VSS at 19.6 and VDD at 44.8 um west,
+       VSS at 1,834.0 and VDD at 1,859.2 um east), and the section says
+       so.
+     - the sign-off's grid and IR checks with cells in both columns
+     - passed (sign-off grid and ir, record run)
+   * - K8
+     - hresetn had no place in the section's pin table.
+     - moderate
+     - The table lists each edge's pins in order, hresetn beside hclk at
+       the east end of the south edge.
+     - the sign-off's frozen pin_order against release 3.1's final DEF
+     - passed (frozen pin_order, 0 changes)
+   * - K9
+     - A spare flip-flop on the free eq_clk with RESET_B tied high cannot
+       become a register that needs a reset, hclk or a gated clock: none
+       of release 3.1's six new registers could be made by moving only D
+       and Q.
+     - moderate
+     - The section says that an ECO may also move RESET_B to a reset net
+       with a free load, and that a register on hclk or behind a clock
+       gate still needs a new cell. hclk spares are not added.
+     - listed as a weakness of the build in the README
+     - stands (listed weakness in the README)
+   * - K10
+     - The spare flip-flops' clock cost is about 4.5 uW, not 3 uW, and an
+       island far from a free leaf may need a leaf of its own.
+     - moderate
+     - The section gives 4.5 uW a flip-flop, about 0.27 mW for 60, and the
+       islands are bounded at 1.9% of the cells.
+     - the sign-off's power on the workload against 35.9 mW, beside
+       release 3.1's
+     - passed (34.601 mW, spare cells 0.299 mW, runs/29-compact-layout.rst)
+   * - K11
+     - The section's south-edge list was not in edge order, so it did not
+       show that release 3.1's order was kept.
+     - minor
+     - The table gives each edge's pins in order, west to east on the
+       south edge.
+     - the sign-off's frozen pin_order against release 3.1's final DEF
+     - passed (frozen pin_order, 0 changes)
+   * - K12
+     - 73.6 um of the AHB pins' 120 um span lies under ring 1, so their
+       nets do run under ring 1 in the 17 um strip.
+     - minor
+     - The text says so, and bounds the run along the strip at 74 um.
+     - the global route's overflow in the south strip
+     - passed (no overflow in trial 7 or the final route)
+   * - K13
+     - A spare list that stops on "a used output" stops on every stitched
+       spare flip-flop, whose Q drives the next scan input.
+     - minor
+     - A spare flip-flop's Q may reach a scan input or scan output, and
+       nothing else.
+     - the spare list on the final layout, and its probe
+     - passed (spare list and its probe, runs/29-compact-layout.rst)
+   * - K14
+     - Release 1.0's trunk was 1.9 mm in the Floorplan section and
+       1,790 um in the compact build's.
+     - note
+     - The Floorplan section gives about 1.8 mm.
+     - reading
+     - closed (documented)
+   * - K15
+     - The holding register is part of the weight unit and seemed counted
+       both in channel A's 380,400 um2 and in the spine's south end.
+     - note
+     - The guide of the weight unit leaves the holding register out, and
+       the section says that the 380,400 um2 are the lanes and the weight
+       unit less that register.
+     - the guide report of the floorplan step
+     - closed (documented)
+   * - K16
+     - The section gave 34,138 cells where release 3.1's ECO gave 34,146,
+       and the RTL freeze section named only the 2,951,085 um2 outline.
+     - note
+     - 34,138 standard cells and 8 macros (34,146 instances). The freeze
+       section names the compact build's own outline.
+     - reading
+     - closed (documented)

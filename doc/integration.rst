@@ -21,6 +21,188 @@ antenna data. The figures below that the ECO moved are given for release
 1.1: the clock insertion in the views, the scan chain lengths, the IR drop
 and the power.
 
+Release 4.0
+-----------
+
+Release 4.0, the compact build, is release 3.1 in a smaller slot. Its
+function, register map, ID (32'h4644_4531, as release 3.1), cycles, clock
+and reset rules and timing budgets are release 3.1's, so firmware and the
+modem's timing treat it as release 3.1. Its layout is new, so take its
+views from ``build/compact/views``.
+
+* Outline. The die is 1,880.64 by 1,179.36 um (2,217,952 um2), against
+  2,168.64 by 1,360.80 um, with the core 9.60 um in from the west and east
+  edges and 7.56 um from the south and north edges, as before. Give it a
+  slot at least that size.
+* Pins. Every pin keeps its edge and its place in the order along that
+  edge, so only the wires to the block move. The layers are release 3.1's
+  (Metal2 on the south edge, Metal3 on the west and east edges). The LEF
+  gives each pin's place; the groups are:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Edge
+       - Pins, in order
+       - Span (um)
+     * - South
+       - eq_clk, eq_rst_n
+       - x = 19.92 and 24.72
+     * - South
+       - test_mode, scan_en, scan_in[0:7], scan_out[0:7]
+       - x = 49.60 to 255.68
+     * - South
+       - weight_in_valid, weight_in_ready, weight_in_addr, weight_in_data
+       - x = 850.16 to 1,030.16
+     * - South
+       - hclk, hresetn, hsel, hwrite, hready, htrans, hsize, haddr, hwdata,
+         hrdata, hreadyout, hresp
+       - x = 1,751.04 to 1,871.04
+     * - West
+       - chip_in_data, chip_in_carrier, chip_in_valid
+       - y = 216.00 to 309.60
+     * - East
+       - chip_out_data, chip_out_carrier, chip_out_valid, chip_out_ready
+       - y = 648.00 to 1,051.20
+
+* Power. The workload draws 34.60 mW at the typical corner, 0.02 mW more
+  than release 3.1: the spare flip-flops add 0.30 mW, and the two lanes,
+  laid out anew, draw 0.29 mW less. The supply pins are TopMetal1 straps at
+  the same 50.4 um pitch; the block's own static drop is 0.090% on VDD and
+  0.080% on VSS.
+* Clock arcs. The trunk is shorter, and eq_clk reaches its registers in
+  2.304 ns at most at the slow corner (release 3.1: 2.547 ns). Balance the
+  top's tree against the Liberty views of this release, not release 3.1's.
+* Scan. Chains 0 to 6 hold 546 or 547 eq_clk flip-flops, the spare
+  flip-flops included, and chain 7 the 56 hclk flip-flops.
+
+Spare cells
+~~~~~~~~~~~
+
+Thirty islands of 16 cells stand for metal-only ECOs, every register
+within 136 um of one. Each holds two scan flip-flops with reset
+(sg13g2_sdfrbpq_1), a NAND2, a NOR2, two inverters, an AND-OR
+(sg13g2_a21oi_1), an OR-AND (sg13g2_o21ai_1), a 2-input multiplexer, an
+XOR2, two buffers (sg13g2_buf_2 and sg13g2_buf_4), and three tie-low and
+one tie-high cells that tie their inputs. ``spare_list.csv`` in the views
+lists all 480 cells with their island, kind and place, and each spare
+flip-flop's clock leaf and that leaf's load count. The islands' centres:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Island
+     - Centre x, y (um)
+     - Region
+   * - spare_i00
+     - 1,852.6, 129.2
+     - east column
+   * - spare_i01
+     - 986.0, 138.4
+     - spine's south end
+   * - spare_i02
+     - 889.3, 135.4
+     - spine's south end
+   * - spare_i03
+     - 1,763.9, 254.4
+     - channel B
+   * - spare_i04
+     - 523.6, 258.5
+     - channel B
+   * - spare_i05
+     - 103.6, 258.9
+     - channel B
+   * - spare_i06
+     - 1,354.1, 258.5
+     - channel B
+   * - spare_i07
+     - 311.0, 263.2
+     - channel B
+   * - spare_i08
+     - 1,164.5, 265.1
+     - channel B
+   * - spare_i09
+     - 725.8, 268.6
+     - channel B
+   * - spare_i10
+     - 1,561.9, 270.5
+     - channel B
+   * - spare_i11
+     - 1,567.3, 693.6
+     - channel A
+   * - spare_i12
+     - 1,234.0, 697.9
+     - channel A
+   * - spare_i13
+     - 527.8, 716.5
+     - channel A
+   * - spare_i14
+     - 1,000.2, 723.4
+     - channel A
+   * - spare_i15
+     - 755.1, 739.7
+     - channel A
+   * - spare_i16
+     - 137.0, 748.7
+     - channel A
+   * - spare_i17
+     - 315.1, 759.8
+     - channel A
+   * - spare_i18
+     - 1,761.9, 763.6
+     - channel A
+   * - spare_i19
+     - 1,408.9, 779.6
+     - channel A
+   * - spare_i20
+     - 1,183.2, 867.5
+     - channel A
+   * - spare_i21
+     - 932.1, 899.4
+     - channel A
+   * - spare_i22
+     - 505.7, 936.3
+     - channel A
+   * - spare_i23
+     - 1,591.2, 935.8
+     - channel A
+   * - spare_i24
+     - 131.2, 939.3
+     - channel A
+   * - spare_i25
+     - 1,760.8, 949.0
+     - channel A
+   * - spare_i26
+     - 321.6, 964.8
+     - channel A
+   * - spare_i27
+     - 716.2, 981.1
+     - channel A
+   * - spare_i28
+     - 1,389.0, 992.5
+     - channel A
+   * - spare_i29
+     - 1,146.5, 997.9
+     - channel A
+
+To take a spare in a metal-only ECO:
+
+* Cut the spare gate's inputs from their tie net and wire them, and its
+  output, to the logic. For a spare flip-flop, wire D and Q; its clock
+  and its place on the scan chain stay as they are, since it already
+  sits on a leaf of the free eq_clk and on the nearest chain, and its Q
+  may keep driving the next scan input. Move RESET_B from its tie-high
+  to a reset net with a free load if the new register needs a reset.
+* Only Metal1 to Metal5 and Via1 to Via4 change. The base layers
+  (Activ, GatPoly, the implants, Cont), every cell's place, the clock
+  tree, the scan chains, TopMetal1 and TopMetal2, the power grid and the
+  pins stay frozen. A sign-off configuration for such an ECO keeps
+  ``base_layers``, ``pins`` and ``outline`` frozen against this release's
+  final DEF.
+* A new register on hclk or behind a clock gate has no spare: it needs
+  a new cell and a change of the clock tree, so it is not a metal-only
+  change.
+
 Release 3.1
 -----------
 

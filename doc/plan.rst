@@ -581,7 +581,7 @@ Metal5 runs along the south strip to the spine and up the spine to the
 centre of the macro field. From there a balanced tree feeds channel A,
 channel B and the side columns, with the eight SRAM clock pins balanced
 against the flip-flops. The insertion delay must stay within 2.7 ns and the
-skew within 0.6 ns at the slow corner. The far corner is about 1.9 mm of
+skew within 0.6 ns at the slow corner. The far corner is about 1.8 mm of
 trunk and 1.7 mm of branch from the entry, which leaves about 0.8 ns for
 the leaf levels under the kit's fanout limit of 8. hclk feeds only the AHB
 slave and its half of the crossing, in the south strip.
@@ -1706,6 +1706,290 @@ register. Release 3.1's RTL is proved equal to release 3.0's on every
 output but hrdata, and a copy whose lanes let a difference wrap instead of
 saturating is found different.
 
+The compact build
+-----------------
+
+Release 4.0 is release 3.1's function, cycle for cycle, in a die about a
+quarter smaller, for modem tops with less room. It is a new layout of
+release 3.1's RTL (the three release patches applied to a copy, unchanged),
+at 115 MHz with release 3.1's constraints, port budgets, clock gates and
+trees of small buffers. The sign-off level is ``fde_compact``. Its limits
+are release 3.0's, with the die held to at most 2,300,000 um2 and the
+workload power to at most 35.9 mW. It builds from ``compact/`` into
+``build/compact``. The flow's scripts are shared with releases 1.0 to 3.1:
+they read the outline's sizes from the generated outline file, and the
+build's settings (``compact/config.mk``, ``compact/outline_settings.tcl``)
+switch on what differs, so the earlier releases rebuild unchanged.
+
+Outline
+~~~~~~~
+
+For ``fde_compact`` alone, the starting utilization is 70% instead of the
+53% of the Floorplan section, counted the same way: the scan netlist's
+standard cells plus the macros over the core. The first scan netlist of
+release 3.1's RTL holds 34,138 standard cells (3,620 flip-flops) and the 8
+macros, 34,146 instances as the ECO layout counts them, and 542,700 um2 with
+every flip-flop counted as its scan twin, beside 973,132 um2 of macros.
+At 70% and 1.6:1, with the width on the 0.48 um site grid and the height
+on the 3.78 um row grid, the core is 1,861.44 by 1,164.24 um
+(2,167,163 um2, 1.599:1) and the die 1,880.64 by 1,179.36 um
+(2,217,952 um2). That is 24.8% below the 2,951,085 um2 of releases 1.0 to
+3.1, inside the goal of 2,300,000 um2, and leaves room for the spare cells.
+The core is frozen in ``compact/frozen_outline.mk``, and the flow stops when
+the scan netlist would fill it to less than 69% or more than 71%. The
+outline check holds the design to 70 +-1% at the start and to at most 72%
+at placement, once repair and legalization have run and before the clock
+tree, a cap taken from the trial route below (70.7% at placement, no
+overflow) with room for the spare cells. The clock tree and hold repair add
+cells after that step, and the run records give the utilization and the
+channel densities of the final layout beside the placed ones.
+
+Floorplan
+~~~~~~~~~
+
+The macros keep release 1.0's arrangement and orientations: two columns
+of four, each pin edge facing its logic channel. The columns close in on
+the core's edges, leaving side columns of 46.08 um (west) and 46.40 um
+(east), too narrow for the input writer and the output stage that release
+1.0 put there. The spine keeps its 200 um, since the 350 nets between the
+channels need it (a spine of 117 um overflowed in release 1.0).
+
+The rows follow the cell area and the routes of each channel. Channel A
+holds the lanes and the weight unit less its holding register, 380,400 um2
+of scan cells, and the output stage, 55,500 um2. At 66% over the width
+less a 230 um output column (1,631 um) the lanes and the weight unit need
+353 um. With the halo
+and the bank ports' band of 15.12 um at each bank row (45.4 um together)
+channel A needs 399 um, and gets 403.20 um. Channel B holds little logic
+(the ring and weight-row ports, the input writer and the AHB slave, about
+60,000 um2), but all the buses from the rings and the weight rows run
+along it to the spine. At 79.20 um its Metal3 overflowed east of the spine
+(225 tracks over), and at 93.60 um it routed clean. The south strip keeps
+17.10 um for the pins and the clock trunk. Under the rings it lies within
+the macros' halo and holds no rows, so the buffers of the pins there stand
+in the side columns and the spine. The rows are
+moved onto the global router's 7.2 um grid as in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region, south to north
+     - Height
+     - Contents
+   * - South strip
+     - 17.10 um
+     - pins and their buffers, eq_clk trunk
+   * - Row 4
+     - 191.34 um
+     - u_ring0 (west), u_ring1 (east), MX; between them the spine's
+       south end: weight holding register, sequencer
+   * - Channel B
+     - 93.60 um
+     - ring and weight-row ports, input writer (west), AHB slave (east)
+   * - Row 3
+     - 191.34 um
+     - u_weight_row0 (west), u_weight_row1 (east), R0
+   * - Gap
+     - 28.28 um
+     - backs of rows 3 and 2
+   * - Row 2
+     - 118.78 um
+     - u_lane0_bank_b (west), u_lane1_bank_b (east), MX
+   * - Channel A
+     - 403.20 um
+     - lane 0, weight unit, lane 1, output stage (east end), bank ports
+   * - Row 1
+     - 118.78 um
+     - u_lane0_bank_a (west), u_lane1_bank_a (east), R0
+
+The spine's south end, between the rings, carries no bus between the
+channels, so it is open for logic. The weight holding register sits at its
+foot over the weight input pins (190 by 100 um) and the sequencer above it
+(190 by 80 um), both at 66%, next to the rings and weight rows that they
+drive and below the spine that takes their controls north. The input
+writer sits at the west end of channel B beside the chip input pins and
+ring 0, and the AHB slave at its east end and in the east column, above
+its pins. Left unguided in trial routes, the sequencer spread along
+channel B and the output stage's chip output buffers stood 400 um from
+their pins, and both filled channel B's tracks.
+
+Region guides steer global placement: the lanes and the weight unit at
+66% in channel A, centred between the core's west edge and the output
+column, the output stage in that column, and the holding register and the
+sequencer in the spine's south end. The guides are dropped after global
+placement. Repair adds buffers that join no guide, and with the guides
+kept the legalizer pushed them out of channel A (33 um of displacement on
+average, against 2.4 um without). The spine between the macro rows and the
+mouths of channel A keep release 1.0's soft blockages.
+
+The density of each channel, counted only where cells can go (rows less
+macros, halos, blockages, the spine between macro rows and the back gap),
+at the trial placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Release 1.0
+     - Compact build
+   * - Channel A
+     - 59.0%
+     - 68.2%
+   * - Channel B
+     - 34.9%
+     - 39.2%
+   * - Spine's south end
+     - closed
+     - 64.7%
+   * - Side columns
+     - 4.6%, 14.1%
+     - 25.6%, 33.5%
+   * - All channels
+     - 35.0%
+     - 60.0%
+
+The floorplan check holds each channel to at most 70%.
+
+Pins
+~~~~
+
+The pins keep release 3.1's edges and their order along each edge, at new
+positions, so the modem top only moves its wires. The pin placer takes the
+same groups in the same order as in release 1.0, and the sign-off compares
+each edge's order with release 3.1's final DEF. The south edge, west to
+east, and the other edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins, in order
+     - Span
+   * - South, southwest corner
+     - eq_clk, eq_rst_n
+     - x = 19.92 and 24.72 um
+   * - South
+     - test_mode, scan_en, scan_in[0:7], scan_out[0:7]
+     - x = 49.60 to 255.68 um
+   * - South, under the spine
+     - weight_in_valid, weight_in_ready, weight_in_addr, weight_in_data
+     - x = 850.16 to 1,030.16 um
+   * - South, east end
+     - hclk, hresetn, hsel, hwrite, hready, htrans, hsize, haddr, hwdata,
+       hrdata, hreadyout, hresp
+     - x = 1,751.04 to 1,871.04 um
+   * - West, at channel B
+     - chip_in_data, chip_in_carrier, chip_in_valid
+     - y = 216.00 to 309.60 um
+   * - East, at channel A
+     - chip_out_data, chip_out_carrier, chip_out_valid, chip_out_ready
+     - y = 648.00 to 1,051.20 um
+
+The weight pins stay within the spine, where the holding register takes
+them. Spread over 600 um as in release 1.0 they ran along the 17 um south
+strip and overflowed it. The AHB pins move to the east end of the south
+edge, 73.6 um of their span under ring 1 and 46.4 um under the east column,
+so that their nets run at most 74 um along the strip before they rise
+through the east column. Each port's buffer is put beside its pin after
+global placement.
+
+Clock tree
+~~~~~~~~~~
+
+eq_clk still enters at the southwest corner. The trunk of release 1.0 runs
+along the south strip to the spine and up it to the centre of the macro
+field: 1,510 um and seven buffers, against 1,790 um in release 1.0. The
+far corner is about 3.0 mm of trunk and branch from the entry (3.5 mm in
+release 1.0), which leaves more of the 2.7 ns insertion budget to the
+leaves. The gated trees, the hclk tree and the free tree keep release
+3.0's buffers (sg13g2_buf_2 to sg13g2_buf_8), skew bound and slew aim.
+
+Power grid
+~~~~~~~~~~
+
+The grid is release 1.0's: TopMetal1 straps north-south over the whole
+die at a 50.4 um pitch as the block's supply pins, Metal1 rails joined to
+them by via stacks two cuts wide, and Metal5 straps across the SRAM supply
+pins. The die is smaller, so the same pitch gives fewer straps for more
+current per um2 (about 16.2 against 13.5 mW/mm2). The side columns are
+narrower than the pitch, and the rails of a column's rows beside the macro
+rows reach the grid only inside the column. At the grid's pitch and
+offset each column holds one strap of each net over its rows: VSS at
+x = 19.6 um and VDD at 44.8 um in the west column, VSS at 1,834.0 um and
+VDD at 1,859.2 um in the east column (strap centres). The sign-off's grid
+check finds every cell joined to both nets. The static IR drop must stay within 3% on each rail and
+the DC currents within the technology LEF's limits.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare-cell islands give the metal-only ECOs that follow a release a
+nearby gate or flip-flop wherever a register sits. They are created after
+the first global placement, once the placement's register copies exist
+(``flow/spares.tcl``). The islands are spread by the placed registers: the
+first at the register farthest from the core's centre, each next one at
+the register farthest from every island so far, and each island then moved
+step by step towards its farthest register. Islands are added until every
+register lies within 140 um of one in a straight line, centre to centre,
+and at most until the islands hold 1.9% of the design's cells. No island
+stands in a macro, a halo or a blockage. The flow stops if a register is
+left more than 150 um from an island. On release 3.1's netlist this gives
+30 islands, 480 cells, 1.3% of the design's cells at placement, with the
+farthest register 135 um from its island.
+
+Each island holds 16 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Master
+   * - scan flip-flops with reset
+     - 2
+     - sg13g2_sdfrbpq_1
+   * - NAND2, NOR2
+     - 1 each
+     - sg13g2_nand2_1, sg13g2_nor2_1
+   * - inverters
+     - 2
+     - sg13g2_inv_1, sg13g2_inv_2
+   * - AND-OR, OR-AND
+     - 1 each
+     - sg13g2_a21oi_1, sg13g2_o21ai_1
+   * - 2-input multiplexer, XOR2
+     - 1 each
+     - sg13g2_mux2_1, sg13g2_xor2_1
+   * - buffers
+     - 2
+     - sg13g2_buf_2, sg13g2_buf_4
+   * - tie cells
+     - 4
+     - three sg13g2_tielo and one sg13g2_tiehi, at most 8 pins each
+
+Instance names begin with ``spare_`` and name their island. The spare
+gates have every input tied and their outputs open, and are dont_touch, so
+repair neither removes nor sizes them. A spare flip-flop has D tied low and
+RESET_B tied high, takes scan_en, and is clocked from the free eq_clk: the
+tree builder takes it as a sink of a leaf of at most eight loads, so the
+leaf had at most seven others. The stitcher puts it on the nearest eq_clk
+chain, where its Q drives the next scan input and nothing else. A
+metal-only ECO rewires its D and Q, and may move RESET_B to a reset net
+with a free load, as release 1.1 did. The scan shift and the clock tree
+stay as they are. A spare flip-flop serves the free eq_clk alone: a new
+register on hclk or behind a clock gate (release 3.1's cross_clear_q[5:4],
+say) still needs a new cell. Each spare flip-flop costs about 4.5 uW of
+clock power on the workload, about 0.27 mW for the 60.
+
+The project's spare list (``scripts/spare_list.tcl``) gives every spare's
+island, kind, place, clock leaf and that leaf's load count. It stops on a
+spare with an open input or an input on a net with no driver, a spare gate
+output with any load, a spare flip-flop whose Q reaches anything but a scan
+input or scan output, whose D is not tied low or RESET_B not tied high, or
+whose clock is not the free eq_clk, a leaf over 8 loads, a register more
+than 150 um from every island, and islands outside 1 to 2% of the design's
+cells.
+
 RTL freeze
 ----------
 
@@ -1715,5 +1999,6 @@ records), so rtl/ has that content again. The outline frozen
 with it is the one given under Floorplan: a core of 2,149.44 by 1,345.68 um
 in a die of 2,168.64 by 1,360.80 um, 2,951,085 um2, from 556,700 um2 of
 scan cells and 973,132 um2 of macros at 53% and 1.6:1. The limits
-hold die_area_um2 to it as a goal. After the freeze an RTL change
+hold die_area_um2 to it as a goal. The compact build alone has its own
+outline, frozen with release 3.1's RTL (see The compact build). After the freeze an RTL change
 needs a reason from a report, a review or a failing test.

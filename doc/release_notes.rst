@@ -1,6 +1,76 @@
 Andkhoy-FDE release notes
 =========================
 
+Release 4.0
+-----------
+
+Release 4.0, the compact build, is release 3.1's function, cycle for
+cycle, in a die of 1,880.64 by 1,179.36 um (2,217,952 um2), 24.8% smaller
+than the 2,951,085 um2 of releases 1.0 to 3.1, for modem tops with less
+room. Its RTL is release 3.1's, the three release patches applied
+unchanged, and its registers, ports, cycles, constraints, port budgets and
+clock gates are release 3.1's. It is a new layout at 70% starting
+utilization, by intent and for this build alone, instead of the
+requirements' 53%. The pins keep release 3.1's edges and order along each
+edge, at new positions, so the modem top only moves its wires. Thirty
+islands of spare cells, 480 cells with 60 spare flip-flops on the free
+eq_clk and its scan chains, wait for metal-only ECOs. It builds by ``make
+compact`` into ``build/compact``, and its sign-off configuration is
+``signoff/fde_compact.toml``, which includes the build's locked limits
+(release 3.0's, the die held to at most 2,300,000 um2) and freezes the pin
+order against release 3.1's final DEF. The specification gives the
+outline, the floorplan and the spares (The compact build).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 4.0
+   * - Commit
+     - 944aeb9 for the record and release runs of the layout; the clean
+       rebuild of every level is in ``runs/30-release-4.0.rst``
+   * - RTL
+     - release 3.1's, unchanged; the final netlist is proved equal to it
+       by the equivalence checker, with release 3.1's 13 probes found
+       different
+   * - Outline
+     - core 1,861.44 by 1,164.24 um at 69.95% starting utilization; die
+       1,880.64 by 1,179.36 um
+   * - Pins
+     - release 3.1's edges and order (sign-off frozen pin_order, 0
+       changes), at the positions the integration notes give
+   * - Sign-off
+     - SIGNOFF PASS for ``signoff/fde_compact.toml``, 30 checks, power
+       34.601 mW (release 3.1: 34.583 mW); record and release runs pass
+   * - Record
+     - ``runs/28-compact-trial-route.rst``, ``runs/29-compact-layout.rst``
+       and ``runs/30-release-4.0.rst``; figures in ``runs/signoff.csv``
+       under fde_compact
+
+What changed
+~~~~~~~~~~~~
+
+- The outline, the floorplan, the pin positions, the clock trunk (1,510 um
+  and seven buffers) and the layout. The side columns of release 1.0 are
+  gone: the input writer sits at the west end of channel B, the output
+  stage at the east end of channel A, and the weight holding register and
+  the sequencer in the spine between the rings.
+- Spare-cell islands, each of two scan flip-flops with reset and ten spare
+  gates (NAND2, NOR2, two inverters, AND-OR, OR-AND, a 2-input
+  multiplexer, XOR2 and two buffers) with their tie cells. The integration
+  notes give their list and how a metal-only ECO takes one.
+- The scan chains hold 546 or 547 eq_clk flip-flops each, the spares
+  included, and 56 hclk flip-flops.
+- The hand-off views add the spare list (``spare_list.csv``).
+
+What did not change
+~~~~~~~~~~~~~~~~~~~
+
+The function, the register map, the ID (32'h4644_4531), the cycles and
+latency, the clock and reset rules and the timing budgets are release
+3.1's. Releases 1.0 to 3.1 rebuild with byte-equal final DEFs.
+
 Release 3.1
 -----------
 

@@ -304,6 +304,62 @@ table give the paths and the figures behind each change.
      - 0
      - 0
      - 1,574,923
+   * - 28-compact-trial-route (trial 1, channel B 79.2 um, pins as release 1.0)
+     - global route, stopped on overflow
+     - +0.933
+     -
+     -
+     - 182
+     -
+     -
+   * - 28-compact-trial-route (trial 2, weight pins over the spine, AHB pins east)
+     - global route, stopped on overflow
+     - +0.610
+     -
+     -
+     - 225
+     -
+     -
+   * - 28-compact-trial-route (trial 3, channel B 93.6 um)
+     - global route, stopped on overflow
+     - +0.348
+     -
+     -
+     - 35
+     -
+     -
+   * - 28-compact-trial-route (trials 4 to 6, sequencer and output guides, port buffers)
+     - global route, stopped on overflow
+     - +0.222 to +0.849
+     -
+     -
+     - 2,440 to 2,554
+     -
+     -
+   * - 28-compact-trial-route (trial 7, guides for global placement only)
+     - global route
+     - +0.652
+     - 0
+     - +0.100
+     - 0
+     -
+     -
+   * - 29-compact-layout (spare islands)
+     - final layout, ECO stage
+     - +0.663
+     - 0
+     - +0.131
+     - 0
+     - 0
+     -
+   * - 30-release-4.0 (record run, sign-off)
+     - whole run PASS, power 34.60 mW
+     - +0.711
+     - 0
+     - +0.139
+     - 0
+     - 0
+     - 1,574,945
 
 Record 21 holds the power analysis of release 1.1, which built no layout,
 and record 26 the testbench's survivors, which built none either.
