@@ -28,8 +28,10 @@ outline, the floorplan and the spares (The compact build).
    * - Item
      - Release 4.0
    * - Commit
-     - 944aeb9 for the record and release runs of the layout; the clean
-       rebuild of every level is in ``runs/30-release-4.0.rst``
+     - 5b85538; record and release runs on the layout of 944aeb9.
+       ``make signoff`` in a clean clone at 5b85538 rebuilt the six
+       layouts, with release 4.0's final DEF byte-equal to the one signed
+       off and the other five byte-equal to releases 1.0 to 3.1
    * - RTL
      - release 3.1's, unchanged; the final netlist is proved equal to it
        by the equivalence checker, with release 3.1's 13 probes found

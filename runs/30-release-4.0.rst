@@ -127,6 +127,42 @@ Checks seen to fail
 Clean rebuild and CI
 --------------------
 
+``make signoff`` in a clean clone at commit 5b85538, with an empty build
+folder, rebuilt all six levels and ended with exit 0 in 75 minutes 33
+seconds, four whole sign-off runs at a time (release 4.0's after the
+122.88 MHz grade's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off
+     - Final DEF (md5)
+   * - fde (release 1.0)
+     - SIGNOFF PASS, 29 passed
+     - b5511279d9120b7c639c64d71867bf0e
+   * - fde_eco (release 1.1)
+     - SIGNOFF PASS, 30 passed
+     - 7e48cce670a721edd436d06b0556bec6
+   * - fde_fast (release 2.0.1)
+     - SIGNOFF PASS, 30 passed
+     - dfe5c6c01219068a0dc1ec8ea8a2dca1
+   * - fde_lp (release 3.0)
+     - SIGNOFF PASS, 30 passed
+     - 6618888d0a3e24b14d5902bc484fd1ff
+   * - fde_lp_eco (release 3.1)
+     - SIGNOFF PASS, 30 passed
+     - 232ea4cd992f792201855f0e6ea820e3
+   * - fde_compact (release 4.0)
+     - SIGNOFF PASS, 30 passed
+     - 6f2298dd2b6c64a41d0869d1692cafda
+
+The five earlier DEFs are byte-equal to their tables, and release 4.0's to
+the layout of the record and release runs. In a clone the lock check is
+not applicable, and the record is compared. Every project check, spare
+list and probe, equivalence proof and probe passed on every level, release
+4.0's 13 equivalence probes included.
+
 CI (``.ci/run``, which runs ``make ci``) passed in a clean clone with an
 empty HOME at ddcdf38, in 8 minutes 44 seconds, the compact build's
 placement, equivalence, early run, outline check and its probe, and
