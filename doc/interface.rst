@@ -539,12 +539,9 @@ forward passes and the weighting pass never set these bits, and a block
 that saturates only in its weighting pass sets SATURATED0 or SATURATED1
 alone. The equalized chips are exactly those of release 3.0.
 
-A forward pass can saturate once a chip's modulus exceeds 2,046. If no
-chip of a block has a modulus above 2,046 (I^2 + Q^2 <= 2046^2), no forward
-pass of that block saturates (see the specification, Number formats). A
-rounded tone of amplitude 2,048, which the input range allows, already
-saturates one. No flag reports a forward saturation, so keep every chip's
-modulus within 2,046.
+A forward pass can saturate too, once a chip's modulus exceeds 2,046.
+Releases 1.0 to 4.0 report that nowhere. From release 4.1 STATUS bits 8
+and 9 report it (see Forward saturation flags).
 
 Each lane forms a butterfly's sum and difference in its last stage. If a
 result formed in cycle T saturates, a pulse for the block's carrier is
@@ -559,9 +556,9 @@ halves the inverse transform's input) and write 1 to the bit. The clear, the
 crossing and the order of a pulse and a clear in one cycle follow the rules
 of SATURATED0 and SATURATED1: a write of 1 in byte lane 0 clears the bit in
 the eq_clk cycle in which the crossing acts on the write, together with any
-other STATUS bit written as 1, and a write of 0 leaves it. If a pulse reaches
-the bit in that same cycle, the saturation wins and the bit stays set. A
-pulse one cycle later sets the bit again.
+other write-1-to-clear bit written as 1, and a write of 0 leaves it. If a
+pulse reaches the bit in that same cycle, the saturation wins and the bit
+stays set. A pulse one cycle later sets the bit again.
 
 A block's inverse passes run from about 1,730 cycles after the block starts
 to its end. Whether a write of 1 that meets a saturating inverse pass of
@@ -575,6 +572,53 @@ A read returns the bits as they stand in the eq_clk cycle in which the
 crossing acts on the read. The flags are zero after an eq_clk reset, and
 the reset also drops a pulse that has not yet reached STATUS. hresetn alone
 leaves them as they are.
+
+Forward saturation flags
+------------------------
+
+From release 4.1, STATUS bits 8 and 9 (FWD_SATURATED0 and FWD_SATURATED1)
+tell you that the forward transform of a block of that carrier saturated,
+so that the carrier's input was too loud and the spectrum that was weighted
+is clipped. A bit is set when a result of any forward pass (F1 to F8) of a
+block of that carrier, in either lane, lies outside [-32768, 32767] in its
+real or its imaginary part before it is saturated. The check is that of the
+inverse flags on the same results, the sum a + b of a pass that does not
+halve (F1, F3, F5 and F7) and the rounded product of the difference and the
+twiddle in every pass. The weighting pass and the inverse passes never set
+these bits. The equalized chips are exactly those of release 4.0.
+
+If no chip of a block has a modulus above 2,046 (I^2 + Q^2 <= 2046^2), no
+forward pass of that block saturates (see the specification, Number
+formats), so keep every chip's modulus within 2,046. A rounded tone of
+amplitude 2,048, which the input range allows, already saturates one. When a
+bit is set, lower the gain of that carrier's input.
+
+Each lane forms the check in its last stage, as for the inverse flags. If a
+result formed in cycle T saturates, a pulse register beside the lane holds a
+pulse for the block's carrier at the end of T, and the STATUS bit is set at
+the end of T + 1, so it reads 1 from cycle T + 2 on. A block's forward
+passes end before its weighting pass starts, about 1,210 cycles after the
+block starts. A STATUS read that follows a read of BLOCKS counting the block
+therefore shows the block's flag, unless a STATUS read in between has
+already returned it.
+
+Every read of STATUS clears bits 9:8, whatever its size and byte lanes. The
+bits are cleared in the eq_clk cycle in which the crossing acts on the read,
+which is the cycle that captures the read data, so the read returns them as
+they stood before the clear. If a pulse reaches a bit in that same cycle,
+the bit stays set and the next read returns it. A write to STATUS never
+clears bits 9:8, whatever its data, and bits 3:0 and 7:6 keep their
+write-1-to-clear rule. The flags are zero after an eq_clk reset, and the
+reset also drops a pulse that has not yet reached STATUS. hresetn alone
+leaves them as they are, but a STATUS read that hresetn cuts short after the
+eq_clk side has taken its request may clear them without returning them.
+Whether it does is free.
+
+A byte or halfword read of STATUS clears bits 9:8 too, even though it drops
+bits 15:8 (a poll of BUSY, for example). Read STATUS as a word in one
+routine only, which ORs bits 9:8 into a software copy, and let every other
+part of the firmware read that copy. A debugger read of STATUS, a memory
+view included, clears the bits as well, and the firmware then misses them.
 
 Release identity
 ----------------
@@ -596,22 +640,26 @@ release number.
    * - 1.1, 2.0 and 3.0
      - 32'h4644_4501
      - 3:0, 5:4
-   * - 3.1
+   * - 3.1 and 4.0
      - 32'h4644_4531
      - 7:0
+   * - 4.1 (level fde_compact_eco, a metal-only ECO on release 4.0)
+     - 32'h4644_4541
+     - 9:0
 
 Releases 1.0 to 3.0 carry the same ID, so firmware that reads 32'h4644_4501
-must not trust STATUS bits 3:2, and must take bits 7:6 as unused. A part
-that reads 32'h4644_4531 has all eight bits.
+must not trust STATUS bits 3:2, and must take bits 7:6 as unused. Releases
+4.0 and earlier read 0 in bits 9:8. A part that reads 32'h4644_4531 has bits
+7:0, and one that reads 32'h4644_4541 has all ten bits.
 
 Registers
 ---------
 
 The registers sit in a 4 KB window (haddr[11:0]) and are 32 bits wide.
 hresp is always OKAY. A read of any size returns the whole register on
-hrdata. A write of a byte, halfword or word acts on the byte lanes written.
-Unmapped addresses read zero and ignore writes, and writes to read-only
-fields are ignored.
+hrdata, and a read of STATUS of any size clears its RC bits. A write of a
+byte, halfword or word acts on the byte lanes written. Unmapped addresses
+read zero and ignore writes, and writes to read-only fields are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -628,7 +676,7 @@ fields are ignored.
      - hclk
      - 31:0
      - RO
-     - release identity, 32'h4644_4531 in release 3.1 (see Release
+     - release identity, 32'h4644_4541 in release 4.1 (see Release
        identity)
    * - 0x004
      - STATUS
@@ -685,7 +733,21 @@ fields are ignored.
    * -
      -
      -
-     - other
+     - 8
+     - RC
+     - FWD_SATURATED0, sticky, set when a result of a forward pass of a
+       carrier 0 block saturated, cleared by every read of STATUS, which
+       returns it first (release 4.1, reads 0 before)
+   * -
+     -
+     -
+     - 9
+     - RC
+     - FWD_SATURATED1, the same for carrier 1
+   * -
+     -
+     -
+     - 31:10
      - RO
      - 0
    * - 0x008
@@ -753,7 +815,8 @@ pins.
      - at least 3 cycles of hclk and 6 of eq_clk
      - the AHB slave and its half of the crossing only
      - the AHB slave takes no transfer. Equalization and the chip and
-       weight ports go on, and the eq_clk registers keep their values.
+       weight ports go on, and the eq_clk registers keep their values,
+       except that a STATUS read cut short may clear STATUS bits 9:8.
 
 Both clocks must keep running during either reset. The eq_rst_n length
 lets the AHB side see the eq_clk reset through its two-stage synchronizer
@@ -772,7 +835,11 @@ hclk edge of the reset on. The slave takes address phases from the
 edge after its domain leaves reset, as for every reset. The first access
 to an eq_clk register then gets about one wait state more than usual while
 the crossing's synchronizers settle. A write
-cut short by hresetn takes effect once or not at all.
+cut short by hresetn takes effect once or not at all. A STATUS read cut
+short by hresetn after the eq_clk side has taken its request is still acted
+on there, because that side cannot tell it from a completed read, so it
+clears bits 9:8 without returning them. Whether the eq_clk side takes the
+request before the reset is free.
 
 After eq_rst_n, the next block of each carrier is a first block with zero
 history, and you must load the weights of both carriers again before you
@@ -828,6 +895,13 @@ Where requests meet
      - An access cut short by hresetn gets no response. Whether its write
        takes effect is free. A new access after hresetn waits until the
        eq_clk side has finished the old handshake.
+   * - STATUS read and hresetn
+     - Whether the read clears bits 9:8 is free. If the eq_clk side has
+       taken the request, it clears them, and their values are lost.
+   * - STATUS read and eq_rst_n
+     - The reset clears bits 9:8 in any case. The read returns zero, or the
+       value from before the reset if it completes within three hclk cycles
+       after eq_rst_n falls, and which one is free (see Resets).
    * - weight or chip transfer and hresetn
      - No effect on the transfer.
    * - overrun and a write of 1 to the same STATUS bit in the same cycle
@@ -843,6 +917,16 @@ Where requests meet
        carrier saturates
      - Whether the bit ends set is free. It is set by any pulse after the
        cycle in which the crossing acts on the write.
+   * - forward saturation pulse and a STATUS read in the same cycle
+     - The saturation wins. The read returns the bit as it stood before,
+       and the bit stays set for the next read. A pulse in an earlier cycle
+       is returned by the read, and one in a later cycle by the next read.
+   * - STATUS read and STATUS write
+     - The slave takes one access at a time, so the crossing acts on them
+       in different eq_clk cycles, in bus order. A write crosses with
+       select bit 0 low, so the eq_clk side sees the STATUS code for a read
+       alone. The write never clears bits 9:8, and the read returns and
+       clears them.
    * - register read and an update of that register
      - Whether the read returns the value before or after the update is
        free.
