@@ -310,6 +310,7 @@ include lp/lp.mk
 include lp_eco/lp_eco.mk
 include lp_eco/rtl_equivalence.mk
 include compact/compact.mk
+include compact_eco/compact_eco.mk
 include scripts/power.mk
 
 # Reference model tests

@@ -122,6 +122,55 @@ if {[llength $pulses]} {
     measure S flags 0 $pulses [get_cells -quiet u_ahb_regs.u_eq_regs.inverse_saturated_q*]
 }
 
+# Forward saturation registers of a metal-only ECO sit in spare cells, so
+# they are taken by their use in the spare list, not by name: the pulse
+# registers (S) are a stage of the lanes, the sticky flags are reported only
+if {[info exists ::env(SPARE_LIST)]} {
+    set spare_file $::env(SPARE_LIST)
+    if {![file exists $spare_file]} {
+        puts "stage table: FAIL, no spare list $spare_file"
+        exit 1
+    }
+    set in [open $spare_file]
+    set header [split [string trimright [gets $in] "\r"] ,]
+    set columns [lmap column {instance state use} { lsearch -exact $header $column }]
+    if {-1 in $columns} {
+        close $in
+        puts "stage table: FAIL, $spare_file has no instance, state and use columns"
+        exit 1
+    }
+    lassign $columns instance_column state_column use_column
+    set spare_uses [dict create]
+    while {[gets $in line] >= 0} {
+        set fields [split [string trimright $line "\r"] ,]
+        if {[lindex $fields $state_column] eq "used" && [lindex $fields $use_column] in {S flags}} {
+            dict set spare_uses [lindex $fields $instance_column] [lindex $fields $use_column]
+        }
+    }
+    close $in
+
+    # Find the listed cells by name, escapes aside
+    set forward_cells [dict create S {} flags {}]
+    set found_names {}
+    foreach cell [get_cells *] {
+        set name [string map {\\ ""} [get_full_name $cell]]
+        if {[dict exists $spare_uses $name]} {
+            dict lappend forward_cells [dict get $spare_uses $name] $cell
+            lappend found_names $name
+        }
+    }
+    foreach name [dict keys $spare_uses] {
+        if {$name ni $found_names} {
+            puts "stage table: FAIL, $spare_file lists $name, which the layout lacks"
+            exit 1
+        }
+    }
+    puts "spare list $spare_file: [llength [dict get $forward_cells S]] forward pulse and\
+        [llength [dict get $forward_cells flags]] flag registers"
+    measure S forward 1 all [dict get $forward_cells S]
+    measure S forward_flags 0 [dict get $forward_cells S] [dict get $forward_cells flags]
+}
+
 # Table beside the layout
 set out_dir [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : [file dirname $def_file]}]
 set table_file $out_dir/stage_table.csv
