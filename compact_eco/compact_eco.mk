@@ -110,8 +110,10 @@ $(COMPACT_ECO_BUILD)/fde_final.png: $(COMPACT_ECO_BUILD)/results/final.gds flow/
 COMPACT_ECO_VIEW_FILES := $(VIEW_FILES) spare_list.csv eco_changes.txt
 COMPACT_ECO_VIEW_RUN = $(COMPACT_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl FDE_VIEWS=$(abspath $(COMPACT_ECO_VIEWS)) \
     FDE_MODEL_SDC=$(abspath $(COMPACT_ECO_BUILD))/fde_model.sdc
-COMPACT_ECO_MASK_LAYERS := Activ=1/0,GatPoly=5/0,Cont=6/0,nSD=7/0,pSD=14/0,NWell=31/0,Metal1=8/0,Via1=19/0,Metal2=10/0,\
-Via2=29/0,Metal3=30/0,Via3=49/0,Metal4=50/0,Via4=66/0,Metal5=67/0,TopVia1=125/0,TopMetal1=126/0,TopVia2=133/0,TopMetal2=134/0
+COMPACT_ECO_BASE_MASKS := Activ=1/0,GatPoly=5/0,Cont=6/0,pSD=14/0,NWell=31/0
+COMPACT_ECO_METAL_MASKS := Metal1=8/0,Via1=19/0,Metal2=10/0,Via2=29/0,Metal3=30/0,Via3=49/0,Metal4=50/0,Via4=66/0,Metal5=67/0
+COMPACT_ECO_TOP_MASKS := TopVia1=125/0,TopMetal1=126/0
+COMPACT_ECO_MASK_LAYERS := $(COMPACT_ECO_BASE_MASKS),$(COMPACT_ECO_METAL_MASKS),$(COMPACT_ECO_TOP_MASKS)
 
 $(COMPACT_ECO_BUILD)/fde_model.sdc: constraints/fde_func.sdc
 	grep -v '^ *set_driving_cell' $< > $@

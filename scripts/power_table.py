@@ -124,7 +124,20 @@ def main():
     parser.add_argument("--period-ns", type=float, default=8.695)
     parser.add_argument("--hclk-period-ns", type=float, default=16.276)
     parser.add_argument("--json", help="write every table here")
+    parser.add_argument("--used-spares", help="a metal-only ECO's list of used spares (eco_spares.csv)")
     args = parser.parse_args()
+
+    # Count the spares that an ECO took as a group of their own
+    if args.used_spares:
+        with open(args.used_spares) as table:
+            header = next(table).rstrip("\n").split(",")
+            if "instance" not in header:
+                sys.exit(f"power table: FAIL, {args.used_spares} has no instance column")
+            column = header.index("instance")
+            used = [re.escape(line.split(",")[column]) for line in table if line.strip()]
+        if not used:
+            sys.exit(f"power table: FAIL, {args.used_spares} lists no spare")
+        UNIT_PATTERNS.insert(0, ("used spare cells", re.compile("(" + "|".join(used) + ")$")))
 
     print("power table: reading the layout, the instance power and the activity")
     cells, nets = read_def(args.def_file)

@@ -133,29 +133,35 @@ if {[info exists ::env(SPARE_LIST)]} {
     }
     set in [open $spare_file]
     set header [split [string trimright [gets $in] "\r"] ,]
-    set columns [lmap column {instance state use} { lsearch -exact $header $column }]
+    set columns [lmap column {island instance state use} { lsearch -exact $header $column }]
     if {-1 in $columns} {
         close $in
-        puts "stage table: FAIL, $spare_file has no instance, state and use columns"
+        puts "stage table: FAIL, $spare_file has no island, instance, state and use columns"
         exit 1
     }
-    lassign $columns instance_column state_column use_column
+    lassign $columns island_column instance_column state_column use_column
     set spare_uses [dict create]
+    set spare_islands [dict create]
     while {[gets $in line] >= 0} {
         set fields [split [string trimright $line "\r"] ,]
         if {[lindex $fields $state_column] eq "used" && [lindex $fields $use_column] in {S flags}} {
             dict set spare_uses [lindex $fields $instance_column] [lindex $fields $use_column]
+            dict set spare_islands [lindex $fields $instance_column] [lindex $fields $island_column]
         }
     }
     close $in
 
     # Find the listed cells by name, escapes aside
     set forward_cells [dict create S {} flags {}]
+    set pulse_islands [dict create]
     set found_names {}
     foreach cell [get_cells *] {
         set name [string map {\\ ""} [get_full_name $cell]]
         if {[dict exists $spare_uses $name]} {
             dict lappend forward_cells [dict get $spare_uses $name] $cell
+            if {[dict get $spare_uses $name] eq "S"} {
+                dict lappend pulse_islands [dict get $spare_islands $name] $cell
+            }
             lappend found_names $name
         }
     }
@@ -168,6 +174,9 @@ if {[info exists ::env(SPARE_LIST)]} {
     puts "spare list $spare_file: [llength [dict get $forward_cells S]] forward pulse and\
         [llength [dict get $forward_cells flags]] flag registers"
     measure S forward 1 all [dict get $forward_cells S]
+    foreach island [lsort [dict keys $pulse_islands]] {
+        measure S "forward $island" 1 all [dict get $pulse_islands $island]
+    }
     measure S forward_flags 0 [dict get $forward_cells S] [dict get $forward_cells flags]
 }
 

@@ -83,7 +83,7 @@ reason = "the kit's SRAM views give these pins a capacitance limit of 6.4e-14 pF
 start = "build/compact/results/final.def"
 keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 4.1 is a metal-only ECO on the routed database of release 4.0: it rewires 38 of release 4.0's spare cells and adds, removes, resizes or moves no cell"
+reason = "release 4.1 is a metal-only ECO on the routed database of release 4.0: it rewires 32 of release 4.0's spare cells and adds, removes, resizes or moves no cell"
 
 # Goals of the ECO: no cell changes, release 4.0's die, cycles and latency
 [[goal]]
