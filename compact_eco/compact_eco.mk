@@ -184,9 +184,13 @@ $(COMPACT_ECO_BUILD)/fde_eco.png: $(COMPACT_ECO_BUILD)/results/final.gds compact
 	    $(OPENROAD) compact_eco/eco_image.tcl
 
 # The project's checks on the release's layout with its RTL; the chains are
-# release 4.0's, and the outline check reads release 4.0's placement
+# release 4.0's, the outline check reads release 4.0's placement, and the
+# stage table takes the forward pulses and flags from the spare list. The
+# slack of every path that the ECO changed is reported at both corners.
 compact-eco-checks: compact-eco-sources
 	status=0; \
+	$(MAKE) --no-print-directory -k compact-eco-spare-list compact-eco-spare-list-probe || status=1; \
+	SPARE_LIST=$(abspath $(COMPACT_ECO_SPARE_LIST)) \
 	$(MAKE) --no-print-directory -k checks BUILD=$(COMPACT_ECO_BUILD) CHECKS_DIR=$(COMPACT_ECO_BUILD)/checks \
 	    SYNTH_NETLIST=$(COMPACT_ECO_BUILD)/synth/fde.v PLACED_DEF=$(COMPACT_BUILD)/fde_place.def CTS_DEF= \
 	    ROUTED_DEF=$(COMPACT_ECO_BUILD)/results/final.def ROUTED_SPEF=$(COMPACT_ECO_BUILD)/results/final.spef \
@@ -194,7 +198,13 @@ compact-eco-checks: compact-eco-sources
 	    CURRENT_DIR=$(COMPACT_ECO_SIGNOFF_DIR)/ir SOURCE_DIR=$(COMPACT_ECO_SRC) \
 	    OUTLINE_TARGET=$(COMPACT_UTILIZATION) OUTLINE_FILE=$(COMPACT_BUILD)/outline.tcl \
 	    PLACED_CAP=$(COMPACT_PLACED_CAP) || status=1; \
-	$(MAKE) --no-print-directory -k compact-eco-spare-list compact-eco-spare-list-probe || status=1; \
+	for corner in slow fast; do \
+	    $(CHECK_ENV) CHECKS_DIR=$(COMPACT_ECO_BUILD)/checks SPEF_FILE=$(abspath $(COMPACT_ECO_BUILD))/results/final.spef \
+	        DEF_FILE=$(COMPACT_ECO_BUILD)/results/final.def SPARES_FILE=$(COMPACT_ECO_BUILD)/results/eco_spares.csv \
+	        CORNER=$$corner $(CHECK_OPENROAD) compact_eco/eco_timing.tcl > $(COMPACT_ECO_BUILD)/checks/eco_timing_$$corner.log 2>&1 \
+	        || status=1; \
+	    grep -E '^eco timing|^  ' $(COMPACT_ECO_BUILD)/checks/eco_timing_$$corner.log; \
+	done; \
 	exit $$status
 
 # Equivalence of the final netlist with the release's RTL, and its probes:
