@@ -4,8 +4,9 @@
 Usage: invert_register.py NETLIST OUT REGISTER
 
 REGISTER is the register's name as the RTL gives it, such as
-u_input_writer.queue_first[0][0]. The instance that holds it is the one whose
-name is the register's, alone or followed by the mapped cell's '$' suffix.
+u_input_writer.queue_first[0][0], or a spare flip-flop's instance name. The
+instance that holds it is the one whose name, escaped or plain, is the
+register's, alone or followed by the mapped cell's '$' suffix.
 An inverter is put between the register's D pin and the net that drove it.
 The script stops with an error unless exactly one instance matches.
 """
@@ -22,7 +23,7 @@ def main(argv):
     # An escaped instance name ends at the first blank; the cell's name
     # comes first on the line
     pattern = re.compile(
-        r"^(\s*)(sg13g2_\w*df\w*)\s+(\\" + re.escape(register) + r"(?:\$\S*)?)\s+\(", re.M)
+        r"^(\s*)(sg13g2_\w*df\w*)\s+(\\?" + re.escape(register) + r"(?:\$\S*)?)\s+\(", re.M)
     found = list(pattern.finditer(text))
     if len(found) != 1:
         sys.exit(f"invert_register: {len(found)} register instances named {register} in {netlist}")
