@@ -35,6 +35,24 @@ fde_compact,setup_slack_ns,0.711401
 fde_compact,synth_cells,34138
 fde_compact,timed_endpoints,16769
 fde_compact,wire_length_um,2.40589e+06
+fde_compact_eco,bench_block_cycles,2823
+fde_compact_eco,bench_contended_latency_cycles,5661
+fde_compact_eco,bench_latency_cycles,2834
+fde_compact_eco,bench_line_rate_block_cycles,2894
+fde_compact_eco,bench_line_rate_dropped_blocks,0
+fde_compact_eco,cell_area_um2,601813
+fde_compact_eco,core_area_um2,2.16716e+06
+fde_compact_eco,die_area_um2,2.21795e+06
+fde_compact_eco,excepted_endpoints,312
+fde_compact_eco,exceptions,16
+fde_compact_eco,hold_slack_ns,0.139086
+fde_compact_eco,max_delays_ns,48.695
+fde_compact_eco,period_ns,8.695
+fde_compact_eco,power_mw,34.607
+fde_compact_eco,setup_slack_ns,0.711026
+fde_compact_eco,synth_cells,33996
+fde_compact_eco,timed_endpoints,16787
+fde_compact_eco,wire_length_um,2.41583e+06
 fde_eco,bench_block_cycles,2823
 fde_eco,bench_contended_latency_cycles,5661
 fde_eco,bench_latency_cycles,2834
