@@ -44,6 +44,18 @@ outline at 53% utilization, the pin counts on each edge, the clock trunk
 delay, the ring's margin and the pairing of two samples a word for every
 span sound. Its count of the nets through the spine was not: see C1.
 
+Rows M1 to M4 are the findings of the review of the metal-only change
+(release 4.1) under "Design review of the metal-only change" in the
+architecture review, and M5 to M7 its three notes. Rows F1 to F9 come from
+the review of the specification's section The metal-only change and of
+the interface change, by a reviewer who had no part in them. That review
+compared the gate map with the RTL net by net, evaluated the lanes' clip
+taps on 4,000 values near each threshold and the flags, read data, select
+and ID logic exhaustively, timed the new paths at both corners, and ran the
+AHB slave's clear rule through word, byte and halfword reads, every write
+pattern, and hresetn and eq_rst_n swept through a read, with no fault
+found in the RTL or the map.
+
 A test or run stays open until it has been run and has passed.
 
 .. list-table::
@@ -995,4 +1007,152 @@ A test or run stays open until it has been run and has passed.
      - 34,138 standard cells and 8 macros (34,146 instances). The freeze
        section names the compact build's own outline.
      - reading
+     - closed (documented)
+   * - M1
+     - A forward saturation sets bit 8, and firmware then polls BUSY with a
+       byte read of 0x004. The eq_clk side acts on it as a whole STATUS
+       read, so bit 8 is cleared while the byte load drops it, and a later
+       word read returns 0.
+     - serious
+     - Any STATUS read, of any size, returns and clears bits 9:8. Firmware
+       reads STATUS as a word in one routine that keeps a software copy;
+       the interface and the integration notes say so, debugger reads
+       included.
+     - bench: byte reads of 0x004 to 0x007 and halfword reads of 0x004 and
+       0x006 after a saturation, each followed by a word read (run eq_reset)
+     - passed (bench, runs/34-release-4.1.rst)
+   * - M2
+     - hresetn is asserted after the eq_clk synchronizer has taken a STATUS
+       read's request and before the acknowledge. The eq_clk side acts on
+       it and clears bits 9:8, and the AHB side returns nothing.
+     - serious
+     - The clear rule, the Resets table and Where requests meet say that a
+       read cut short by hresetn may clear bits 9:8 without returning them,
+       and that which outcome occurs is free.
+     - bench: hresetn in each of the 7 cycles of a STATUS read with both
+       bits set, only "both kept" or "both cleared" accepted and both seen
+       (run reset_sweep)
+     - passed (5 cleared, 2 kept; runs/34-release-4.1.rst)
+   * - M3
+     - The stage table finds stage S by the name of release 3.1's pulse
+       register, so forward pulse registers in spare flip-flops would get
+       no row and no 55 to 92% bar.
+     - serious
+     - Stage S takes the forward pulse registers from the rewritten spare
+       list, one row for each lane's island, and each lane has its own
+       pulse pair. The OR of the lanes is formed in the flags stage.
+     - the stage table's S rows on the final layout
+     - passed (73.5% and 78.3%; runs/33-eco-layout.rst)
+   * - M4
+     - The new registers sit in spare flip-flops, and the sign-off's RTL
+       comparison pairs registers by name; its random runs never saturate
+       a forward pass.
+     - serious
+     - Spare names are kept only if the comparison pairs them; else the
+       flip-flops are renamed and listed under [frozen] except. The proof
+       and its probes cover the new registers.
+     - an early run of the RTL comparison and the frozen check; the
+       equivalence proof with a probe on each of the six flip-flops
+     - passed (the comparison proved them under their spare names, none
+       among the points on random runs; six probes found different;
+       runs/32-eco-attempts.rst)
+   * - M5
+     - No antenna diode can be added in a metal-only change.
+     - note
+     - Each new net passes the antenna rules by its layers and spare
+       buffers.
+     - the sign-off's antenna check
+     - passed (0 nets; runs/33-eco-layout.rst)
+   * - M6
+     - A sticky flag reset from a synchronizer stage would be reset in the
+       middle of a scan shift.
+     - note
+     - All six flip-flops take the eq_clk reset after the test_mode bypass:
+       the flags the STATUS registers' own net, the pulse registers the
+       branch of the same tree nearest their island.
+     - the scan shift and the four-state reset simulations on the ECO
+       layout
+     - passed (runs/34-release-4.1.rst)
+   * - M7
+     - Only two islands lie near the spine's south end, and a clip net that
+       the netlist gates by the inverse pass would need about six XOR2 a
+       lane to rebuild.
+     - note
+     - The feasibility study counts nets and spares first, and taps the
+       check before its inverse-pass gate.
+     - the feasibility study in the specification
+     - closed (both lanes have the ungated clip; runs/31-eco-feasibility.rst)
+   * - F1
+     - Several distances in the feasibility table were wrong, and the
+       lanes' islands read nets 286 to 493 um away, past the plan's
+       150 um, without saying so.
+     - minor
+     - The table gives the measured distance of every read net, and the
+       text says which exceed 150 um and why they cost no stage.
+     - the ECO's change list and the slack of the changed paths
+     - closed (setup at least 1.634 ns on the new paths)
+   * - F2
+     - The new tap loads lane 0's clip net, so release 3.1's inverse pulse
+       path loses slack (stage S of the lanes from 80.9% to 85.1%).
+     - note
+     - The specification gives the row before and after.
+     - the stage table beside release 4.0's
+     - passed (85.1%, within 92%)
+   * - F3
+     - The plan did not name the changed masks, and Metal1 was not frozen
+       although no new wire uses it. The router also rerouted
+       ``u_ahb_regs._061_``, which the ECO did not touch.
+     - minor
+     - The masks are named from a comparison of the two GDS files by
+       drawing layer. Metal1's mask is unchanged, but the database holds
+       47 new Via1 landings on Metal1, which the sign-off's frozen check
+       counts, so [frozen] lists the layers above Metal5 alone.
+     - the mask comparison and a frozen run with Metal1 listed
+     - closed (8 masks change; frozen fails on Metal1 with the 47 vias;
+       runs/32-eco-attempts.rst)
+   * - F4
+     - The [frozen] reason said 38 spare cells where the map uses 32.
+     - minor
+     - The reason says 32.
+     - reading
+     - closed
+   * - F5
+     - The interface gives the hresetn rule in three places with different
+       force.
+     - minor
+     - The three statements now agree (the outcome is free, and a read
+       taken by the eq_clk side clears the bits); they stay in the flags
+       section, the Resets section and Where requests meet.
+     - reading
+     - closed (left in three places)
+   * - F6
+     - "A STATUS read in between" reads as a read between BLOCKS and
+       STATUS, where any read since the saturation clears the flag.
+     - minor
+     - "Unless a STATUS read since the saturation has already returned it."
+     - reading
+     - closed
+   * - F7
+     - The ECO's outputs were older than its scripts, and the used spare
+       list had unquoted functions.
+     - note
+     - The ECO was rebuilt from the committed scripts; the final DEF is
+       byte-equal to the earlier one.
+     - the rebuild
+     - closed
+   * - F8
+     - The figure of registers proved named no run, and the probes on the
+       new registers had not run.
+     - minor
+     - The run records name the run, and the probes ran.
+     - the early run and ``make compact-eco-equivalence``
+     - closed (runs/32-eco-attempts.rst)
+   * - F9
+     - With eq_clk stopped, a STATUS read never completes; if hresetn frees
+       the bus and eq_clk restarts, the eq_clk side acts on the read and
+       bits 9:8 are lost.
+     - note
+     - The interface says that an access to an eq_clk register needs
+       eq_clk running, and what a stopped clock does to a STATUS read.
+     - reading (no simulation with eq_clk stopped)
      - closed (documented)

@@ -599,8 +599,8 @@ pulse for the block's carrier at the end of T, and the STATUS bit is set at
 the end of T + 1, so it reads 1 from cycle T + 2 on. A block's forward
 passes end before its weighting pass starts, about 1,210 cycles after the
 block starts. A STATUS read that follows a read of BLOCKS counting the block
-therefore shows the block's flag, unless a STATUS read in between has
-already returned it.
+therefore shows the block's flag, unless a STATUS read since the
+saturation has already returned it.
 
 Every read of STATUS clears bits 9:8, whatever its size and byte lanes. The
 bits are cleared in the eq_clk cycle in which the crossing acts on the read,
@@ -839,7 +839,10 @@ cut short by hresetn takes effect once or not at all. A STATUS read cut
 short by hresetn after the eq_clk side has taken its request is still acted
 on there, because that side cannot tell it from a completed read, so it
 clears bits 9:8 without returning them. Whether the eq_clk side takes the
-request before the reset is free.
+request before the reset is free. An access to an eq_clk register also
+needs eq_clk running to complete. If eq_clk stops during a STATUS read and
+hresetn then frees the bus, the eq_clk side acts on the read once eq_clk
+runs again, and bits 9:8 are cleared without being returned.
 
 After eq_rst_n, the next block of each carrier is a first block with zero
 history, and you must load the weights of both carriers again before you

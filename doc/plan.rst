@@ -1990,6 +1990,204 @@ whose clock is not the free eq_clk, a leaf over 8 loads, a register more
 than 150 um from every island, and islands outside 1 to 2% of the design's
 cells.
 
+The metal-only change
+---------------------
+
+Release 4.1 adds a report of a saturated forward pass to release 4.0's
+routed layout through its metal layers alone, as a modem that has taped
+out the compact build needs it. Its level is ``fde_compact_eco``. It
+builds from ``compact_eco/`` into ``build/compact_eco``, starting from a
+copy of release 4.0's final database, and its RTL is release 3.1's with
+one more patch, ``compact_eco/forward_saturation.patch``. The sign-off
+includes release 4.0's limits unchanged. No cell is added, removed,
+resized or moved: only the 480 spare cells of release 4.0 take new
+function, the fill stays, and no antenna diode can be added.
+
+Feasibility study
+~~~~~~~~~~~~~~~~~
+
+The study was made on release 4.0's final netlist and database before the
+bit positions and the clear rule were fixed. For each part of the change
+it gives the nets that the part reads and drives, the spares that it
+takes, and where they sit. Distances are between cell origins, Manhattan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Reads
+     - Drives
+     - Spares
+     - Stage
+   * - forward clip, lane 0
+     - ``u_lane0._1977_``, the NOR3 that the saturation check forms from
+       its sum and difference tests before the inverse-pass gate (the clip
+       inverted); ``u_lane0.m_valid``; ``net5276``, the inverse pass
+       inverted
+     - the lane's forward clip
+     - island 26 (320, 960 um): NAND2, NOR2, 105 um from the check, 311 um
+       from ``m_valid`` and 286 um from the inverse-pass buffer
+     - S
+   * - forward clip, lane 1
+     - ``u_lane1._1979_``, the check's O21AI (the clip); ``u_lane1.m_valid``;
+       ``net5302``, the inverse pass
+     - the lane's forward clip
+     - island 28 (1,385, 994 um): NAND2, NOR2, 64 um from the check, 376 um
+       from ``m_valid`` and 105 um from the inverse-pass inverter
+     - S
+   * - forward pulse pair beside each lane
+     - the lane's forward clip and ``carrier_q``, and a branch of the eq_clk
+       reset tree after the test_mode bypass (``net10743``, ``net10057``)
+     - one pulse register a carrier, each with a buffer towards the flags
+     - in islands 26 and 28: MUX2 (carrier 0), A21OI and INV (carrier 1),
+       2 flip-flops, BUF4 and BUF2; 418 um and 493 um from ``carrier_q``, 43
+       to 58 um from the nearest register on the reset branch
+     - S
+   * - sticky flags with set, clear and reset
+     - the four pulses; ``u_ahb_regs.u_eq_regs._005_``, the cycle that acts
+       on a request; ``u_ahb_regs.u_eq_regs._065_``, the STATUS select
+       decode; ``net6549``, the reset of the existing STATUS registers
+     - FWD_SATURATED0 and FWD_SATURATED1
+     - island 3 (1,760, 253 um): NAND2 (a STATUS read, inverted), A21OI,
+       INV, O21AI, flip-flop, 39 um from the select decode and 77 um from
+       ``execute``; island 0 (1,850, 128 um): A21OI, INV, O21AI, flip-flop,
+       289 um from the STATUS registers' reset buffer
+     - flags
+   * - read data of bits 9:8
+     - the flags, the select decode and the old next states of
+       ``cross_read_data_q[9:8]`` (``_194_``, ``_196_``), which are 0
+       whenever STATUS is selected
+     - D of ``cross_read_data_q[8]`` and ``[9]``
+     - MUX2 in islands 3 and 0: 19 um and 190 um from the old next states,
+       77 um and 95 um from the registers; island 0's takes the select
+       decode 164 um away
+     - eq_clk read data
+   * - STATUS read told from a STATUS write
+     - ``u_ahb_regs.pending_select_q[0]``, ``u_ahb_regs.pending_write_q``
+     - B1 of ``u_ahb_regs._306_``, the load path of ``cross_select_q[0]``
+     - island 0: INV, NOR2, 82 um from both registers and 130 um from
+       ``_306_``
+     - hclk
+   * - ID bits in the hclk read mux
+     - ``u_ahb_regs._148_`` (no ID read, inverted) and the read paths
+       ``_129_``, ``_132_``, ``_114_``
+     - D of ``hrdata_q[6]``; inputs of the NAND2s ``_282_`` and ``_284_``
+     - island 0: NAND2, 26 um from ``hrdata_q[6]`` and 94 um from the driver
+       of ``_148_``
+     - hclk
+
+The change takes 6 spare flip-flops and 26 spare gates from four islands,
+32 of the 480 spares. Each island lies next to the path that binds its
+timing: the lanes' islands within 105 um of the saturation check, which
+ends stage S, and islands 3 and 0 beside the eq_clk register block and
+the AHB slave, which island 0 serves both. The nets that the lanes'
+islands read from the pass-control registers (``m_valid``, the inverse
+pass and ``carrier_q``) come from the north edge of each lane, 286 to
+493 um away, and no island is near both those registers and the check.
+They come straight from registers or one buffer after them, so they
+arrive early in the cycle and their length costs no stage. The same holds
+for the select decode and the reset that island 0 reads from 164 um and
+289 um away (see The layout for the slack). The pulses cross from
+the lanes to the flags on routes of 2.2 to 2.4 mm (lane 0) and 1.3 mm
+(lane 1), each driven by a spare buffer, because every spare gate and
+flip-flop is a drive-1 cell.
+
+The study fixed the following.
+
+- The clip is tapped before the inverse-pass gate in both lanes, so no
+  XOR2 rebuilds it. The forward clip is the check on a valid result of a
+  pass that is not inverse. A weighting pass issues no result to the lane's
+  last stage, so this is the forward passes alone.
+- Bits 9:8 are the first free STATUS bits. hwdata bits 9:8 are not held on
+  the hclk side, and no spare flip-flop runs on hclk, so a
+  write-1-to-clear bit would need two new hclk registers. The bits are
+  therefore read to clear, with the clear and saturation rule of the
+  interface (Forward saturation flags).
+- The eq_clk side learns that a request is a read from the select code: a
+  write crosses with select bit 0 low (an INV and a NOR2 on the hclk side),
+  so STATUS's code 1 comes only with a read. A STATUS write crosses as
+  code 0, which the ID never sends, and a BLOCK_CYCLES write as code 2.
+  Neither reads data.
+- ID bits 4 and 5 turn to 0 by rewiring alone: each bit's NAND2 takes its
+  read path on both inputs in place of the ID term. Bit 6 needs a NAND2,
+  and release 4.0's inverter on that path is left driving nothing.
+- The six flip-flops take their reset from the eq_clk reset tree after the
+  test_mode bypass (``u_eq_reset_sync._01_``), the root of the STATUS
+  registers' reset, never from a synchronizer stage. The sticky flags use
+  the STATUS registers' own net. Each pulse register uses the tree's branch
+  nearest its island, which the same multiplexer drives through buffers
+  alone.
+- Every new net is routed on Metal2 to Metal5, the router's layers. No new
+  wire uses Metal1, but each new pin connection lands a Via1 on a cell's
+  Metal1 pin. The layers above Metal5 carry no signal and stay as they
+  are.
+
+The logic
+~~~~~~~~~
+
+In the lanes, the forward clip is NOR2(NAND2(m_valid, not inverse),
+not clip) in lane 0 and NOR2(NAND2(clip, m_valid), inverse) in lane 1,
+from the nets each lane's netlist has. The carrier 0 pulse takes the clip
+through a MUX2 whose other input stays tied low, and the carrier 1 pulse
+takes it through an A21OI, with its third input still tied low, and an
+inverter.
+
+Each sticky flag is a spare flip-flop whose next state is
+(pulse of lane 0 | pulse of lane 1 | (flag & ~read)), where read is the
+cycle that acts on a request (``execute``) with the STATUS select code.
+One NAND2 forms ~read for both flags. An A21OI takes the flag, ~read and
+lane 0's pulse, and an O21AI whose A2 stays tied low takes that and lane
+1's pulse, inverted. A pulse at the clearing edge therefore keeps the flag,
+and a read returns the value from before the edge, because the read data
+register captures in that same cycle. The read data of bits 9:8 is a MUX2
+of the old next state and the flag, selected by the STATUS decode.
+
+Stage S of the lanes now includes the four pulse registers, and the flags
+stage the two sticky flags. The stage table takes them from the spare list.
+
+The layout
+~~~~~~~~~~
+
+``compact_eco/spare_map.tcl`` lists each used spare, each new net, each
+spare pin's net and each pin of release 4.0's cells that moves, with the
+net it leaves. ``compact_eco/rewire.tcl`` checks that every moved pin is on
+the net that the map expects and that every spare is free, frees the used
+spares of dont_touch, opens an incremental global route, moves the pins,
+checks that no net passes 8 loads and that every used spare drives a load,
+destroys the wires of every touched net and closes the global route.
+``compact_eco/route.tcl`` then runs the detailed router on the flow's
+layers, with no antenna repair, and fails on an unrouted net. The final
+report, the GDS merge and the extraction are the compact build's. Release
+4.0's database and every earlier one are not touched.
+
+The used spare flip-flops keep their ``spare_`` names. An early run of the
+sign-off's RTL comparison and frozen check on the ECO layout paired them
+with the RTL's registers and proved their next states (3,636 of 3,874
+registers proved, none of the new ones among the 238 that rest on random
+runs; ``runs/32-eco-attempts.rst``), so the frozen check lists no
+exception. The spare list checks that every used spare kept its master,
+place and orientation, and that every free one kept its ties.
+
+The route adds no wire on Metal1 and none above Metal5. It reroutes the
+71 touched nets and one neighbour (``u_ahb_regs._061_``), with no DRC
+violation and no antenna violation, so no spare buffer was needed for an
+antenna. A comparison of the two GDS files by drawing layer
+(``scripts/mask_diff.py``) finds eight masks changed: Via1, Metal2, Via2,
+Metal3, Via3, Metal4, Via4 and Metal5. Every base layer, Cont, Metal1,
+TopVia1 and TopMetal1 is unchanged. Metal1 carries 47 new Via1 landings,
+but each lies on a cell's Metal1 pin, so the Metal1 mask does not change.
+The sign-off's frozen check counts those landings as changes to Metal1,
+so [frozen] lists TopVia1, TopMetal1, TopVia2 and TopMetal2 alone.
+
+The new paths close with metal alone. At the slow corner, setup slack into
+the pulse registers is 1.634 ns (lane 1) and 2.057 ns (lane 0), and at
+least 5.658 ns into the flags and the read data. At the fast corner, hold
+slack on every changed path is at least 0.244 ns, with no delay cell. In
+the stage table, the forward pulses of island 26 (lane 0) take 73.5% of
+the period and those of island 28 (lane 1) 78.3%, and the flags stage
+25.1%. The branch to island 26 loads lane 0's clip net, so release 3.1's
+inverse pulse path (stage S of the lanes) goes from 80.9% to 85.1%.
+
 RTL freeze
 ----------
 
