@@ -21,6 +21,65 @@ antenna data. The figures below that the ECO moved are given for release
 1.1: the clock insertion in the views, the scan chain lengths, the IR drop
 and the power.
 
+Release 4.1
+-----------
+
+Release 4.1 is release 4.0 with two STATUS flags that report a saturated
+forward transform, FWD_SATURATED0 and FWD_SATURATED1 (bits 8 and 9), and
+the ID 32'h4644_4541. It is a metal-only ECO on release 4.0's routed
+layout: the die, pins, pin order, cells, places, clock tree, scan chains
+and power grid are release 4.0's, and 32 of its spare cells take the new
+function. Take its views from ``build/compact_eco/views``. The cycles,
+latency, clock and reset rules and port budgets are release 4.0's.
+
+* Flags. A bit is set when a result of a forward pass of a block of that
+  carrier saturates in either lane, which a chip with a modulus above
+  2,046 can cause. Any read of STATUS (0x004), of any size and byte lane,
+  returns the bits and clears them. No write clears them, eq_rst_n clears
+  them, and a STATUS read that hresetn cuts short may clear them without
+  returning them. The interface gives the full rule (Forward saturation
+  flags).
+* Firmware. Read STATUS as a word in one routine only, which ORs bits 9:8
+  into a software copy, and let every other part of the firmware, a poll
+  of BUSY included, read that copy:
+
+  .. code-block:: c
+
+     static uint32_t status_copy;
+
+     uint32_t fde_read_status(void)
+     {
+         uint32_t status = fde_reg32(FDE_STATUS);  /* a word read */
+
+         status_copy |= status & 0x300u;           /* FWD_SATURATED1:0 */
+         return status;
+     }
+
+  Clear bits 9:8 of the copy once you have acted on them. A byte or
+  halfword read of STATUS, or a debugger's view of it, clears the bits
+  too and loses them.
+* ID. 32'h4644_4541 is release 4.1. A part that reads 32'h4644_4531 is
+  release 3.1 or 4.0 and reads 0 in bits 9:8. hwdata bits 9:8 are still
+  not read.
+* Masks. A respin of release 4.0 as release 4.1 changes eight masks:
+  Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5. Activ,
+  GatPoly, pSD, NWell, Cont, Metal1, TopVia1 and TopMetal1 are unchanged
+  (a comparison of the two GDS files by drawing layer, in
+  ``build/compact_eco/views/eco_changes.txt``). Metal1 gains 47 Via1
+  landings, each within a cell's Metal1 pin, so its mask stays as it is.
+* Power and timing. The workload draws 34.61 mW, 0.01 mW more than release
+  4.0. The clock insertion and the port timing are release 4.0's, and the
+  worst setup and hold slacks (+0.711 and +0.139 ns) are on the same
+  paths.
+* Spares. 448 spare cells stay free, with their ties, 54 of them
+  flip-flops. Islands spare_i00 and spare_i03 (the AHB slave and the
+  eq_clk register block) have 8 and 10 cells left, tie cells included,
+  and spare_i26 and spare_i28 (lanes 0 and 1) have 7 each, among them
+  one flip-flop in each of spare_i00 and spare_i03 and none in spare_i26
+  and spare_i28. The
+  other 26 islands are whole. ``spare_list.csv`` in the views gives each
+  spare as used or free, with the function of each used one.
+
 Release 4.0
 -----------
 
