@@ -348,8 +348,9 @@ bench-probe: eco-sources
 # placement with its gate, equivalence of the placed netlist, the early
 # sign-off run and the floorplan and scan targets, for release 1.0, then for
 # the 122.88 MHz grade, release 3.0 and the compact build, with the compact
-# build's outline checks, and release 3.1's patched model tests and bench
-ci: model-test bench eco-bench fast-design lp-design lp-eco-bench compact-design
+# build's outline checks, and the patched model tests and bench of releases
+# 3.1 and 4.1
+ci: model-test bench eco-bench fast-design lp-design lp-eco-bench compact-design compact-eco-bench
 	$(MAKE) place equivalence early check-floorplan
 	$(MAKE) fast-early
 	$(MAKE) lp-early
@@ -362,11 +363,12 @@ ci: model-test bench eco-bench fast-design lp-design lp-eco-bench compact-design
 # release 1.0, release 2.0, the 122.88 MHz grade, and release 3.0, the
 # low-power build, run beside it once releases 1.0 and 3.0 are built.
 # Release 3.1, the ECO on release 3.0, follows release 1.1, and release 4.0,
-# the compact build, follows the 122.88 MHz grade, so that four whole runs
-# go at once. Their logs are build/eco-signoff.log, build/fast-signoff.log,
-# build/lp-signoff.log, build/lp-eco-signoff.log and
-# build/compact-signoff.log. Five whole runs at once need more than the
-# machine's 47 GB, and one was killed for memory.
+# the compact build, follows the 122.88 MHz grade, and release 4.1, the ECO
+# on release 4.0, follows release 3.0, so that four whole runs go at once.
+# Their logs are build/eco-signoff.log, build/fast-signoff.log,
+# build/lp-signoff.log, build/lp-eco-signoff.log, build/compact-signoff.log
+# and build/compact-eco-signoff.log. Five whole runs at once need more than
+# the machine's 47 GB, and one was killed for memory.
 .PHONY: signoff-release
 signoff:
 	$(MAKE) place gds views eco-sources lp-sources lp-eco-sources
@@ -381,12 +383,15 @@ signoff:
 	  $(MAKE) fast-signoff > $(dir $(BUILD))fast-signoff.log 2>&1 || fast_status=1; \
 	  $(MAKE) compact-signoff > $(dir $(BUILD))compact-signoff.log 2>&1 || fast_status=1; \
 	  exit $$fast_status; } & fast=$$!; \
-	$(MAKE) lp-signoff > $(dir $(BUILD))lp-signoff.log 2>&1 & lp=$$!; \
+	{ lp_status=0; \
+	  $(MAKE) lp-signoff > $(dir $(BUILD))lp-signoff.log 2>&1 || lp_status=1; \
+	  $(MAKE) compact-eco-signoff > $(dir $(BUILD))compact-eco-signoff.log 2>&1 || lp_status=1; \
+	  exit $$lp_status; } & lp=$$!; \
 	$(MAKE) signoff-release || status=1; \
 	wait $$eco || status=1; \
 	wait $$fast || status=1; \
 	wait $$lp || status=1; \
-	for log in eco-signoff fast-signoff lp-signoff lp-eco-signoff compact-signoff; do \
+	for log in eco-signoff fast-signoff lp-signoff lp-eco-signoff compact-signoff compact-eco-signoff; do \
 	    echo "$$log:"; \
 	    grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF) |check: |probe: |Verdict' $(dir $(BUILD))$$log.log || true; \
 	done; \
