@@ -1,6 +1,74 @@
 Andkhoy-FDE release notes
 =========================
 
+Release 4.1
+-----------
+
+Release 4.1 is release 4.0 with two STATUS flags that report a saturated
+forward transform, FWD_SATURATED0 and FWD_SATURATED1 (bits 8 and 9), read
+to clear, and the ID 32'h4644_4541. It is a metal-only ECO on release
+4.0's routed layout: 32 of release 4.0's 480 spare cells take the new
+function, and no cell is added, removed, resized or moved. It builds by
+``make compact-eco`` into ``build/compact_eco`` from a copy of release
+4.0's final database, with a fourth patch on release 3.1's sources
+(``compact_eco/forward_saturation.patch``). The interface gives the
+flags' rules (Forward saturation flags), and the specification the study,
+the gate map and the layout (The metal-only change). Its sign-off
+configuration is ``signoff/fde_compact_eco.toml``, which includes release
+4.0's limits and freezes the base layers, placement, clock tree, pins, pin
+order, outline and the layers above Metal5 against release 4.0's final
+DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 4.1
+   * - Commit
+     - record and release runs on the layout built from 07f4050 (final DEF
+       00e245bdbc2d95a4e6b01b0fef27ff8f)
+   * - RTL
+     - release 3.1's with ``compact_eco/forward_saturation.patch``; the
+       final netlist is proved equal to it by the equivalence checker,
+       with 19 probes found different, one on each used spare flip-flop
+   * - Cells, places, clock tree, pins, outline
+     - release 4.0's (sign-off frozen, 10 of 10): 0 cells added, removed,
+       moved or resized; 71 nets rewired and one neighbour rerouted
+   * - Masks changed
+     - Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5. Activ,
+       GatPoly, pSD, NWell, Cont, Metal1, TopVia1 and TopMetal1 are
+       unchanged
+   * - Sign-off
+     - SIGNOFF PASS for ``signoff/fde_compact_eco.toml``, 30 checks, power
+       34.607 mW (release 4.0: 34.601 mW); record and release runs pass
+   * - Record
+     - ``runs/31-eco-feasibility.rst`` to ``runs/34-release-4.1.rst``;
+       figures in ``runs/signoff.csv`` under fde_compact_eco
+
+What changed
+~~~~~~~~~~~~
+
+- Each FFT lane flags a result of a forward pass that lies outside the
+  16-bit range before it is saturated, from the same check as the
+  inverse flags, tapped before its inverse-pass gate. A pulse register for
+  each carrier beside each lane holds it, and the sticky bits 9:8 take
+  both lanes' pulses.
+- Any STATUS read, of any size, returns bits 9:8 and clears them. Writes
+  never clear them. A write crosses to the eq_clk side with select bit 0
+  low, so that side tells a STATUS read from a STATUS write.
+- The ID register reads 32'h4644_4541.
+- The spare list gives each spare as used or free, and the hand-off views
+  add an ECO change list: the spares used, the nets changed and the masks
+  changed.
+
+What did not change
+~~~~~~~~~~~~~~~~~~~
+
+Every other bit and register, the ports, cycles and latency, the clock and
+reset rules, the timing budgets and the clock insertion are release 4.0's.
+Releases 1.0 to 4.0 rebuild with byte-equal final DEFs.
+
 Release 4.0
 -----------
 

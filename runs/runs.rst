@@ -360,6 +360,38 @@ table give the paths and the figures behind each change.
      - 0
      - 0
      - 1,574,945
+   * - 31-eco-feasibility (spares rewired, before detailed route)
+     - global route, netlist proved equal to the RTL
+     -
+     -
+     -
+     - 0
+     -
+     -
+   * - 32-eco-attempts (early run, Metal1 in [frozen] layers)
+     - final layout; rtl pass, frozen fail on Metal1's 47 Via1 landings
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+   * - 33-eco-layout (32 spares rewired, no cell changed)
+     - final layout, changed paths at both corners
+     - +1.634
+     - 0
+     - +0.244
+     - 0
+     - 0
+     -
+   * - 34-release-4.1 (record run, sign-off)
+     - whole run PASS, power 34.61 mW
+     - +0.711
+     - 0
+     - +0.139
+     - 0
+     - 0
+     - 1,574,945
 
 Record 21 holds the power analysis of release 1.1, which built no layout,
 and record 26 the testbench's survivors, which built none either.
