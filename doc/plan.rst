@@ -2009,7 +2009,8 @@ Feasibility study
 The study was made on release 4.0's final netlist and database before the
 bit positions and the clear rule were fixed. For each part of the change
 it gives the nets that the part reads and drives, the spares that it
-takes, and where they sit. Distances are between cell origins, Manhattan.
+takes and where they sit, the layers of its routes on the final layout, and
+its stage. Distances are between cell origins, Manhattan.
 
 .. list-table::
    :header-rows: 1
@@ -2018,6 +2019,7 @@ takes, and where they sit. Distances are between cell origins, Manhattan.
      - Reads
      - Drives
      - Spares
+     - Layers
      - Stage
    * - forward clip, lane 0
      - ``u_lane0._1977_``, the NOR3 that the saturation check forms from
@@ -2027,6 +2029,7 @@ takes, and where they sit. Distances are between cell origins, Manhattan.
      - the lane's forward clip
      - island 26 (320, 960 um): NAND2, NOR2, 105 um from the check, 311 um
        from ``m_valid`` and 286 um from the inverse-pass buffer
+     - Metal2 to Metal5 (the nets from the pass-control registers)
      - S
    * - forward clip, lane 1
      - ``u_lane1._1979_``, the check's O21AI (the clip); ``u_lane1.m_valid``;
@@ -2034,6 +2037,7 @@ takes, and where they sit. Distances are between cell origins, Manhattan.
      - the lane's forward clip
      - island 28 (1,385, 994 um): NAND2, NOR2, 64 um from the check, 376 um
        from ``m_valid`` and 105 um from the inverse-pass inverter
+     - Metal2 to Metal5 (the nets from the pass-control registers)
      - S
    * - forward pulse pair beside each lane
      - the lane's forward clip and ``carrier_q``, and a branch of the eq_clk
@@ -2042,6 +2046,8 @@ takes, and where they sit. Distances are between cell origins, Manhattan.
      - in islands 26 and 28: MUX2 (carrier 0), A21OI and INV (carrier 1),
        2 flip-flops, BUF4 and BUF2; 418 um and 493 um from ``carrier_q``, 43
        to 58 um from the nearest register on the reset branch
+     - Metal2 and Metal3 in the island, Metal2 to Metal5 for ``carrier_q``
+       and the reset, mostly Metal4 and Metal5 towards the flags
      - S
    * - sticky flags with set, clear and reset
      - the four pulses; ``u_ahb_regs.u_eq_regs._005_``, the cycle that acts
@@ -2052,6 +2058,8 @@ takes, and where they sit. Distances are between cell origins, Manhattan.
        INV, O21AI, flip-flop, 39 um from the select decode and 77 um from
        ``execute``; island 0 (1,850, 128 um): A21OI, INV, O21AI, flip-flop,
        289 um from the STATUS registers' reset buffer
+     - Metal2 and Metal3, Metal2 to Metal5 for the select decode and the
+       reset
      - flags
    * - read data of bits 9:8
      - the flags, the select decode and the old next states of
@@ -2061,12 +2069,14 @@ takes, and where they sit. Distances are between cell origins, Manhattan.
      - MUX2 in islands 3 and 0: 19 um and 190 um from the old next states,
        77 um and 95 um from the registers; island 0's takes the select
        decode 164 um away
+     - Metal2 to Metal4, and Metal5 for the old next state of bit 9
      - eq_clk read data
    * - STATUS read told from a STATUS write
      - ``u_ahb_regs.pending_select_q[0]``, ``u_ahb_regs.pending_write_q``
      - B1 of ``u_ahb_regs._306_``, the load path of ``cross_select_q[0]``
      - island 0: INV, NOR2, 82 um from both registers and 130 um from
        ``_306_``
+     - Metal2 to Metal5
      - hclk
    * - ID bits in the hclk read mux
      - ``u_ahb_regs._148_`` (no ID read, inverted) and the read paths
@@ -2074,6 +2084,7 @@ takes, and where they sit. Distances are between cell origins, Manhattan.
      - D of ``hrdata_q[6]``; inputs of the NAND2s ``_282_`` and ``_284_``
      - island 0: NAND2, 26 um from ``hrdata_q[6]`` and 94 um from the driver
        of ``_148_``
+     - Metal2 to Metal4
      - hclk
 
 The change takes 6 spare flip-flops and 26 spare gates from four islands,
