@@ -26,8 +26,11 @@ DEF.
    * - Item
      - Release 4.1
    * - Commit
-     - record and release runs on the layout built from 07f4050 (final DEF
-       00e245bdbc2d95a4e6b01b0fef27ff8f)
+     - b99970e; record and release runs on the layout built from 07f4050
+       (final DEF 00e245bdbc2d95a4e6b01b0fef27ff8f). ``make signoff`` in a
+       clean clone at b99970e rebuilt the seven layouts, with release 4.1's
+       final DEF byte-equal to the one signed off and the other six
+       byte-equal to releases 1.0 to 4.0
    * - RTL
      - release 3.1's with ``compact_eco/forward_saturation.patch``; the
        final netlist is proved equal to it by the equivalence checker,

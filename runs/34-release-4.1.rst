@@ -205,3 +205,37 @@ CI
 ``.ci/run`` in a clean clone at commit 04cc046 with an empty HOME passed
 in 8 minutes 32 seconds, release 4.1's model tests (79) and its lock,
 design and bench checks included.
+
+Clean rebuild
+-------------
+
+``make signoff`` in a clean clone at commit b99970e, with an empty build
+folder, rebuilt all seven levels and exited 0 in 74 minutes 26 seconds.
+Every whole run ended SIGNOFF PASS: fde (29 checks), fde_eco, fde_fast,
+fde_lp, fde_lp_eco, fde_compact and fde_compact_eco (30 each; the lock is
+N/A in a clone). Every project check, spare list probe, equivalence proof
+and probe passed, release 4.1's 19 probes included. The final DEFs are
+byte-equal to the signed-off ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Final DEF (md5)
+   * - fde
+     - b5511279d9120b7c639c64d71867bf0e
+   * - fde_eco
+     - 7e48cce670a721edd436d06b0556bec6
+   * - fde_fast
+     - dfe5c6c01219068a0dc1ec8ea8a2dca1
+   * - fde_lp
+     - 6618888d0a3e24b14d5902bc484fd1ff
+   * - fde_lp_eco
+     - 232ea4cd992f792201855f0e6ea820e3
+   * - fde_compact
+     - 6f2298dd2b6c64a41d0869d1692cafda
+   * - fde_compact_eco
+     - 00e245bdbc2d95a4e6b01b0fef27ff8f
+
+Whole runs stayed at most four at a time: release 4.1's follows release
+3.0's in its own chain.
