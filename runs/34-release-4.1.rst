@@ -204,7 +204,8 @@ CI
 
 ``.ci/run`` in a clean clone at commit 04cc046 with an empty HOME passed
 in 8 minutes 32 seconds, release 4.1's model tests (79) and its lock,
-design and bench checks included.
+design and bench checks included, and again at commit 5192393 in 8
+minutes 44 seconds.
 
 Clean rebuild
 -------------
