@@ -170,6 +170,22 @@ $(COMPACT_ECO_BUILD)/masks.csv: $(COMPACT_ECO_BUILD)/results/final.gds scripts/m
 	python3 scripts/mask_diff.py --before $(COMPACT_BUILD)/results/final.gds --after $< \
 	    --layers $(COMPACT_ECO_MASK_LAYERS) --output $@
 
+# The Metal1 comparison must find a change in a copy of release 4.0's GDS
+# with one Metal1 rectangle added, in a free spot of the south strip
+COMPACT_ECO_MASK_PROBE := $(COMPACT_ECO_BUILD)/checks/mask_probe
+.PHONY: compact-eco-mask-probe
+compact-eco-mask-probe: $(COMPACT_BUILD)/results/final.gds scripts/mask_diff.py scripts/add_shape.py
+	@rm -rf $(COMPACT_ECO_MASK_PROBE) && mkdir -p $(COMPACT_ECO_MASK_PROBE)
+	python3 scripts/add_shape.py --input $< --output $(COMPACT_ECO_MASK_PROBE)/metal1_added.gds --layer 8/0 \
+	    --box 300.00,2.00,300.50,2.50
+	python3 scripts/mask_diff.py --before $< --after $(COMPACT_ECO_MASK_PROBE)/metal1_added.gds --layers Metal1=8/0 \
+	    --output $(COMPACT_ECO_MASK_PROBE)/masks.csv
+	@if grep -q '^Metal1,8/0,1,0.250,yes$$' $(COMPACT_ECO_MASK_PROBE)/masks.csv; then \
+	    echo "mask probe: PASS, the comparison finds the added Metal1 rectangle"; \
+	else \
+	    echo "mask probe: FAIL, the comparison misses the added Metal1 rectangle:"; cat $(COMPACT_ECO_MASK_PROBE)/masks.csv; exit 1; \
+	fi
+
 $(COMPACT_ECO_VIEWS)/eco_changes.txt: $(COMPACT_ECO_BUILD)/results/final.gds $(COMPACT_ECO_BUILD)/masks.csv \
     scripts/eco_changes.py
 	@mkdir -p $(COMPACT_ECO_VIEWS)
@@ -189,7 +205,7 @@ $(COMPACT_ECO_BUILD)/fde_eco.png: $(COMPACT_ECO_BUILD)/results/final.gds compact
 # slack of every path that the ECO changed is reported at both corners.
 compact-eco-checks: compact-eco-sources
 	status=0; \
-	$(MAKE) --no-print-directory -k compact-eco-spare-list compact-eco-spare-list-probe || status=1; \
+	$(MAKE) --no-print-directory -k compact-eco-spare-list compact-eco-spare-list-probe compact-eco-mask-probe || status=1; \
 	SPARE_LIST=$(abspath $(COMPACT_ECO_SPARE_LIST)) \
 	$(MAKE) --no-print-directory -k checks BUILD=$(COMPACT_ECO_BUILD) CHECKS_DIR=$(COMPACT_ECO_BUILD)/checks \
 	    SYNTH_NETLIST=$(COMPACT_ECO_BUILD)/synth/fde.v PLACED_DEF=$(COMPACT_BUILD)/fde_place.def CTS_DEF= \
