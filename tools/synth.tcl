@@ -6,15 +6,21 @@ file mkdir $out
 set_thread_count $::env(NUM_CORES)
 
 # Slow corner, SRAM views last
+set srams {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+if {[info exists ::env(SRAM_MACROS)] && $::env(SRAM_MACROS) ne ""} {
+    set srams $::env(SRAM_MACROS)
+}
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $platform/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+foreach sram $srams {
+    read_liberty $platform/lib/${sram}_slow_1p08V_125C.lib
+}
 
 # Wires from the technology, not the library's wire load model
 read_lef -tech $platform/lef/sg13g2_tech.lef
 read_lef -library $platform/lef/sg13g2_stdcell.lef
-read_lef -library $platform/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
-read_lef -library $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+foreach sram $srams {
+    read_lef -library $platform/lef/$sram.lef
+}
 source $platform/setRC.tcl
 
 # Cells the layout can't use

@@ -6,7 +6,7 @@ EQCHECK := eqcheck
 
 # Synthesis: the Tcl script reads its inputs from the environment
 SYNTH_TOOL = env PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(abspath $(BUILD))/synth NUM_CORES=$(THREADS) \
-    RTL_FILES="$(RTL_FILES)" SDC_FILE=$(FUNC_SDC) \
+    RTL_FILES="$(RTL_FILES)" SDC_FILE=$(FUNC_SDC) SRAM_MACROS="$(SRAM_MACROS)" \
     $(GATESYN) --run-record $(BUILD)/synth/run.json tools/synth.tcl
 
 # Layout: the stock flow runs on laypnr, which also reads and writes its databases
@@ -23,7 +23,9 @@ EQ_REFERENCE = $(GATESYN) ref --top fde --threads $(THREADS) \
     --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(foreach macro,$(SRAM_MACROS),--lib $(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib) \
     --remove-port scan_out --findings $(EQ_DIR)/in/reference.found -o $(EQ_DIR)/in/reference.v $(RTL_FILES)
-EQ_JOB = sed -e 's|@PLATFORM_DIR@|$(PLATFORM_DIR)|g' -e 's|@THREADS@|$(THREADS)|g' tools/eqcheck_job.yaml
+EQ_SRAM_LIBS = $(subst lib' ,lib',$(foreach macro,$(SRAM_MACROS),, '@PLATFORM_DIR@/lib/$(macro)_slow_1p08V_125C.lib'))
+EQ_JOB = sed -e "s|@SRAM_LIBS@|$(EQ_SRAM_LIBS)|" -e 's|@PLATFORM_DIR@|$(PLATFORM_DIR)|g' -e 's|@THREADS@|$(THREADS)|g' \
+    tools/eqcheck_job.yaml
 EQ_RUN = cd $(EQ_DIR) && $(EQCHECK) --config job.yaml
 
 # Equivalence job in a folder of its own, such as a probe's
