@@ -62,8 +62,9 @@ foreach first $macros {
     }
 }
 puts "check: [llength $macros] macros"
-if {[llength $macros] != 8} {
-    fail "expected 8 macros, found [llength $macros]"
+set expected_macros [expr {[info exists ::env(MACRO_COUNT)] ? $::env(MACRO_COUNT) : 8}]
+if {[llength $macros] != $expected_macros} {
+    fail "expected $expected_macros macros, found [llength $macros]"
 }
 
 # Check that every supply pin is on a supply net

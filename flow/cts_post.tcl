@@ -6,6 +6,11 @@
 source $::env(FDE_ROOT)/flow/modes.tcl
 estimate_parasitics -placement
 
+# Give the SRAM clock pins their lead where the build asks for it
+if {[info exists ::env(FDE_CLOCK_LEAD_TCL)]} {
+    source $::env(FDE_CLOCK_LEAD_TCL)
+}
+
 # Report insertion delay and skew of the built tree
 source $::env(FDE_ROOT)/flow/stage_report.tcl
 clock_tree_report $::env(REPORTS_DIR)/4_clock_tree.txt

@@ -267,6 +267,77 @@ foreach iterm [$scan_enable getITerms] {
     }
 }
 
+# hclk flip-flops per island beside the AHB slave, where the build asks for them
+set hclk_flops 0
+if {[info exists ::env(FDE_HCLK_SPARE_FLOPS)] && $::env(FDE_HCLK_SPARE_FLOPS) ne ""} {
+    set hclk_flops $::env(FDE_HCLK_SPARE_FLOPS)
+}
+if {![string is integer -strict $hclk_flops] || $hclk_flops < 0} {
+    utl::error FLW 937 "FDE_HCLK_SPARE_FLOPS is '$hclk_flops', not a count of flip-flops"
+}
+if {$hclk_flops > 0} {
+    set hclk_reach [expr {[info exists ::env(FDE_HCLK_SPARE_REACH)] ? $::env(FDE_HCLK_SPARE_REACH) : ""}]
+    if {![string is double -strict $hclk_reach] || $hclk_reach <= 0} {
+        utl::error FLW 937 "FDE_HCLK_SPARE_REACH is '$hclk_reach', not a distance in um"
+    }
+    set hclk [[$block findBTerm hclk] getNet]
+    if {$hclk eq "NULL"} {
+        utl::error FLW 935 "hclk has no net for the spare flip-flops"
+    }
+
+    # Find the slave's hclk registers by the clock pins on the hclk net
+    # There is no tree yet, so the net reaches them directly or through
+    # buffers. The slave's eq_clk half (u_ahb_regs.u_eq_regs) never shows up
+    # here, and the hresetn synchronizer is left out by name.
+    set ::hclk_registers {}
+    set nets [list $hclk]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf_|inv_)} $master]} {
+                set output [$inst findITerm [expr {[string match *inv_* $master] ? "Y" : "X"}]]
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            } elseif {[string match sg13g2_*df* $master] && [[$iterm getMTerm] getName] eq "CLK" &&
+                [string match u_ahb_regs.* [$inst getName]]} {
+                set box [$inst getBBox]
+                lappend ::hclk_registers [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+            }
+        }
+    }
+    if {![llength $::hclk_registers]} {
+        utl::error FLW 938 "No register of u_ahb_regs is clocked from hclk"
+    }
+    set count [llength $::hclk_registers]
+    set hclk_centre [list [expr {[tcl::mathop::+ 0.0 {*}[lmap register $::hclk_registers { lindex $register 1 }]] / $count}] \
+        [expr {[tcl::mathop::+ 0.0 {*}[lmap register $::hclk_registers { lindex $register 2 }]] / $count}]]
+    puts [format "hclk spares: %d hclk registers of u_ahb_regs, centre (%.1f, %.1f), %d flip-flops per island within %.1f um" \
+        $count {*}$hclk_centre $hclk_flops $hclk_reach]
+
+    # Island area with the hclk flip-flops, for its fence
+    set flop_master [$db findMaster $spare_flop]
+    set hclk_fence_half [expr {sqrt(2.0 * ($island_area + $hclk_flops * double([$flop_master getWidth]) *
+        [$flop_master getHeight] / $dbu / $dbu)) / 2}]
+}
+
+# Nearest hclk register of the slave to a point, as {distance name}
+proc hclk_nearest {x y} {
+    set best {1e300 ""}
+    foreach register $::hclk_registers {
+        lassign $register name register_x register_y
+        set distance [expr {hypot($register_x - $x, $register_y - $y)}]
+        if {$distance < [lindex $best 0]} {
+            set best [list $distance $name]
+        }
+    }
+    return $best
+}
+
 # Region guides, so that a cell joins the guide its island lies in
 # Detailed placement keeps every cell out of a guide it is not a member of.
 set guides {}
@@ -326,6 +397,7 @@ set islands [lsort -real -index 1 [lsort -real -index 0 $islands]]
 set made 0
 set index 0
 set placed {}
+set hclk_islands {}
 foreach island $islands {
     lassign $island x y
     set name [format spare_i%02d $index]
@@ -347,7 +419,11 @@ foreach island $islands {
     # islands among them, while the guides stood. A region of its own holds
     # each such island in place. The fences go with the guides.
     if {$group eq "NULL" && [llength $guides]} {
-        set box [spare_fence $x_dbu $y_dbu [expr {round($fence_half * $dbu)}]]
+        set half $fence_half
+        if {$hclk_flops > 0 && [lindex [hclk_nearest $x $y] 0] <= $hclk_reach} {
+            set half $hclk_fence_half
+        }
+        set box [spare_fence $x_dbu $y_dbu [expr {round($half * $dbu)}]]
         if {$box eq ""} {
             utl::warn FLW 936 "Spare island $name: no room for a fence at ([format %.1f $x], [format %.1f $y])"
         } else {
@@ -385,6 +461,26 @@ foreach island $islands {
             }
         }
         lappend kept $inst
+    }
+
+    # Add the hclk flip-flops where the island lies within reach of the slave
+    if {$hclk_flops > 0} {
+        lassign [hclk_nearest [expr {$x_dbu / double($dbu)}] [expr {$y_dbu / double($dbu)}]] distance nearest
+        if {$distance <= $hclk_reach} {
+            for {set flop 0} {$flop < $hclk_flops} {incr flop} {
+                set inst [odb::dbInst_create $block [$db findMaster $spare_flop] ${name}_hflop_$flop]
+                lappend insts $inst
+                dict lappend tied lo [$inst findITerm D]
+                dict lappend tied hi [$inst findITerm RESET_B]
+                [$inst findITerm SCE] connect $scan_enable
+                [$inst findITerm CLK] connect $hclk
+                [$inst findITerm Q] connect [odb::dbNet_create $block ${name}_hflop_${flop}_q]
+            }
+            lappend hclk_islands $name
+            puts [format "Spare island %s: %d hclk flip-flops, %.1f um from %s, %.1f um from the centre of the slave's hclk registers" \
+                $name $hclk_flops $distance $nearest [expr {hypot($x_dbu / double($dbu) - [lindex $hclk_centre 0],
+                $y_dbu / double($dbu) - [lindex $hclk_centre 1])}]]
+        }
     }
 
     # Tie the inputs, a tie cell for each group of up to the fanout limit
@@ -430,3 +526,10 @@ foreach island $islands {
 set worst [lindex [spare_reach $placed] 0]
 puts [format "Spare islands: %d islands, %d cells, %.2f%% of %d cells, worst register-to-island distance %.1f um at (%.1f, %.1f)" \
     [llength $islands] $made [expr {100.0 * $made / ($cells + $made)}] [expr {$cells + $made}] {*}$worst]
+if {$hclk_flops > 0} {
+    if {![llength $hclk_islands]} {
+        utl::error FLW 939 [format "No spare island lies within %.1f um of an hclk register of u_ahb_regs" $hclk_reach]
+    }
+    puts [format "hclk spares: %d flip-flops in %d islands (%s)" [expr {$hclk_flops * [llength $hclk_islands]}] \
+        [llength $hclk_islands] [join $hclk_islands ", "]]
+}

@@ -73,6 +73,11 @@ proc setting {name} {
 }
 set spine_south_open [string is true -strict [setting FDE_SPINE_SOUTH_OPEN]]
 
+# The six-macro outline has three macro rows: the 1024x64 row, whose top
+# closes the spine's south end, then the lane banks b, whose backs end
+# channel B (weight_y), and the lane banks a. It has no back gap.
+set six_rows [expr {[info exists ::outline(layout)] && $::outline(layout) eq "six"}]
+
 # Outline: 1.6:1, long side east-west, at the scan netlist's utilization
 set core [$block getCoreArea]
 set core_width [um [$core dx]]
@@ -149,9 +154,12 @@ foreach blockage [$block getBlockages] {
 }
 lappend closed \
     [list $spine_x $::outline(weight_y) $east_x $lane_b_top] \
-    [list $spine_x $::outline(lane_a_y) $east_x $core_y2] \
-    [list $west_x $weight_top $spine_x $::outline(lane_b_y)] \
-    [list $east_x $weight_top $east_edge $::outline(lane_b_y)]
+    [list $spine_x $::outline(lane_a_y) $east_x $core_y2]
+if {!$six_rows} {
+    lappend closed \
+        [list $west_x $weight_top $spine_x $::outline(lane_b_y)] \
+        [list $east_x $weight_top $east_edge $::outline(lane_b_y)]
+}
 if {!$spine_south_open} {
     lappend closed [list $spine_x $::outline(ring_y) $east_x $ring_top]
 }
@@ -319,10 +327,70 @@ foreach blockage [$block getBlockages] {
     }
 }
 result "macro keep-outs" [expr {$near == 0}] "$near cells within 4.8 um across or 7.56 um along a macro edge"
-result "hard blockages" [expr {$hard >= 2 && $inside == 0}] "$hard blockages, $inside cells inside"
+set hard_expected [expr {$six_rows ? 0 : 2}]
+result "hard blockages" [expr {$hard >= $hard_expected && $inside == 0}] "$hard blockages, $inside cells inside"
 set soft_fill [expr {$soft_area > 0 ? 100 * $soft_used / $soft_area : 100}]
 set soft_expected [expr {$spine_south_open ? 5 : 7}]
 result "soft blockages" [expr {$soft >= $soft_expected && $soft_fill <= 5}] [format "%d blockages, %.1f%% filled with logic (at most 5%%)" $soft $soft_fill]
+
+# Side columns of the six-macro outline: rows beside the macro rows reach
+# the grid only inside their column, so a column with rows holds a VSS and a
+# VDD strap of TopMetal1, each with vias down to the rails
+if {$six_rows} {
+    set straps {}
+    set top_vias {}
+    foreach net_name {VDD VSS} {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} continue
+        foreach swire [$net getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia]} {
+                    set via [$wire getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$wire getBlockVia]
+                    }
+                    if {$via ne "NULL" && [[$via getTopLayer] getName] eq "TopMetal1"} {
+                        lappend top_vias [list $net_name [um [expr {([$wire xMin] + [$wire xMax]) / 2}]]]
+                    }
+                } elseif {[[$wire getTechLayer] getName] eq "TopMetal1"} {
+                    lappend straps [list $net_name [um [$wire xMin]] [um [$wire xMax]]]
+                }
+            }
+        }
+    }
+    foreach {label x1 x2} [list "west column" $core_x1 $west_x "east column" $east_edge $core_x2] {
+        set rows 0
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[um [$box xMax]] > $x1 && [um [$box xMin]] < $x2 && [um [$box yMin]] >= $::outline(ring_y) - 0.01} {
+                incr rows
+            }
+        }
+        set held {}
+        foreach strap $straps {
+            lassign $strap net_name strap_x1 strap_x2
+            if {$strap_x1 < $x1 || $strap_x2 > $x2} continue
+            set cuts 0
+            foreach via $top_vias {
+                lassign $via via_net via_x
+                if {$via_net eq $net_name && $via_x >= $strap_x1 && $via_x <= $strap_x2} {
+                    incr cuts
+                }
+            }
+            if {$cuts} {
+                dict set held $net_name [format "%.1f" [expr {($strap_x1 + $strap_x2) / 2}]]
+            }
+        }
+        set pair [expr {[dict exists $held VDD] && [dict exists $held VSS]}]
+        set detail [format "%.2f um wide, %d rows beside the macro rows, " [expr {$x2 - $x1}] $rows]
+        if {[dict size $held]} {
+            append detail "straps with vias at [join [lmap {net_name x} $held { string cat $net_name " " $x }] {, }] um"
+        } else {
+            append detail "no strap with vias"
+        }
+        result "$label grid" [expr {$rows == 0 || $pair}] $detail
+    }
+}
 
 # Pin sides
 set die [$block getDieArea]

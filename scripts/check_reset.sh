@@ -22,7 +22,8 @@ fail() {
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 models=("$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-    "$srams/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$srams/RM_IHPSG13_1P_256x64_c2_bm_bist.v")
+    "$srams/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" "$srams/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
+    "$srams/RM_IHPSG13_1P_256x64_c2_bm_bist.v")
 for model in "${models[@]}"; do
     [[ -f $model ]] || fail "no model $model"
 done

@@ -5,7 +5,8 @@ BUILD ?= build/flow
 CHECKS_DIR ?= $(dir $(BUILD))checks
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 CHECK_LEFS ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-    $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+    $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+    $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
 
 include tools/checks.mk
 
@@ -20,7 +21,8 @@ SCAN_REPORT ?= $(BUILD)/orfs/reports/ihp-sg13g2/fde/base/scan_chains.txt
 CURRENT_DIR ?= build/signoff/fde/ir
 FUNC_SDC ?= constraints/fde_func.sdc
 
-CHECK_ENV = env CHECKS_DIR=$(CHECKS_DIR) LEFS="$(CHECK_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) FDE_ROOT=$(CURDIR) \
+MACRO_COUNT ?= 8
+CHECK_ENV = env CHECKS_DIR=$(CHECKS_DIR) LEFS="$(CHECK_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) FDE_ROOT=$(CURDIR) MACRO_COUNT=$(MACRO_COUNT) \
     FDE_FUNC_SDC=$(abspath $(FUNC_SDC)) \
     SPEF_FILE=$(abspath $(ROUTED_SPEF))
 CHECK_OPENROAD = openroad -exit -no_init -threads $(CHECK_THREADS)

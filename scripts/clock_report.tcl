@@ -56,8 +56,9 @@ if {$corner eq "slow" && $mode eq "func"} {
     # Every register and SRAM clock pin of eq_clk
     set sinks [all_registers -clock eq_clk -clock_pins]
     set srams [llength [lsearch -all [lmap pin $sinks { get_property $pin lib_pin_name }] A_CLK]]
-    if {$srams != 8} {
-        puts "clock report: FAIL, $srams of 8 SRAM clock pins are on eq_clk"
+    set expected_srams [expr {[info exists ::env(MACRO_COUNT)] ? $::env(MACRO_COUNT) : 8}]
+    if {$srams != $expected_srams} {
+        puts "clock report: FAIL, $srams of $expected_srams SRAM clock pins are on eq_clk"
         incr failures
     }
     set arrivals [lsort -real -index 1 [lmap pin $sinks { list [get_full_name $pin] [get_property $pin arrival_max_rise] }]]
@@ -74,6 +75,23 @@ if {$corner eq "slow" && $mode eq "func"} {
     puts [format "  skew            %.3f ns (limit %.1f), earliest %.3f ns at %s" $skew $max_skew [lindex $earliest 1] [lindex $earliest 0]]
     foreach item [lrange $arrivals end-4 end] {
         puts [format "    %.3f ns  %s" [lindex $item 1] [lindex $item 0]]
+    }
+    # Lead of each SRAM clock pin over the earliest of its capture registers,
+    # and the skew of the registers alone
+    set register_arrivals {}
+    foreach item $arrivals {
+        if {![string match */A_CLK [lindex $item 0]]} {
+            lappend register_arrivals [lindex $item 1]
+        }
+    }
+    puts [format "  skew of the registers alone %.3f ns" [expr {[lindex $register_arrivals end] - [lindex $register_arrivals 0]}]]
+    foreach item $arrivals {
+        if {![string match */A_CLK [lindex $item 0]]} continue
+        set unit [lindex [split [lindex $item 0] .] 0]
+        set captures [lmap pin [get_pins -quiet ${unit}_port.read_data_q*/CLK] { get_property $pin arrival_max_rise }]
+        if {![llength $captures]} continue
+        puts [format "  lead of %s over its capture registers %.3f ns" [lindex $item 0] \
+            [expr {[tcl::mathfunc::min {*}$captures] - [lindex $item 1]}]]
     }
     if {$insertion > $max_insertion} {
         puts "clock report: FAIL, insertion delay above $max_insertion ns"

@@ -23,7 +23,7 @@ if {![dict exists $corners $corner]} {
 }
 lassign [dict get $corners $corner] cell_view macro_view
 read_liberty $platform/lib/$cell_view.lib
-foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
+foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist} {
     read_liberty $platform/lib/${macro}_$macro_view.lib
 }
 read_def $def_file

@@ -15,7 +15,8 @@ POWER_MODELS := $(POWER_OUT)/models
 POWER_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 POWER_OPENROAD := openroad -exit -no_init -threads $(or $(THREADS),4)
 POWER_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-    $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+    $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+    $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
 POWER_INPUTS := $(POWER_DEF) $(POWER_SPEF) $(POWER_GUIDE) $(POWER_SOURCES) $(POWER_PERIOD_NS)
 
 .PHONY: power-estimate power-inputs
@@ -44,7 +45,8 @@ $(POWER_MODELS)/cells.v: $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 	@mkdir -p $(POWER_MODELS)
 	@TMPDIR=/tmp yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@.part" > $(POWER_MODELS)/yosys.log 2>&1 \
 	    || { tail -5 $(POWER_MODELS)/yosys.log; exit 1; }
-	@for model in RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist; do \
+	@for model in RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \
+	    RM_IHPSG13_1P_256x64_c2_bm_bist; do \
 	    sed '/`celldefine/d; /`endcelldefine/d' $(POWER_SRAM_MODELS)/$$model.v > $(POWER_MODELS)/$$model.v || exit 1; \
 	done
 	@mv $@.part $@
@@ -56,8 +58,8 @@ POWER_SOURCE_STAMP := $(if $(filter-out .,$(POWER_SOURCES)),$(POWER_SOURCES)/app
 $(POWER_OUT)/activity.saif: $(POWER_OUT)/fde.v $(POWER_MODELS)/cells.v scripts/power_cells.v $(POWER_SOURCE_STAMP) \
     $(POWER_OUT)/inputs.txt tools/checks.mk
 	@printf '%s\n' -DFUNCTIONAL $(POWER_MODELS)/cells.v scripts/power_cells.v \
-	    $(POWER_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(POWER_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-	    $(POWER_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(POWER_OUT)/fde.v $(POWER_SOURCES)/tb/fde_tb.sv \
+	    $(POWER_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(POWER_MODELS)/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
+	    $(POWER_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(POWER_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(POWER_OUT)/fde.v $(POWER_SOURCES)/tb/fde_tb.sv \
 	    > $(POWER_OUT)/sources.f
 	@echo "power: workload on $(POWER_OUT)/fde.v with $(POWER_SOURCES)/tb/fde_tb.sv"
 	@rm -f $@ $@.part; start=$$(date +%s); \

@@ -24,7 +24,7 @@ foreach input [list $def_file $::env(ACTIVITY_FILE) $::env(SDC_FILE) {*}$spef_fi
 
 # Read the typical views of the cells and SRAMs
 read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
+foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist} {
     read_liberty $platform/lib/${macro}_typ_1p20V_25C.lib
 }
 

@@ -6,6 +6,7 @@ set least_share 1.0
 set most_share 2.0
 set tie_values {L_LO 0 L_HI 1}
 set repeater_pattern {^sg13g2_(buf_|dlygate|inv_)}
+set hclk_chain 7
 
 proc say {text} {
     puts "spare list: $text"
@@ -26,6 +27,16 @@ foreach name {LEFS DEF_FILE OUT} {
     }
 }
 set def_file $::env(DEF_FILE)
+
+# hclk spare flip-flops per island, where the build places them
+set hclk_flops 0
+if {[info exists ::env(HCLK_SPARE_FLOPS)] && $::env(HCLK_SPARE_FLOPS) ne ""} {
+    set hclk_flops $::env(HCLK_SPARE_FLOPS)
+}
+if {![string is integer -strict $hclk_flops] || $hclk_flops < 0} {
+    say "FAIL, HCLK_SPARE_FLOPS is '$hclk_flops', not a count of flip-flops"
+    exit 1
+}
 if {![file exists $def_file]} {
     say "FAIL, no layout $def_file"
     exit 1
@@ -125,6 +136,61 @@ proc end_loads {net depth} {
         }
     }
     return $found
+}
+
+# Root of the clock on a net, past buffers, delay cells and inverters
+proc clock_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set source [driver $net]
+        if {$source eq ""} {
+            return "net [$net getName] with no driver"
+        }
+        if {[string match *dbBTerm* $source]} {
+            return [$source getName]
+        }
+        set master [[[$source getInst] getMaster] getName]
+        if {![regexp $::repeater_pattern $master]} {
+            return "[[$source getInst] getName] ($master)"
+        }
+        set net [[[$source getInst] findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return "[[$source getInst] getName] with its input open"
+        }
+    }
+    return "a path of more than 64 cells"
+}
+
+# Pin that drives a scan input past buffers, delay cells and inverters: an
+# output pin, an input port, or "" where nothing drives it
+proc scan_origin {iterm} {
+    if {$iterm eq "NULL"} {
+        return ""
+    }
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        set source [driver $net]
+        if {$source eq "" || [string match *dbBTerm* $source] ||
+            ![regexp $::repeater_pattern [[[$source getInst] getMaster] getName]]} {
+            return $source
+        }
+        set net [[[$source getInst] findITerm A] getNet]
+    }
+    return ""
+}
+
+# Whether a pin is on the hclk chain: the chain's scan port, or the output or
+# scan input of a flip-flop clocked from hclk
+proc hclk_chain_pin {pin port} {
+    if {$pin eq ""} {
+        return 0
+    }
+    if {[string match *dbBTerm* $pin]} {
+        return [expr {[$pin getName] eq "$port\[$::hclk_chain\]"}]
+    }
+    set inst [$pin getInst]
+    set clock [$inst findITerm CLK]
+    expr {[string match sg13g2_*df* [[$inst getMaster] getName]] && [[$pin getMTerm] getName] in {Q SCD SI} &&
+        $clock ne "NULL" && [$clock getNet] ne "NULL" && [clock_root [$clock getNet]] eq "hclk"}
 }
 
 # Driver of the net on a pin, by plain name, with renamed spares under their new names
@@ -349,6 +415,31 @@ foreach inst $spares {
 say [format "%d spares in %d islands: %d flip-flops, %d gates, %d ties" [llength $spares] [dict size $islands] \
     [dict get $kinds flop] [dict get $kinds gate] [dict get $kinds tie]]
 
+# hclk spare flip-flops, the same number in every island that holds any
+set hclk_islands [dict create]
+set hclk_spares {}
+if {$hclk_flops > 0} {
+    foreach inst $spares {
+        set name [dict get $spare_of $inst]
+        if {![regexp {^(spare_[^_]+)_hflop_[0-9]+$} $name -> island]} continue
+        lappend hclk_spares $inst
+        dict lappend hclk_islands $island $inst
+        if {[dict get $kind_of $inst] ne "flop"} {
+            fail "hclk spare $name is a [[$inst getMaster] getName], not a flip-flop"
+        }
+    }
+    if {![llength $hclk_spares]} {
+        fail "no hclk spare flip-flop (no instance named spare_*_hflop_*) in $def_file"
+    }
+    dict for {island members} $hclk_islands {
+        if {[llength $members] != $hclk_flops} {
+            fail "$island holds [llength $members] hclk flip-flops, not $hclk_flops"
+        }
+    }
+    say [format "%d hclk flip-flops in %d islands (%s)" [llength $hclk_spares] [dict size $hclk_islands] \
+        [join [dict keys $hclk_islands] ", "]]
+}
+
 # Uses against kinds
 set used_count [dict create flop 0 gate 0 tie 0]
 set use_of [dict create]
@@ -425,6 +516,8 @@ foreach inst $spares {
     set leaf ""
     set leaf_driver ""
     set leaf_loads ""
+    set is_hclk [expr {$inst in $hclk_spares}]
+    set domain [expr {$kind ne "flop" ? "" : $is_hclk ? "hclk" : "eq_clk"}]
     if {$kind eq "flop"} {
         # Output only into scan inputs of other flip-flops or a scan output,
         # and into logic as well once used
@@ -479,7 +572,8 @@ foreach inst $spares {
             }
         }
 
-        # Clock from a leaf of the eq_clk tree, through buffers and inverters alone
+        # Clock from a leaf of the eq_clk tree, or the hclk tree for hclk spares,
+        # through buffers and inverters alone
         set clock [$inst findITerm CLK]
         set net [expr {$clock eq "NULL" ? "NULL" : [$clock getNet]}]
         if {$net eq "NULL"} {
@@ -494,36 +588,43 @@ foreach inst $spares {
             if {$leaf_loads > $leaf_limit} {
                 fail "$name clock leaf $leaf has $leaf_loads loads, over $leaf_limit"
             }
-            set root "a path of more than 64 cells"
-            for {set depth 0} {$depth < 64} {incr depth} {
-                set source [driver $net]
-                if {$source eq ""} {
-                    set root "net [$net getName] with no driver"
-                    break
-                }
-                if {[string match *dbBTerm* $source]} {
-                    set root [$source getName]
-                    break
-                }
-                set master [[[$source getInst] getMaster] getName]
-                if {![regexp $repeater_pattern $master]} {
-                    set root "[[$source getInst] getName] ($master)"
-                    break
-                }
-                set net [[[$source getInst] findITerm A] getNet]
-                if {$net eq "NULL"} {
-                    set root "[[$source getInst] getName] with its input open"
-                    break
+            set root [clock_root $net]
+            if {$root ne $domain} {
+                fail "$name CLK is not on a tree of $domain: its clock comes from $root"
+            }
+        }
+
+        # hclk spares sit on the hclk chain alone
+        if {$is_hclk} {
+            set origin [scan_origin [$inst findITerm SCD]]
+            if {![hclk_chain_pin $origin scan_in]} {
+                fail "$name SCD is driven by [expr {$origin eq "" ? "nothing" : [pin_name $origin]}], not by an hclk flip-flop or scan_in\[$hclk_chain\]"
+            }
+            set next {}
+            if {$q ne "NULL" && [$q getNet] ne "NULL"} {
+                foreach load [end_loads [$q getNet] 0] {
+                    set scan_pin [expr {[string match *dbBTerm* $load] ? [string match {scan_out\[*\]} [$load getName]] :
+                        [[$load getMTerm] getName] in {SCD SI}}]
+                    if {[hclk_chain_pin $load scan_out]} {
+                        lappend next [pin_name $load]
+                    } elseif {$scan_pin || !$is_used} {
+                        fail "$name output Q reaches [pin_name $load], not an hclk flip-flop's scan input or scan_out\[$hclk_chain\]"
+                    }
                 }
             }
-            if {$root ne "eq_clk"} {
-                fail "$name CLK is not on a tree of eq_clk: its clock comes from $root"
+            if {![llength $next]} {
+                fail "$name is not on the hclk chain: its output Q reaches no hclk scan input or scan_out\[$hclk_chain\]"
             }
+            say [format "%s on hclk leaf %s (%s loads), chain %d from %s to %s" $name $leaf $leaf_loads $hclk_chain \
+                [expr {$origin eq "" ? "nothing" : [pin_name $origin]}] [join $next " and "]]
         }
     }
     set row [list [lindex [regexp -inline {^spare_[^_]+} [dict get $spare_of $inst]] 0] $name [[$inst getMaster] getName] \
         [format %.2f [expr {[lindex [$inst getLocation] 0] / double($dbu)}]] \
         [format %.2f [expr {[lindex [$inst getLocation] 1] / double($dbu)}]] $leaf $leaf_driver $leaf_loads]
+    if {[llength $hclk_spares]} {
+        lappend row $domain
+    }
     if {$used_file ne ""} {
         lappend row [dict get $state_of $inst] [expr {$is_used ? [dict get $use_of $inst] : ""}] \
             [dict get $spare_of $inst] [expr {$is_used ? [dict get $function_of $inst] : ""}]
@@ -594,7 +695,7 @@ if {$used_file eq ""} {
 # Write the list
 file mkdir [file dirname $::env(OUT)]
 set out [open $::env(OUT) w]
-puts $out "island,instance,kind,x_um,y_um,clock_leaf,leaf_driver,leaf_loads[expr {$used_file ne "" ? ",state,use,spare,function" : ""}]"
+puts $out "island,instance,kind,x_um,y_um,clock_leaf,leaf_driver,leaf_loads[expr {[llength $hclk_spares] ? ",clock" : ""}][expr {$used_file ne "" ? ",state,use,spare,function" : ""}]"
 foreach row [lsort -index 1 $rows] {
     puts $out [join $row ,]
 }

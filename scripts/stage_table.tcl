@@ -93,8 +93,8 @@ set lane_banks {u_lane0_bank_a u_lane0_bank_b u_lane1_bank_a u_lane1_bank_b}
 set all_macros [dict keys $macros]
 puts [format "stage delays at the %s corner, eq_clk %.3f ns" $corner $period]
 measure A sequencer 0 [cells_of u_sequencer *] [macro_pins $all_macros A_ADDR*]
-foreach {unit banks} {rings {u_ring0 u_ring1} lane0 {u_lane0_bank_a u_lane0_bank_b}
-                      lane1 {u_lane1_bank_a u_lane1_bank_b} weight {u_weight_row0 u_weight_row1}} {
+foreach {unit banks} {rings {u_ring0 u_ring1 u_ring} lane0 {u_lane0_bank_a u_lane0_bank_b}
+                      lane1 {u_lane1_bank_a u_lane1_bank_b} weight {u_weight_row0 u_weight_row1 u_weight}} {
     measure R $unit 1 [macro_pins $banks A_CLK] [cells_of [lmap bank $banks { string cat $bank _port }] read_data_q*]
 }
 foreach {unit instance} {lane0 u_lane0 lane1 u_lane1 weight u_weight_unit} {
@@ -120,6 +120,17 @@ set pulses [get_cells -quiet inverse_saturation_q*]
 if {[llength $pulses]} {
     measure S lanes 1 all $pulses
     measure S flags 0 $pulses [get_cells -quiet u_ahb_regs.u_eq_regs.inverse_saturated_q*]
+}
+
+# Forward saturation registers of the RTL, where the layout has them: the
+# pulse pair beside each lane is a stage of the lanes, the sticky flags are
+# reported only
+set forward_pulses [get_cells -quiet forward_pulse*_q*]
+if {[llength $forward_pulses]} {
+    foreach lane {0 1} {
+        measure S "forward lane$lane" 1 all [get_cells -quiet forward_pulse${lane}_q*]
+    }
+    measure S forward_flags 0 $forward_pulses [get_cells -quiet u_ahb_regs.u_eq_regs.forward_saturated_q*]
 }
 
 # Forward saturation registers of a metal-only ECO sit in spare cells, so
