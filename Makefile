@@ -8,6 +8,7 @@ BUILD ?= build/flow
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+MACRO_COUNT ?= 8
 EQ_DIR := $(realpath $(dir $(BUILD)))/$(notdir $(BUILD))/equivalence
 
 # Constraints, layout settings and limits of the grade being built
@@ -49,13 +50,15 @@ $(BUILD)/synth/fde.v: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 # Core width and height, frozen with the RTL
 include flow/frozen_outline.mk
 
-# A build with an outline of its own names its settings file
+# A build with an outline of its own names its settings file, and one with
+# macro rows of its own its outline script
 OUTLINE_SETTINGS ?=
+OUTLINE_SCRIPT ?= flow/outline.tcl
 
-$(BUILD)/outline.tcl: $(BUILD)/synth/fde.v flow/outline.tcl flow/scan_cells.tcl flow/frozen_outline.mk $(OUTLINE_SETTINGS)
+$(BUILD)/outline.tcl: $(BUILD)/synth/fde.v $(OUTLINE_SCRIPT) flow/scan_cells.tcl flow/frozen_outline.mk $(OUTLINE_SETTINGS)
 	env FROZEN_CORE="$(FROZEN_CORE)" FDE_OUTLINE_SETTINGS="$(OUTLINE_SETTINGS)" NETLIST=$(BUILD)/synth/fde.v DESIGN_NAME=fde TECH_LEF=$(word 1,$(LEFS)) SC_LEF=$(word 2,$(LEFS)) \
 	    ADDITIONAL_LEFS="$(wordlist 3,4,$(LEFS))" OUTLINE_MK=$(BUILD)/outline.mk OUTLINE_TCL=$@ \
-	    $(OPENROAD) flow/outline.tcl | tee $(BUILD)/outline.txt
+	    $(OPENROAD) $(OUTLINE_SCRIPT) | tee $(BUILD)/outline.txt
 
 # Floorplan: outline, pins, scan flip-flops, macros, guides, rows and grid
 floorplan: $(BUILD)/fde_floorplan.def
@@ -89,6 +92,7 @@ place: $(BUILD)/fde_place.def $(BUILD)/place_check.txt $(BUILD)/timing/summary.t
 $(BUILD)/place_check.txt: $(BUILD)/fde_place.def flow/check_placed.tcl $(FDE_SDC) $(SRAM_VIEWS)
 	for mode in func shift; do \
 	    env MODE=$$mode DEF_FILE=$< FDE_ROOT=$(CURDIR) FDE_FUNC_SDC=$(abspath $(FUNC_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) LEFS="$(LEFS)" \
+	        MACRO_COUNT=$(MACRO_COUNT) \
 	        SRAM_VIEWS="$(abspath $(SRAM_VIEWS))" $(OPENROAD) flow/check_placed.tcl || exit 1; \
 	done > $@.log 2>&1 || { grep -E 'FAIL|check' $@.log; exit 1; }
 	grep -E '^check|PASS' $@.log | tee $@
@@ -311,6 +315,7 @@ include lp_eco/lp_eco.mk
 include lp_eco/rtl_equivalence.mk
 include compact/compact.mk
 include compact_eco/compact_eco.mk
+include six/six.mk
 include scripts/power.mk
 
 # Reference model tests
@@ -349,12 +354,15 @@ bench-probe: eco-sources
 # sign-off run and the floorplan and scan targets, for release 1.0, then for
 # the 122.88 MHz grade, release 3.0 and the compact build, with the compact
 # build's outline checks, and the patched model tests and bench of releases
-# 3.1 and 4.1
-ci: model-test bench eco-bench fast-design lp-design lp-eco-bench compact-design compact-eco-bench
+# 3.1 and 4.1, then the six-macro derivative's model tests and bench, its
+# flow to placement with its outline and floorplan checks, its early sign-off
+# run and the equivalence of its placed netlist
+ci: model-test bench eco-bench fast-design lp-design lp-eco-bench compact-design compact-eco-bench six-bench
 	$(MAKE) place equivalence early check-floorplan
 	$(MAKE) fast-early
 	$(MAKE) lp-early
 	$(MAKE) compact-early
+	$(MAKE) six-early
 
 # Every level from a clean build to GDS, the whole sign-off run and the
 # project's own checks, with the equivalence of the final netlist, which
@@ -364,16 +372,20 @@ ci: model-test bench eco-bench fast-design lp-design lp-eco-bench compact-design
 # low-power build, run beside it once releases 1.0 and 3.0 are built.
 # Release 3.1, the ECO on release 3.0, follows release 1.1, and release 4.0,
 # the compact build, follows the 122.88 MHz grade, and release 4.1, the ECO
-# on release 4.0, follows release 3.0, so that four whole runs go at once.
+# on release 4.0, follows release 3.0, and release 5.0, the six-macro
+# derivative, follows release 1.0, so that four whole runs go at once.
 # Their logs are build/eco-signoff.log, build/fast-signoff.log,
-# build/lp-signoff.log, build/lp-eco-signoff.log, build/compact-signoff.log
-# and build/compact-eco-signoff.log. Five whole runs at once need more than
-# the machine's 47 GB, and one was killed for memory.
+# build/lp-signoff.log, build/lp-eco-signoff.log, build/compact-signoff.log,
+# build/compact-eco-signoff.log and build/six-signoff.log. Five whole runs at
+# once need more than the machine's 47 GB, and one was killed for memory.
+# Release 4.1's layout, whose pin order release 5.0 keeps, is built before
+# the runs start.
 .PHONY: signoff-release
 signoff:
 	$(MAKE) place gds views eco-sources lp-sources lp-eco-sources
 	$(MAKE) lp-views
 	$(MAKE) lp-eco compact-views
+	$(MAKE) compact-eco six-views
 	status=0; \
 	{ eco_status=0; \
 	  $(MAKE) eco-signoff > $(dir $(BUILD))eco-signoff.log 2>&1 || eco_status=1; \
@@ -388,10 +400,11 @@ signoff:
 	  $(MAKE) compact-eco-signoff > $(dir $(BUILD))compact-eco-signoff.log 2>&1 || lp_status=1; \
 	  exit $$lp_status; } & lp=$$!; \
 	$(MAKE) signoff-release || status=1; \
+	$(MAKE) six-signoff > $(dir $(BUILD))six-signoff.log 2>&1 || status=1; \
 	wait $$eco || status=1; \
 	wait $$fast || status=1; \
 	wait $$lp || status=1; \
-	for log in eco-signoff fast-signoff lp-signoff lp-eco-signoff compact-signoff compact-eco-signoff; do \
+	for log in eco-signoff fast-signoff lp-signoff lp-eco-signoff compact-signoff compact-eco-signoff six-signoff; do \
 	    echo "$$log:"; \
 	    grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF) |check: |probe: |Verdict' $(dir $(BUILD))$$log.log || true; \
 	done; \

@@ -9,6 +9,7 @@ read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 read_lef $platform/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+read_lef $platform/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
 read_def $::env(DEF_FILE)
 
 # Set the cut resistances of the technology LEF, in ohms per cut

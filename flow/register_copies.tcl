@@ -158,6 +158,17 @@ for {set round 1} {$round <= 4} {incr round} {
             list [expr {round(abs($x - $register_x) + abs($y - $register_y))}] $part
         }]]
 
+        # A capture register that the build names stays at its SRAM's output
+        # pins with every copy, so that the read stage keeps no wire
+        set at_pins 0
+        if {[info exists ::env(FDE_PIN_CAPTURE)]} {
+            foreach pattern $::env(FDE_PIN_CAPTURE) {
+                if {[string match $pattern [string map {\\ {}} $name]]} {
+                    set at_pins 1
+                }
+            }
+        }
+
         set index 0
         set made {}
         foreach part [lmap part $parts { lindex $part 1 }] {
@@ -178,7 +189,15 @@ for {set round 1} {$round <= 4} {incr round} {
                 }
                 set part_net [odb::dbNet_create $block "[$net getName]_copy$suffix"]
                 [$driver findITerm Q] connect $part_net
-                place_at $driver $part $group
+                if {$at_pins} {
+                    $driver setLocation {*}[$inst getLocation]
+                    $driver setPlacementStatus PLACED
+                    if {$group ne "NULL"} {
+                        $group addInst $driver
+                    }
+                } else {
+                    place_at $driver $part $group
+                }
                 lappend made $driver
                 incr copies
             }
@@ -211,7 +230,7 @@ for {set round 1} {$round <= 4} {incr round} {
         # small gate to drive the whole wire.
         set data [[$inst findITerm D] getNet]
         set source [lindex [lmap iterm [$data getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
-        if {$source ne ""} {
+        if {$source ne "" && !$at_pins} {
             # A register copied again in a later round gets a second buffer
             set buffer_name "${name}_copies_data"
             set suffix 1

@@ -152,9 +152,15 @@ foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     lappend closed [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
+set bank_spine_x1 $spine_x
+set bank_spine_x2 $east_x
+if {$six_rows} {
+    set bank_spine_x1 [expr {$::outline(bank_west_x) + $::outline(macro_width)}]
+    set bank_spine_x2 $::outline(bank_east_x)
+}
 lappend closed \
-    [list $spine_x $::outline(weight_y) $east_x $lane_b_top] \
-    [list $spine_x $::outline(lane_a_y) $east_x $core_y2]
+    [list $bank_spine_x1 $::outline(weight_y) $bank_spine_x2 $lane_b_top] \
+    [list $bank_spine_x1 $::outline(lane_a_y) $bank_spine_x2 $core_y2]
 if {!$six_rows} {
     lappend closed \
         [list $west_x $weight_top $spine_x $::outline(lane_b_y)] \
@@ -175,6 +181,15 @@ set channels [list \
     "channel A" [list $west_x $lane_b_top $east_edge $::outline(lane_a_y)] \
     "west column" [list $core_x1 $::outline(ring_y) $west_x $core_y2] \
     "east column" [list $east_edge $::outline(ring_y) $core_x2 $core_y2]]
+if {$six_rows} {
+    set channels [list \
+        "south strip" [list $core_x1 $core_y1 $core_x2 $::outline(ring_y)] \
+        "spine's south end" [list $spine_x $::outline(ring_y) $east_x $ring_top] \
+        "channel B" [list $core_x1 $ring_top $core_x2 $::outline(weight_y)] \
+        "channel A" [list $core_x1 $lane_b_top $core_x2 $::outline(lane_a_y)] \
+        "west column" [list $core_x1 $::outline(ring_y) $west_x $ring_top] \
+        "east column" [list $east_edge $::outline(ring_y) $core_x2 $ring_top]]
+}
 
 # Sum the cells by their centres, physical-only cells left out
 set cells_in [dict create]
