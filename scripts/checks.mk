@@ -22,7 +22,9 @@ CURRENT_DIR ?= build/signoff/fde/ir
 FUNC_SDC ?= constraints/fde_func.sdc
 
 MACRO_COUNT ?= 8
+CLOCK_LEAD ?=
 CHECK_ENV = env CHECKS_DIR=$(CHECKS_DIR) LEFS="$(CHECK_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) FDE_ROOT=$(CURDIR) MACRO_COUNT=$(MACRO_COUNT) \
+    $(if $(CLOCK_LEAD),CLOCK_LEAD_UNITS="$(wordlist 3,$(words $(CLOCK_LEAD)),$(CLOCK_LEAD))" CLOCK_LEAD_WINDOW="$(wordlist 1,2,$(CLOCK_LEAD))") \
     FDE_FUNC_SDC=$(abspath $(FUNC_SDC)) \
     SPEF_FILE=$(abspath $(ROUTED_SPEF))
 CHECK_OPENROAD = openroad -exit -no_init -threads $(CHECK_THREADS)

@@ -79,6 +79,7 @@ if {$corner eq "slow" && $mode eq "func"} {
     # Lead of each SRAM clock pin over the earliest of its capture registers,
     # and the skew of the registers alone
     set register_arrivals {}
+    set leads_found [dict create]
     foreach item $arrivals {
         if {![string match */A_CLK [lindex $item 0]]} {
             lappend register_arrivals [lindex $item 1]
@@ -90,8 +91,26 @@ if {$corner eq "slow" && $mode eq "func"} {
         set unit [lindex [split [lindex $item 0] .] 0]
         set captures [lmap pin [get_pins -quiet ${unit}_port.read_data_q*/CLK] { get_property $pin arrival_max_rise }]
         if {![llength $captures]} continue
-        puts [format "  lead of %s over its capture registers %.3f ns" [lindex $item 0] \
-            [expr {[tcl::mathfunc::min {*}$captures] - [lindex $item 1]}]]
+        set lead [expr {[tcl::mathfunc::min {*}$captures] - [lindex $item 1]}]
+        puts [format "  lead of %s over its capture registers %.3f ns" [lindex $item 0] $lead]
+
+        # Hold the leading SRAMs that the build names to its window
+        if {[info exists ::env(CLOCK_LEAD_UNITS)] && $unit in $::env(CLOCK_LEAD_UNITS)} {
+            lassign $::env(CLOCK_LEAD_WINDOW) lead_low lead_high
+            dict set leads_found $unit 1
+            if {$lead < $lead_low || $lead > $lead_high} {
+                puts [format "clock report: FAIL, the lead of %s is %.3f ns, outside %s to %s ns" $unit $lead $lead_low $lead_high]
+                incr failures
+            }
+        }
+    }
+    if {[info exists ::env(CLOCK_LEAD_UNITS)]} {
+        foreach unit $::env(CLOCK_LEAD_UNITS) {
+            if {![dict exists $leads_found $unit]} {
+                puts "clock report: FAIL, no lead measured for $unit"
+                incr failures
+            }
+        }
     }
     if {$insertion > $max_insertion} {
         puts "clock report: FAIL, insertion delay above $max_insertion ns"

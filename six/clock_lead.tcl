@@ -86,55 +86,60 @@ foreach unit {u_ring u_weight} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
 
-    # Drive the buffer from each ancestor in turn, nearest first, until the
-    # lead falls within the window. Where an ancestor gives too much lead,
-    # a small buffer ahead of the leaf buffer takes some of it back, and the
-    # macro's pin keeps its sharp slew.
-    set chosen ""
-    set lead ""
+    # Try the buffer on each ancestor, with each chain of small buffers ahead
+    # of it, and keep the way whose lead lies nearest the window's centre.
+    # The chains take back part of an ancestor's lead, and the macro's pin
+    # keeps the leaf buffer's sharp slew.
     set ahead {}
+    proc connect_way {ancestor pre} {
+        upvar ahead ahead buffer buffer block block db db name name x x y y
+        [$buffer findITerm A] disconnect
+        foreach cell $ahead {
+            set output [[$cell findITerm X] getNet]
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $output
+        }
+        set ahead {}
+
+        # Chain the buffers ahead of the leaf buffer, joined by '+'
+        set source $ancestor
+        foreach master [split $pre +] {
+            set cell [odb::dbInst_create $block [$db findMaster $master] ${name}_ahead[llength $ahead]]
+            set output [odb::dbNet_create $block ${name}_ahead[llength $ahead]_net]
+            $output setSigType CLOCK
+            [$cell findITerm A] connect $source
+            [$cell findITerm X] connect $output
+            $cell setLocation [expr {$x - ([llength $ahead] + 1) * [[$cell getMaster] getWidth]}] $y
+            $cell setPlacementStatus PLACED
+            lappend ahead $cell
+            set source $output
+        }
+        [$buffer findITerm A] connect $source
+    }
+    set centre [expr {($lead_low + $lead_high) / 2}]
+    set best ""
     foreach ancestor $ancestors {
         foreach pre [concat [list ""] $::env(FDE_CLOCK_LEAD_DELAYS)] {
-            [$buffer findITerm A] disconnect
-            foreach cell $ahead {
-                set output [[$cell findITerm X] getNet]
-                odb::dbInst_destroy $cell
-                odb::dbNet_destroy $output
-            }
-            set ahead {}
-
-            # Chain the buffers ahead of the leaf buffer, joined by '+'
-            set source $ancestor
-            foreach master [split $pre +] {
-                set cell [odb::dbInst_create $block [$db findMaster $master] ${name}_ahead[llength $ahead]]
-                set output [odb::dbNet_create $block ${name}_ahead[llength $ahead]_net]
-                $output setSigType CLOCK
-                [$cell findITerm A] connect $source
-                [$cell findITerm X] connect $output
-                $cell setLocation [expr {$x - ([llength $ahead] + 1) * [[$cell getMaster] getWidth]}] $y
-                $cell setPlacementStatus PLACED
-                lappend ahead $cell
-                set source $output
-            }
-            [$buffer findITerm A] connect $source
-            set via [expr {$pre eq "" ? "direct" : "through $pre"}]
+            connect_way $ancestor $pre
             estimate_parasitics -placement
-            set capture [capture_arrival $unit]
-            set lead [expr {$capture - [pin_arrival [$macro getName] A_CLK]}]
-            puts [format "Clock lead: %s from %s %s, lead %.3f ns" $unit [$ancestor getName] $via $lead]
-            if {$lead < $lead_low} {
-                break
-            }
-            if {$lead <= $lead_high} {
-                set chosen $ancestor
-                break
+            set lead [expr {[capture_arrival $unit] - [pin_arrival [$macro getName] A_CLK]}]
+            puts [format "Clock lead: %s from %s %s, lead %.3f ns" $unit [$ancestor getName] \
+                [expr {$pre eq "" ? "direct" : "through $pre"}] $lead]
+            if {$lead >= $lead_low && $lead <= $lead_high &&
+                ($best eq "" || abs($lead - $centre) < abs([lindex $best 2] - $centre))} {
+                set best [list $ancestor $pre $lead]
             }
         }
-        if {$chosen ne ""} break
     }
-    if {$chosen eq ""} {
+    if {$best eq ""} {
+        connect_way [lindex $ancestors 0] ""
         utl::error FLW 943 [format "Clock lead of %s: no ancestor gives %.2f to %.2f ns" $unit $lead_low $lead_high]
     }
+    lassign $best chosen pre lead
+    connect_way $chosen $pre
+    estimate_parasitics -placement
+    set lead [expr {[capture_arrival $unit] - [pin_arrival [$macro getName] A_CLK]}]
+    puts [format "Clock lead: %s takes %s %s" $unit [$chosen getName] [expr {$pre eq "" ? "direct" : "through $pre"}]]
     foreach cell $ahead {
         $cell setDoNotTouch 1
     }

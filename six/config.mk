@@ -14,12 +14,15 @@ export PDN_TCL = $(FDE_ROOT)/six/pdn.tcl
 
 # Clock tree
 # The 1024x64 macros give their read data up to 7.44 ns after the clock at
-# the slow corner, so stage R reaches about 8.1 ns at placement against the
+# the slow corner, so stage R reaches about 8.0 ns at placement against the
 # bar of 8.000 ns. Their clock pins lead their capture registers by 0.20 to
-# 0.35 ns, each from a leaf of its own with a sharp slew.
+# 0.35 ns, each from a leaf of its own with a sharp slew. The tree aims at
+# 0.22 to 0.28 ns, the way nearest 0.25 ns taken: repair and routing moved
+# the leads of the first layouts by -0.03 to +0.08 ns from the tree's
+# figure.
 export FDE_CLOCK_LEAD_TCL = $(FDE_ROOT)/six/clock_lead.tcl
-export FDE_CLOCK_LEAD_MIN = 0.20
-export FDE_CLOCK_LEAD_MAX = 0.35
+export FDE_CLOCK_LEAD_MIN = 0.22
+export FDE_CLOCK_LEAD_MAX = 0.28
 export FDE_CLOCK_LEAD_CELL = sg13g2_buf_8
 export FDE_CLOCK_LEAD_DELAYS = sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_buf_2+sg13g2_buf_2 \
     sg13g2_buf_1+sg13g2_buf_1 sg13g2_buf_1+sg13g2_buf_1+sg13g2_buf_1

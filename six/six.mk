@@ -11,6 +11,10 @@ SIX_RTL_FILES = $(addprefix $(SIX_SRC)/rtl/,$(sort $(filter-out fde_sram_512x64.
 SIX_CHECK_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
     $(foreach macro,$(SIX_SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
+# Lead of the 1024x64 clock pins over their capture registers on the final
+# layout, in ns, and the macros that take it
+SIX_CLOCK_LEAD := 0.20 0.35 u_ring u_weight
+
 # Core frozen with the derivative's RTL
 include six/frozen_outline.mk
 
@@ -45,7 +49,7 @@ SIX_MAKE = $(MAKE) --no-print-directory BUILD=$(SIX_BUILD) RTL_FILES="$(SIX_RTL_
     FUNC_SDC=constraints/fde_func.sdc FLOW_CONFIG=six/config.mk LIMITS=signoff/fde_six.limits.toml \
     SIGNOFF_CONFIG=signoff/fde_six.toml VIEWS=$(SIX_VIEWS) CHECKS_DIR=$(SIX_BUILD)/checks CHECK_LEFS="$(SIX_CHECK_LEFS)" \
     FLOW_EXTRACTION=def OUTLINE_SCRIPT=six/outline.tcl OUTLINE_SETTINGS=six/outline_settings.tcl \
-    FROZEN_CORE="$(SIX_FROZEN_CORE)" MACRO_COUNT=6
+    FROZEN_CORE="$(SIX_FROZEN_CORE)" MACRO_COUNT=6 CLOCK_LEAD="$(SIX_CLOCK_LEAD)"
 
 .PHONY: six-synth six-floorplan six-place six-timing six-congestion six-cts six-grt six-route six six-congestion-map \
     six-views six-design six-early six-checks six-equivalence six-signoff
@@ -69,8 +73,7 @@ $(SIX_BUILD)/fde_congestion.png: $(SIX_BUILD)/fde_place.def scripts/congestion_i
 	grep -A8 'Final congestion report' $(SIX_BUILD)/fde_congestion.log
 
 # Timing study at placement: stage R of both 1024x64 rows and stage A from
-# the placed layout's stage table, against the lead window of the settings
-SIX_LEAD_WINDOW = $(shell sed -n -E 's/^ *export +FDE_CLOCK_LEAD_(MIN|MAX) *= *([0-9.]+) *$$/\2/p' six/config.mk)
+# the placed layout's stage table, against the lead window of the final layout
 .PHONY: six-timing-study
 six-timing-study: $(SIX_BUILD)/fde_place.def six/timing_study.py
 	@mkdir -p $(SIX_BUILD)/study
@@ -78,7 +81,7 @@ six-timing-study: $(SIX_BUILD)/fde_place.def six/timing_study.py
 	    $(CHECK_OPENROAD) scripts/stage_table.tcl > $(SIX_BUILD)/study/stage_table.log 2>&1 \
 	    || grep -q '^stage table:' $(SIX_BUILD)/study/stage_table.log || { tail -5 $(SIX_BUILD)/study/stage_table.log; exit 1; }
 	python3 six/timing_study.py --stage-table $(SIX_BUILD)/study/stage_table.csv \
-	    --lead-min $(word 1,$(SIX_LEAD_WINDOW)) --lead-max $(word 2,$(SIX_LEAD_WINDOW))
+	    --lead-min $(word 1,$(SIX_CLOCK_LEAD)) --lead-max $(word 2,$(SIX_CLOCK_LEAD))
 
 # Views, with the spare list, and a picture with the spare islands
 six-views: six
