@@ -52,7 +52,7 @@ SIX_MAKE = $(MAKE) --no-print-directory BUILD=$(SIX_BUILD) RTL_FILES="$(SIX_RTL_
     FROZEN_CORE="$(SIX_FROZEN_CORE)" MACRO_COUNT=6 CLOCK_LEAD="$(SIX_CLOCK_LEAD)"
 
 .PHONY: six-synth six-floorplan six-place six-timing six-congestion six-cts six-grt six-route six six-congestion-map \
-    six-views six-design six-early six-checks six-equivalence six-signoff
+    six-views six-design six-early six-checks six-equivalence six-signoff six-power-place six-power
 
 ifneq ($(BUILD),$(SIX_BUILD))
 # Flow stages of the build, on the derivative's patched sources
@@ -83,6 +83,16 @@ six-timing-study: $(SIX_BUILD)/fde_place.def six/timing_study.py
 	python3 six/timing_study.py --stage-table $(SIX_BUILD)/study/stage_table.csv \
 	    --lead-min $(word 1,$(SIX_CLOCK_LEAD)) --lead-max $(word 2,$(SIX_CLOCK_LEAD))
 
+# Workload power of the placed layout, and of the final layout with its
+# parasitics, on the derivative's sources
+six-power-place: six-sources
+	$(SIX_MAKE) power-estimate POWER_DEF=$(SIX_BUILD)/fde_place.def POWER_SOURCES=$(SIX_SRC) \
+	    POWER_OUT=$(SIX_BUILD)/power-place
+
+six-power: six-sources
+	$(SIX_MAKE) power-estimate POWER_DEF=$(SIX_BUILD)/results/final.def POWER_SPEF=$(SIX_BUILD)/results/final.spef \
+	    POWER_SOURCES=$(SIX_SRC) POWER_OUT=$(SIX_BUILD)/power
+
 # Views, with the spare list, and a picture with the spare islands
 six-views: six
 	$(SIX_MAKE) views
@@ -112,8 +122,16 @@ six-checks: six-sources
 	$(MAKE) --no-print-directory -k six-check-floorplan six-spare-list six-spare-list-probe six-spare-list-hclk-probe || status=1; \
 	exit $$status
 
-# Equivalence of the final netlist with the derivative's RTL, and the probes
-SIX_PROBE_REGISTERS ?= $(COMPACT_ECO_PROBE_REGISTERS)
+# Equivalence of the final netlist with the derivative's RTL, and the probes:
+# release 3.1's, release 4.1's forward saturation registers, which the
+# derivative builds as ordinary registers, and the derivative's new
+# registers, the capture registers by their first and last bits
+SIX_FORWARD_REGISTERS := forward_pulse0_q[0] forward_pulse0_q[1] forward_pulse1_q[0] forward_pulse1_q[1] \
+    u_ahb_regs.u_eq_regs.forward_saturated_q[0] u_ahb_regs.u_eq_regs.forward_saturated_q[1]
+SIX_NEW_REGISTERS := u_weight_unit.held_row_q u_input_writer.ring_write_address[9] u_ring_port.read_issued_q \
+    u_weight_port.read_issued_q u_ring_port.read_data_q[0] u_ring_port.read_data_q[47] u_weight_port.read_data_q[0] \
+    u_weight_port.read_data_q[63]
+SIX_PROBE_REGISTERS ?= $(LP_ECO_PROBE_REGISTERS) $(SIX_FORWARD_REGISTERS) $(SIX_NEW_REGISTERS)
 six-equivalence: six-sources
 	$(SIX_MAKE) equivalence EQ_ODB=$(SIX_RESULTS)/6_final.odb
 	$(SIX_MAKE) equivalence-probe PROBE_REGISTERS="$(SIX_PROBE_REGISTERS)"
