@@ -25,6 +25,11 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# Release 4.1's 512x64 memories, which the [frozen] start holds; the
+# derivative places none. Without their views the start DEF can't be read.
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
