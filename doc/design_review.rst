@@ -56,6 +56,21 @@ AHB slave's clear rule through word, byte and halfword reads, every write
 pattern, and hresetn and eq_rst_n swept through a read, with no fault
 found in the RTL or the map.
 
+Rows D1 and D2 are the two findings of the review of the six-macro
+derivative (release 5.0) under "Design review of the six-macro derivative"
+in the architecture review, and D3 to D8 its six notes. That review worked
+cases in operation, at resets and mode changes and against the budgets,
+and found the macro area, the outline at 70%, F1 with both carriers at
+line rate, the two-word weight write, scan shift and the output stage's
+read windows sound. Rows N1 to N9 come from the review of the
+specification's section The six-macro derivative and of the interface and
+integration changes, by a reviewer who had no part in them. They are that
+review's findings V1 to V9, renamed here because V1 to V12 and S1 to S3
+are already taken. That review checked every rule of the text against the
+RTL by hand, ran the model's tests and the testbench's twelve runs with a
+probe copy of the bench, and redid every figure. It found no place where
+the text was right and the RTL wrong.
+
 A test or run stays open until it has been run and has passed.
 
 .. list-table::
@@ -1156,3 +1171,185 @@ A test or run stays open until it has been run and has passed.
        eq_clk running, and what a stopped clock does to a STATUS read.
      - reading (no simulation with eq_clk stopped)
      - closed (documented)
+   * - D1
+     - Two 784.48 um macro columns and a 200 um spine leave side columns
+       of about 23 um. Each holds one strap of the TopMetal1 grid (50.4 um
+       pitch, VSS and VDD 25.2 um apart), so rows in it join one supply
+       net only, which fails the grid check and LVS, and the AHB nets that
+       rose through release 4.0's east column have no room.
+     - serious
+     - Every side column that holds rows holds a VSS and a VDD strap, or
+       holds no rows and no pin buffers. Beside the 1024x64 row the
+       columns are 46.08 and 46.40 um with a strap pair each; the west
+       lane banks leave a 4.8 um strip without rows, and the east column
+       runs beside the east lane banks.
+     - the floorplan check's column grid rows; the trial routes
+     - closed (runs/37)
+   * - D2
+     - Carrier 0's weighting pass starts and firmware loads carrier 1's
+       256 weights from then. With one weight memory read in every cycle
+       of the pass, the port takes one weight and holds ready low to the
+       pass's end, so the table takes about 1,280 cycles instead of 512.
+     - serious as raised; the requirement holds
+     - One weight memory is kept. The interface and the integration notes
+       state the change from release 4.1: ready low through either
+       carrier's pass, one weight in three cycles, a table of 512 in at
+       least 1,536 cycles, about 786 weights a block period.
+     - bench: ready low through both carriers' passes, the other
+       carrier's weight written after the pass, the W start swept across
+       a two-word write, every table loaded in 1,536 cycles (runs
+       weight_race and all twelve)
+     - closed (bench cases)
+   * - D3
+     - Stage R of the 1024x64 macros with the 5% derate comes to about 8.2
+       to 8.3 ns, over the stage bar of 8.000 ns.
+     - note
+     - The capture registers stand at the output pins, and the macros'
+       clock pins lead them from a leaf buffer of their own. The lead is
+       aimed at 0.22 to 0.28 ns and held to 0.20 to 0.35 ns.
+     - the timing study at placement; the stage table's R rows; the clock
+       report with the macro pins counted
+     - closed (7.833 and 7.806 ns with leads of 0.297 and 0.291 ns;
+       runs/36, runs/38)
+   * - D4
+     - The interface lacked the figures that change: F1 stalls, catch-up
+       after a stall, contended latency, the Resets table's count of
+       memories, a weight left half written by eq_rst_n.
+     - note
+     - The interface gives them, with the latencies as the testbench
+       measures them.
+     - the bench's FIGURE lines; the bench case of eq_rst_n between the
+       two writes of a weight
+     - closed (2,833, 2,844 and 5,680 cycles)
+   * - D5
+     - The spare list's check stops on a spare flip-flop not clocked by
+       the free eq_clk, so hclk spares would stop the flow.
+     - note
+     - The spare list and its checks admit hclk spares on the hclk chain.
+     - the hclk spare check and its probe on a hclk spare clocked from an
+       eq_clk leaf
+     - closed (6 hclk spares in 3 islands; runs/38)
+   * - D6
+     - The rings' and weight rows' read enables and clock gates cannot stay
+       as release 4.1's.
+     - note
+     - The patch lists every gate that it changes.
+     - the patch's header; the power table's gate rows
+     - closed
+   * - D7
+     - The 1024x64 macro costs about 0.9 mW more in all, which would leave
+       about 0.4 mW under the goal of 35.9 mW.
+     - note
+     - The power table is estimated at placement before the outline is
+       frozen.
+     - the power estimate at placement
+     - closed (about 34.7 mW, memories 0.516 mW more; runs/36)
+   * - D8
+     - A spine narrower than about 180 um no longer holds the weight input
+       pins under it, which could bring back release 1.0's overflow along
+       the south strip.
+     - note
+     - The trial route judges the spine with the pins and the holding
+       register at its foot.
+     - the trial routes
+     - closed (no overflow at a foot of 145.28 um; runs/37)
+   * - N1
+     - A weight of the pass's own carrier taken in the cycle before the
+       pass's first read is held through the pass and not used by it. The
+       text said a pass never started while such a weight was held and
+       that a weight accepted before the pass was used by it. A scoreboard
+       written from the interface would flag that cycle.
+     - moderate
+     - The interface (Weight input, rule 4, Where requests meet), the
+       plan and the integration notes state the boundary cycle and how to
+       tell it at the port. The RTL is unchanged.
+     - bench: own-carrier weights of a new value offered so that one is
+       taken in the cycle before the first read, the output checked
+       against the stated rule (run weight_race)
+     - open until the bench phase runs
+   * - N2
+     - The pass length that the ready rule depends on was given as "512
+       cycles and a few more", and the 790 weights a block period used
+       512 where the port is closed for 517.
+     - moderate
+     - The interface gives the pass as exactly 517 cycles from its first
+       read (512 reads and 5 of drain), ready at its last cycle + 3 (+2
+       with row 0 written before it), the start up to 2 cycles late
+       behind a weight of its own carrier, and 786 weights a block period.
+     - bench: the pass length held to exactly 517 cycles and each release
+       to its exact cycle, for both carriers (run weight_race)
+     - open until the bench phase runs
+   * - N3
+     - The stage R estimate did not reproduce release 4.0's measured
+       7.201 ns, named an enable path that the capture register does not
+       have, held only for small clock slew and A_DOUT load, and left out
+       the derate on the unshared clock path.
+     - minor
+     - The plan names the 0.19 ns term (wire and clock gate arrival),
+       states the slew and load bounds and the clock-path derate, gives
+       the estimate from release 4.0's stage R, and takes the lead from
+       the measured stage R.
+     - the timing study's stage R rows; the clock report's register skew
+     - closed (documented; 8.033 and 8.007 ns at placement, runs/36; the
+       slew and load were not reported)
+   * - N4
+     - The outline was sized from release 4.0's 542,700 um2 of scan cells,
+       not from the derivative's netlist, and "165 um at 69%" should have
+       been about 168 um.
+     - minor
+     - The outline is computed from the derivative's scan netlist
+       (526,746 um2) and frozen after the trial routes. The 69% figure is
+       gone.
+     - the outline check at 70 +-1% and its probe on release 4.0's
+       outline
+     - closed (documented; 69.90%, runs/37)
+   * - N5
+     - Latency was given as 2,843, 2,844, 5,670, 5,677 and 5,680 in
+       different places, the plan said "three changes" and listed four,
+       and the integration notes kept release 1.0's size.
+     - minor
+     - One figure each, as the testbench measures it (2,844 and 5,680,
+       BLOCK_CYCLES + 11), naming the run; "four changes"; the outline
+       sentence names no size and points to the LEF.
+     - reading; the FIGURE lines in ``runs/signoff.csv``
+     - closed (documented)
+   * - N6
+     - Nothing tested the 22 first-pass yields at the burst bound; the
+       bench's burst case reached 20. The 480 cycles for 16 chips was a
+       line-rate figure.
+     - minor
+     - The interface and the plan give 22 as the bound (11 chips of each
+       carrier in an F1 of 278 cycles) and the bench's 20 as measured, and
+       about 420 cycles for 16 chips at the burst bound.
+     - bench: a burst phase with BLOCK_CYCLES checked against 2,815 plus
+       the yields and the latency against BLOCK_CYCLES + 11 (run
+       full_scale)
+     - open until the bench phase runs
+   * - N7
+     - The weight-pass trials could not see which matrix a pass used: the
+       trial bin carried no signal, and a probe with an inverted weight in
+       that bin passed with no mismatch.
+     - minor
+     - The trials use a bin with signal and weights that differ from the
+       loaded ones.
+     - bench: the trials checked in data; the probe copy must then
+       mismatch (run weight_race)
+     - open until the bench phase runs
+   * - N8
+     - With a despreader at the lowest allowed rate a block takes 2,901
+       cycles against 2,894 in release 4.1, so blocks fall behind by 52
+       cycles a pair instead of 38, which the text did not say.
+     - note
+     - The integration notes' Cycles item gives both figures.
+     - the line_rate_despreader run's FIGURE lines
+     - closed (documented)
+   * - N9
+     - eq_rst_n was tested at one point of a two-word weight write only,
+       after row 0 with no pass running.
+     - note
+     - The port's behaviour in the other cases is already stated: ready
+       low in reset, no write after it, and the reload.
+     - bench: eq_rst_n at the transfer cycle, at the row 1 write and while
+       row 1 waits through the other carrier's pass, each followed by a
+       reload and one block of each carrier (run eq_reset)
+     - open until the bench phase runs

@@ -2,10 +2,11 @@ Andkhoy-FDE integration notes
 =============================
 
 Andkhoy-FDE is delivered as one hardened block, fde, for IHP SG13G2. It
-holds its eight SRAM macros, so you place it as a single macro. Its outline
-is a 1.6:1 rectangle with the long side east-west, about 2.2 by 1.4 mm, and
-the LEF gives the exact size. The ports, the protocols, the registers and
-the reset rules are specified in the interface document.
+holds its SRAM macros (eight, or six in release 5.0), so you place it as a
+single macro. Its outline is a 1.6:1 rectangle with the long side
+east-west, and the LEF of each release gives the exact size. The
+ports, the protocols, the registers and the reset rules are specified in
+the interface document.
 
 Release 1.1
 -----------
@@ -20,6 +21,79 @@ which release 1.0 left unread, now load the block, so the LEF gives them
 antenna data. The figures below that the ECO moved are given for release
 1.1: the clock insertion in the views, the scan chain lengths, the IR drop
 and the power.
+
+Release 5.0
+-----------
+
+Release 5.0 is release 4.1's function in a smaller block with six SRAM
+macros instead of eight. The two overlap rings share one 1024x64 memory,
+and the two weight rows another. Its layout is new, so take its views from
+``build/six/views``. The registers, the STATUS flags and their firmware
+routine, the clock and reset rules and the port budgets are release 4.1's.
+The weight port is slower, the first forward pass yields to the chips of
+both carriers, and the ID is new.
+
+* Outline. The die is 1,825.92 by 1,145.34 um (2,091,299 um2), a 1.6:1
+  rectangle with the long side east-west, against release 4.0's and 4.1's
+  1,880.64 by 1,179.36 um (2,217,952 um2). Give it a slot at least that
+  size. The LEF gives the exact size.
+* Pins. Every pin keeps its edge and its place in the order along that
+  edge, and eq_clk and eq_rst_n still enter at the southwest corner. The
+  positions move with the outline, so only the wires to the block move.
+  The LEF gives each pin's place, and the span of each pin group is in
+  ``runs/39-release-5.0.rst``.
+* Macros. The block holds six SRAM macros: two
+  RM_IHPSG13_1P_1024x64_c2_bm_bist (the rings and the weight rows) and
+  four RM_IHPSG13_1P_256x64_c2_bm_bist (the lane banks). Their pins are
+  tied as before (see SRAMs), and an eq_rst_n leaves all six undefined.
+* Weight port. The two matrix rows of a weight are written into one memory
+  as two words, and that memory is read in every cycle of a weighting pass
+  of either carrier. A weight taken during the weighting pass of either
+  carrier is therefore held until the pass ends, 517 cycles from its first
+  read, and weight_in_ready stays low meanwhile. The port takes at most one
+  weight in three cycles, so a table of 512 weights takes at least 1,536
+  cycles (release 4.1: one in two cycles, 1,024 cycles). Loading one
+  carrier's table while the other carrier's weighting pass runs takes up
+  to about 517 cycles longer than in release 4.1, which wrote those
+  weights between the pass's reads. If your weight source needs a table in
+  place by a deadline, allow about 786 weights in each 2,875-cycle block
+  period with both carriers at line rate. As in release 4.1, a weight of a
+  carrier taken in the cycle before that carrier's pass starts is not
+  used by that pass but by the next. The interface gives the rules cycle
+  by cycle (Weight input).
+* Cycles. A block takes about 2,833 cycles (limit 2,875). The latency is
+  about 2,844 cycles (limit 3,000), and about 5,680 behind the other
+  carrier's block, as the testbench measures them in its workload and
+  in_phase runs (see the interface, Latency and throughput). A
+  despreader that accepts at the lowest allowed rate, one transfer in two
+  cycles, makes a block take about 2,901 cycles against 2,894 in release
+  4.1 (the testbench's line_rate_despreader run), so blocks then fall
+  behind by about 52 cycles a pair instead of 38, and a long run at that
+  rate drops a block sooner. A long despreader stall is caught up more
+  slowly, by 84 cycles a block pair instead of 104. The longest single
+  stall is still about 6,800 cycles, and a second one soon after must be
+  shorter (see the interface, Output stalls and overrun).
+* ID. 32'h4644_4550 is release 5.0 (major 5, minor 0). It has all ten
+  STATUS bits of release 4.1, with the same rules, so keep the STATUS
+  routine of release 4.1.
+* Power. The workload's goal stays at 35.9 mW. The estimate at placement
+  is about 34.7 mW, 0.076 mW above release 4.0's placement
+  (``runs/36-six-timing-study.rst``). The workload power at the typical
+  corner and the block's own static drop are in
+  ``runs/39-release-5.0.rst``.
+* Clock arcs and scan. The tree is new, and the two 1024x64 clock pins
+  lead their capture registers by about 0.3 ns, so balance the top's tree
+  against this release's Liberty views. The eq_clk insertion is 2.156 ns
+  with a skew of 0.416 ns in the layout (``runs/38-six-layout.rst``).
+  The eq_clk arcs of the views at the slow and fast corners are in
+  ``runs/39-release-5.0.rst``. Chains 0 to 6 hold 526 or 527 eq_clk
+  flip-flops each and chain 7 holds 62 hclk flip-flops.
+* Spares. 470 spare cells, tie cells included, stand in 29 islands.
+  Among them are 6 hclk spare flip-flops, two in each of the three
+  islands within 150 um of the AHB slave's hclk registers, on leaves of
+  hclk and on the hclk chain, so that a later metal-only change can add a
+  write-1-to-clear bit. The spare list in the views gives every spare with
+  its island, place and clock.
 
 Release 4.1
 -----------
@@ -631,7 +705,7 @@ the Metal1 limit (``make fast-checks``).
 SRAMs
 -----
 
-The eight SRAM macros are wrapped inside the block, and their test and
+The SRAM macros are wrapped inside the block, and their test and
 delay pins are tied there: A_DLY to 1, as the SRAM's datasheet asks (its
 model ignores the pin, and the sign-off does not judge it); the bit mask
 A_BM to all ones; and the BIST port (A_BIST_EN, A_BIST_CLK, A_BIST_MEN,

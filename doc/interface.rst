@@ -334,23 +334,96 @@ returns antenna 0 and stream 1 returns antenna 1, apart from rounding.
 weight_in_ready is the registered empty flag of a one-entry holding
 register, so it never depends on weight_in_valid or weight_in_addr in the
 same cycle. It falls after every transfer and rises again once the held
-weight has been written into the weight memories. Outside the carrier's
-weighting pass that takes one cycle, so the port takes at most one weight in
-two cycles, and a full table of 512 weights takes at least 1,024 cycles.
+weight has been written into the weight memories.
 
 A held weight is never written into a carrier while that carrier's
-weighting pass runs, and a carrier's weighting pass does not start while a
-weight for that carrier is held. A weight accepted before a carrier's
-weighting pass starts is therefore used by that pass. A weight accepted
-during the pass is held until the pass ends (up to 512 cycles), and
-weight_in_ready stays low meanwhile. A held weight for the other carrier is
-written in a free cycle of the pass. A table that you load while chips flow
-takes effect bin by bin, because each block uses, for every bin, the last
-weight accepted before its weighting pass started.
+weighting pass runs. The sequencer starts a carrier's weighting pass in the
+cycle after one in which no weight of that carrier is held, and a weight
+of that carrier taken in that same cycle, the cycle before the pass's
+first read, is held through the pass and not used by it. Every weight of
+the carrier taken earlier is written before the pass's first read and is
+used by the pass. A weight accepted during the pass is held until the pass
+ends, and weight_in_ready stays low meanwhile. A table that you load while
+chips flow takes effect bin by bin, because each block uses, for every
+bin, the last weight of its carrier taken at least two cycles before its
+weighting pass's first read.
+
+You can tell the boundary case at the port. A weight whose transfer keeps
+weight_in_ready low for longer than the write takes has waited for a
+weighting pass. If that pass was of the weight's own carrier, the pass did
+not use it, and it takes effect from that carrier's next block. A weight
+that waited for the other carrier's pass is used by its own carrier's next
+pass.
+
+How the held weight is written depends on the release. Releases 1.0 to 4.1
+keep the two matrix rows in two weight memories. Release 5.0 keeps both in
+one, which its weighting passes read in every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Releases 1.0 to 4.1
+     - Release 5.0
+   * - write of a held weight
+     - one cycle, both rows
+     - two cycles, row 0 (bits 63:0) and then row 1 (bits 127:64)
+   * - cycles that can take a write
+     - every cycle without a weighting-pass read, but none in the held
+       weight's own carrier's pass
+     - every cycle in which no weighting pass of either carrier runs
+   * - weight_in_ready after a transfer in cycle T, with no pass running
+     - low in T+1, high from T+2
+     - low in T+1 and T+2, high from T+3
+   * - a weight for the other carrier, taken during a pass
+     - written in a free cycle of the pass
+     - held until the pass ends
+   * - weights taken, at most
+     - one in two cycles, a table of 512 in at least 1,024 cycles
+     - one in three cycles, a table of 512 in at least 1,536 cycles, about
+       786 in each 2,875-cycle block period
+
+In release 5.0 the port follows these rules, cycle by cycle. A transfer in
+cycle T is taken at the rising edge that ends T. A weighting pass runs
+from its first weight read, in cycle F, through the drain of the weight
+unit's pipeline, and takes exactly 517 cycles (512 reads and 5 of drain),
+so its last cycle is L = F + 516. The drain waits only for the lanes and
+the weight unit to go idle, and neither holds data back during the pass.
+
+1. Outside reset (see Resets), weight_in_ready is high in a cycle exactly
+   when the holding register is empty in it. After a transfer in cycle T
+   it is low in T+1.
+2. The held weight is written as two words, row 0 first. Each word is
+   written in the first cycle, from T+1 on, in which no weighting pass of
+   either carrier runs. With no pass running, the words go in T+1 and T+2.
+3. The register stays full until its second word is written, and
+   weight_in_ready is high from the next cycle on. Two transfers are
+   therefore at least three cycles apart.
+4. The sequencer starts a carrier's weighting pass in the cycle after one
+   in which no weight of that carrier is held, whether none or one of its
+   words has been written. A weight of that carrier taken in that cycle
+   (T = F - 1) is held through the pass and not used by it. If a weight
+   of the carrier is held when the pass is due, the pass starts up to 2
+   cycles late, and those cycles count in BLOCK_CYCLES. A pass of the
+   other carrier may start between the two words, and the second word
+   then waits for the end of that pass.
+5. During a pass of either carrier the port takes at most one weight,
+   which it holds until the pass ends. weight_in_ready then rises in cycle
+   L+3 = F+519, or in L+2 = F+518 if row 0 of the held weight was written
+   before the pass started.
+
+A weight for the other carrier that arrives during a pass therefore waits
+for the whole pass, and loading that carrier's table across a pass takes up
+to about 517 cycles longer than in release 4.1. The figure of about 786
+weights a block period is (2,875 - 517) / 3, since one pass of 517 cycles
+falls in every 2,875 cycles with both carriers at line rate.
 
 After every eq_rst_n you must load the weights of both carriers before you
 send chips, because the reset leaves the weight memories undefined. The
-block does not check this.
+block does not check this. In release 5.0 an eq_rst_n between the two
+writes of a weight also leaves that bin half written, row 0 new and row 1
+as it was, which the same reload covers.
 
 Chip output
 -----------
@@ -407,21 +480,46 @@ first chip.
    :header-rows: 1
 
    * - Case
-     - Latency in eq_clk cycles
+     - Releases 1.0 to 4.1, eq_clk cycles
+     - Release 5.0, eq_clk cycles
    * - the lanes are idle when the block becomes ready
-     - about 2,831 (limit 3,000)
+     - about 2,834 (limit 3,000)
+     - about 2,844 (limit 3,000)
    * - the other carrier's block became ready at the same time and is served
        first
-     - about 5,650
+     - about 5,660
+     - about 5,680
+
+The figures are those that the testbench measures, in its workload run for
+the first and its in_phase run for the second (FIGURE lines
+latency_cycles and contended_latency_cycles, in ``runs/signoff.csv``). The
+earlier column is release 4.1's.
 
 A block takes 2,815 cycles from the first read of its first forward pass to
 the last write of its last inverse pass, plus one cycle for each cycle in
-which the first pass yields to the carrier's own chip writes (about 8 at
-line rate). That is 256 cycles for the first forward pass, 896 for the
-other seven, 512 for the weighting pass, 1,024 for the eight inverse passes
-and 127 for the 17 pipeline round trips and pass turnarounds. The input writer and output stage add about 8 cycles. A block that
-finds the other carrier's block running waits for all of it, which gives
-the second figure. Read bubbles for a slow despreader add to both.
+which the first pass yields to a chip write. That is 256 cycles for the
+first forward pass, 896 for the other seven, 512 for the weighting pass,
+1,024 for the eight inverse passes and 127 for the 17 pipeline round trips
+and pass turnarounds. In releases 1.0 to 4.1 each carrier has its own ring,
+and the first pass yields only to its carrier's chips, about 8 at line
+rate, so a block takes about 2,823 cycles. In release 5.0 both carriers'
+chips go into one memory, and the first pass yields to the chips of both.
+At line rate it then takes 256 / (1 - 2/29.95) = 274 cycles, about 18
+yields, and a block about 2,833 cycles. A weighting pass held back by a
+weight of its own carrier (see Weight input) adds up to 2 cycles.
+
+At the burst bound of Chip input each carrier may send at most
+278 / 29.95 + 1, rounded up, that is 11 chips in a first pass of 278
+cycles, so the first pass yields at most 22 times and a block takes at
+most about 2,837 cycles. The testbench's burst case (run full_scale) sends
+one chip of each carrier early into a first pass that meets 18 at line
+rate, and measures 20 yields, a block of 2,835 cycles and a latency of
+2,846.
+
+The latency of a block is its BLOCK_CYCLES plus 11 cycles for the input
+writer and the output stage, in every release. A block that finds the
+other carrier's block running waits for all of it, which gives the second
+figure. Read bubbles for a slow despreader add to both.
 
 Both carriers at line rate deliver one block each in 5,750 cycles, so the
 block must not take more than 2,875 cycles. BLOCK_CYCLES reports the
@@ -446,26 +544,50 @@ of becoming ready, which is about 7,190 cycles at 29.95 cycles a chip.
 A stall does the most harm when it begins just as block A has finished and
 the next block B starts, while the other carrier's block C became ready
 together with B. This is the case when the carriers are in phase. B
-finishes about 2,823 cycles later, and C then waits because A and B both have
+finishes one block time later, and C then waits because A and B both have
 reads outstanding. When chip_out_ready rises, the 192 transfers of A take
 up to 384 cycles at the slowest allowed acceptance rate, and C starts after
-them. The stall must therefore end within about 7,190 - 384 = 6,800 cycles
-of its start. The blocks queued behind C each have 104 cycles more slack,
-because two blocks take about 5,646 of the 5,750 cycles in which both
-carriers deliver one, so the sequencer catches up without a further drop.
-It catches up slowly, by 104 cycles for every pair of blocks. The figure of
-6,800 cycles therefore holds from steady state, and a second stall soon
-after the first must be shorter: 2,650 cycles if it starts one block after
-the first ends, with the full allowance back after about 42 block pairs
-(about 2.1 ms). With the
-carriers offset by half a block period, C becomes ready 2,875 cycles after
-B starts, and the stall may be that much longer.
+them. The stall must therefore end within about 7,190 - 384 = 6,806 cycles
+of its start. B has finished long before, so the figure does not depend on
+the block time, and it is the same in every release.
+
+The sequencer then catches up, by the cycles that a pair of blocks leaves
+free in the 5,750 cycles in which both carriers deliver one. The figures
+below are for release 5.0, with a block of about 2,833 cycles:
+
+* A block pair leaves 5,750 - 2 x 2,833 = 84 spare cycles.
+* In steady state C starts when B ends, 2,833 cycles after it became
+  ready, so it has 7,190 - 2,833 = 4,357 cycles of slack. After the longest
+  stall C starts with none, and the waiting block of each later pair has
+  84 cycles more than the one before. The full allowance of 6,806 cycles is
+  back after 4,357 / 84 = 52 block pairs, 52 x 5,750 = 299,000 cycles
+  (about 2.6 ms).
+* A stall of S cycles that begins as a block starts, just after the block
+  before it has finished, holds the next block back until 384 cycles after
+  the stall ends, S + 384 - 2,833 = S - 2,449 cycles later than it would
+  have started. Every block behind it moves by as much, and the first one
+  whose slack is smaller is dropped.
+* A second stall soon after the first must therefore be shorter. One that
+  begins as the block after C starts may last 2,449 + 84 = 2,533 cycles,
+  since the next waiting block has 84 cycles of slack. One that begins a
+  block later may last 2,449 + 2 x 84 = 2,617 cycles, and each later pair
+  adds 84 cycles, up to 6,806.
+
+In releases 1.0 to 4.1, with a block of about 2,823 cycles, the same sums
+give 5,750 - 5,646 = 104 spare cycles a pair, second stalls of
+2,439 + 104 = 2,543 and 2,439 + 2 x 104 = 2,647 cycles (about 2,650), and
+the full allowance back after 4,367 / 104 = 42 block pairs (about 2.1 ms).
+
+With the carriers offset by half a block period, C becomes ready 2,875
+cycles after B starts, and the stall may be that much longer.
 
 A longer stall drops the block. Its 192 chips never leave the block, its
 carrier's OVERRUN bit in STATUS is set, BLOCKS does not count it, and the
 next blocks of both carriers are equalized as usual. A block whose first
 pass has started is never overwritten, because the pass reads its chips in
-about 265 cycles and 16 chips take about 480.
+about 265 cycles (274 in release 5.0, and at most about 278 at the burst
+bound), and 16 chips of its carrier take about 480 at line rate and at
+least about 420 at the burst bound.
 
 Saturation flags
 ----------------
@@ -646,11 +768,17 @@ release number.
    * - 4.1 (level fde_compact_eco, a metal-only ECO on release 4.0)
      - 32'h4644_4541
      - 9:0
+   * - 5.0 (level fde_six, release 4.1's function with six memories)
+     - 32'h4644_4550
+     - 9:0
 
 Releases 1.0 to 3.0 carry the same ID, so firmware that reads 32'h4644_4501
 must not trust STATUS bits 3:2, and must take bits 7:6 as unused. Releases
 4.0 and earlier read 0 in bits 9:8. A part that reads 32'h4644_4531 has bits
-7:0, and one that reads 32'h4644_4541 has all ten bits.
+7:0, and one that reads 32'h4644_4541 or 32'h4644_4550 has all ten bits. A
+part that reads 32'h4644_4550 takes at most one weight in three cycles and
+holds a weight taken during a weighting pass of either carrier until the
+pass ends (see Weight input).
 
 Registers
 ---------
@@ -676,7 +804,7 @@ read zero and ignore writes, and writes to read-only fields are ignored.
      - hclk
      - 31:0
      - RO
-     - release identity, 32'h4644_4541 in release 4.1 (see Release
+     - release identity, 32'h4644_4550 in release 5.0 (see Release
        identity)
    * - 0x004
      - STATUS
@@ -806,8 +934,9 @@ pins.
    * - eq_rst_n
      - at least 8 cycles of eq_clk and 5 of hclk
      - the eq_clk domain: rings, block queues, lanes, weight unit, output
-       stage, STATUS, BLOCKS and BLOCK_CYCLES. The contents of all eight
-       memories become undefined.
+       stage, STATUS, BLOCKS and BLOCK_CYCLES. The contents of all
+       memories become undefined, eight in releases 1.0 to 4.1 and six in
+       release 5.0.
      - chip_in_valid is ignored, and weight_in_ready and chip_out_valid are
        low. An access to an eq_clk register completes at once with OKAY,
        reads zero and writes nothing. The ID register still answers.
@@ -861,7 +990,10 @@ Where requests meet
      - Outcome
    * - chip write and first-pass read on one ring in the same cycle
      - The write wins and the read waits one cycle. This costs about 9
-       cycles a block, which the budget includes.
+       cycles a block, which the budget includes. In release 5.0 both
+       carriers' rings are one memory, so a chip write of either carrier
+       wins, which costs about 18 cycles a block at line rate and at most
+       22 at the burst bound.
    * - output read and pass read or write on one lane memory
      - The pass wins and the output read waits for an idle cycle. During
        the inverse passes the sequencer makes room with a bubble of two
@@ -869,9 +1001,14 @@ Where requests meet
        cycles.
    * - held weight write and weighting-pass read on the weight memories
      - The read wins. The weight is written in a cycle without a read, and
-       never into a carrier during its weighting pass. A weight accepted
-       before the pass starts is used by it, and one accepted during the
-       pass is held until the pass ends.
+       never into a carrier during its weighting pass. A weight of the
+       pass's carrier taken in the cycle before the pass's first read is
+       held through the pass and not used by it, every earlier one is used,
+       and one accepted during the pass is held until the pass ends. In
+       release 5.0 a weight of either
+       carrier is written only while no weighting pass runs, and a pass of
+       the other carrier that starts between its two words holds the second
+       word until it ends.
    * - two blocks ready
      - The older is served first. Two blocks cannot become ready in the
        same cycle.
@@ -883,7 +1020,8 @@ Where requests meet
      - No weight is taken while eq_rst_n is asserted, because
        weight_in_ready falls as the reset is asserted. Whether a weight
        taken in the last cycles before the reset reaches the memories is
-       free, and all weights must be loaded again in any case.
+       free, and all weights must be loaded again in any case. In release
+       5.0 it may also reach them in part, row 0 without row 1.
    * - chip input or output and eq_rst_n
      - Chips sent during the reset are ignored, and no chip taken before it
        counts toward a block after it. chip_out_valid falls as the reset is

@@ -2199,6 +2199,616 @@ the period and those of island 28 (lane 1) 78.3%, and the flags stage
 25.1%. The branch to island 26 loads lane 0's clip net, so release 3.1's
 inverse pulse path (stage S of the lanes) goes from 80.9% to 85.1%.
 
+The six-macro derivative
+------------------------
+
+Release 5.0 is release 4.1's function with two SRAM macros fewer, for modem
+tops that pay for every macro and every square millimetre. The two overlap
+rings become one 1024x64 memory, and so do the two weight rows, so the block
+holds six macros instead of eight. It is a new layout at 115 MHz with
+release 4.1's constraints, ports, pin order, registers and flags. Its RTL is
+release 4.1's (the four release patches applied to a copy) with one more
+patch, ``six/six_macro.patch``, which also carries the model, testbench and
+case changes. The sign-off level is ``fde_six``, configured by
+``signoff/fde_six.toml``, which includes ``signoff/fde_six.limits.toml``.
+Those limits are release 4.0's, with the die held to at most 2,150,000 um2,
+3% below release 4.0's 2,217,952 um2, and the workload power still held to
+at most 35.9 mW. It builds from ``six/`` into ``build/six``. Every earlier
+release keeps its layout and rebuilds as it is.
+
+A user of the block sees four changes, which the interface gives in full.
+The first forward pass yields to the chips of both carriers, the weight
+port takes at most one weight in three cycles, no weight is written while
+a weighting pass of either carrier runs, and the ID reads 32'h4644_4550.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Address
+     - Content
+   * - u_ring
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - {carrier, pointer mod 512}
+     - the overlap rings of both carriers. A word holds one chip of both
+       antennas in bits 47:0, as on chip_in_data. Bits 63:48 are written
+       as zero.
+   * - u_weight
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - {row, carrier, bin}
+     - both matrix rows. Row r of a bin holds w_r0 in bits 31:0 and w_r1
+       in bits 63:32.
+   * - u_lane0_bank_a, u_lane0_bank_b, u_lane1_bank_a, u_lane1_bank_b
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - {half, word}
+     - working banks, as in release 4.1
+
+The macro area falls from 973,132 to 900,614 um2. The 1024x64 macro is
+784.48 by 336.46 um, as wide as the other two types, and its signal pins lie
+on its south edge in R0 as theirs do. Its wrapper, ``fde_sram_1024x64``,
+ties and gates the pins as the other wrappers do (A_DLY to 1, the BIST
+inputs to 0, A_BM to all ones, A_MEN low while scan_en is 1), and its macro
+instance is ``u_macro``. Each of the two memories has one bank port,
+``u_ring_port`` and ``u_weight_port``, with a 10-bit address. The 512x64
+wrapper is no longer instantiated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Requests, highest priority first
+   * - u_ring
+     - chip write of either carrier (input writer), F1 read (sequencer)
+   * - u_weight
+     - W read (sequencer, in every cycle of the pass), held weight word
+       (weight unit, only while no weighting pass runs)
+
+The sequencer never issues an F1 read in a cycle that writes u_ring. It
+starts a carrier's weighting pass in the cycle after one in which no weight
+of that carrier is held, so a weight of that carrier taken in that cycle is
+held through the pass. The bank ports assert that no cycle carries two
+requests.
+
+Ring writes and the first pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The front end sends at most one chip a cycle for both carriers together,
+so one write port serves both rings. The input writer writes each chip at
+{carrier, write pointer of the carrier}. A write has priority, and F1 skips
+every cycle in which u_ring is written, whichever carrier the chip belongs
+to, where release 4.1 skipped only the cycles of its own carrier's chips.
+
+With both carriers at line rate, a write comes in 2 of every 29.95 cycles,
+so F1's 256 reads take 256 / (1 - 2/29.95) = 274 cycles, about 18 stalls a
+block instead of 256 / (1 - 1/29.95) - 256 = 9. At the interface's burst
+bound a carrier may send 278 / 29.95 + 1 chips, rounded up, in F1's 278
+cycles, which is 11 for each carrier, so F1 stalls at most 22 times and a
+block takes at most 2,815 + 22 = 2,837 cycles. The testbench's burst case
+(run full_scale) moves one chip of each carrier into an F1 that meets 18
+at line rate, and measures 20 stalls and a block of 2,835 cycles. F1 stays
+far shorter than the time in which 16 chips of one carrier can arrive,
+which the overrun margin needs: 480 cycles at line rate (16 x 29.95 = 479)
+and about 420 at the burst bound. A block whose F1 has started is still
+never overwritten.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 4.1, cycles
+     - Release 5.0, cycles
+   * - passes, round trips and turnarounds as built
+     - 2,815
+     - 2,815
+   * - F1 stalls with both carriers at line rate
+     - about 9 for the carrier's own chips, 8 in the sign-off's workload
+     - about 18 for the chips of both carriers, at most 22 at the burst
+       bound
+   * - block (BLOCK_CYCLES)
+     - 2,823
+     - 2,833
+   * - latency, lanes idle (BLOCK_CYCLES + 11)
+     - 2,834
+     - 2,844
+   * - latency, behind the other carrier's block
+     - 5,661
+     - 5,680
+
+The figures are the FIGURE lines of the testbench, from its workload run
+for the block and the first latency and its in_phase run for the second,
+in ``runs/signoff.csv`` (release 4.1 under fde_compact_eco). The input
+writer and the output stage add 11 cycles to BLOCK_CYCLES in both
+releases. The block keeps 42 of the 2,875 cycles that line rate allows,
+and the latency about 156 of its 3,000. Two blocks now leave about
+5,750 - 2 x 2,833 = 84 spare cycles in each block pair instead of about
+104, so the output catches up more slowly after a long stall, and the
+interface's figures for stalls and overrun are recomputed (Output stalls
+and overrun).
+
+Weighting pass
+~~~~~~~~~~~~~~
+
+u_weight is read in every cycle of W, row 0 and then row 1 of a bin in
+consecutive cycles. For each word m of the lanes' source banks, W takes
+four cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Reads issued
+   * - 4m
+     - word m of both lanes' source banks, u_weight at
+       {0, carrier, bitrev8(2m)}
+   * - 4m+1
+     - u_weight at {1, carrier, bitrev8(2m)}
+   * - 4m+2
+     - u_weight at {0, carrier, bitrev8(2m+1)}
+   * - 4m+3
+     - u_weight at {1, carrier, bitrev8(2m+1)}
+
+The weight unit computes stream 0 of a bin with row 0 and stream 1 with
+row 1 in the next cycle, as in release 4.1. Row 0 reaches the capture
+register at the end of cycle 4m+1 and row 1 at the end of 4m+2, which is
+the cycle in which release 4.1 took row 1 from a register that held it. So
+the pass keeps its 512 cycles and its round trip, and the operand select of
+stage B takes both rows from the one capture register. The pass holds
+u_weight for exactly 517 cycles from its first read, 512 reads and 5 of
+drain, since the sequencer ends it only when the lanes and the weight unit
+are idle. The testbench measures 517 cycles on both carriers (run
+weight_race).
+
+Weight writes
+~~~~~~~~~~~~~
+
+The holding register accepts one bin's weights when it is empty, and
+weight_in_ready is its registered empty flag, as before. A held weight goes
+into u_weight as two words, row 0 (weight_in_data bits 63:0) at
+{0, carrier, bin} and then row 1 (bits 127:64) at {1, carrier, bin}. A
+word is written in the first cycle in which no weighting pass of either
+carrier runs, so the two words go in the two cycles after the transfer when
+no pass runs. The register stays full until its second word is written,
+and ready rises in the next cycle. The port therefore takes at most one
+weight in three cycles, and a full table of 512 weights in at least 1,536
+cycles.
+
+The sequencer starts a carrier's W in the cycle after one in which no
+weight of that carrier is held, whether none or one of its words has been
+written. A carrier's W therefore never starts on a weight that is half
+written. A weight of that carrier taken in the cycle before W's first read
+is held through W and used from the carrier's next block, as in release
+4.1, and every earlier weight of that carrier is written, both words,
+before the first read. When
+a weight of the carrier is held as W falls due, W starts up to 2 cycles
+late, and those cycles count in BLOCK_CYCLES. A weighting pass of the
+other carrier may start between the two words, and the second word then
+waits for the end of that pass. The memory is busy in every cycle of
+either carrier's W, so a weight held during any W waits for its end, and
+ready stays low meanwhile. Ready rises 3 cycles after W's last cycle, or 2
+if row 0 was written before W started. Release 4.1 wrote the other
+carrier's weights in the free cycles of a pass. Loading that carrier's
+table during a W now takes up to about 517 cycles longer, and the port
+takes about (2,875 - 517) / 3 = 786 weights in each 2,875-cycle block
+period.
+
+An eq_rst_n between the two writes leaves that bin's row 0 new and its row
+1 as it was. The interface already requires the weights of both carriers
+to be loaded again after every eq_rst_n, which covers it.
+
+Clock gates
+~~~~~~~~~~~
+
+The two rings' read data gates and the two weight rows' become one gate
+for each memory. Each gate keeps the enable of its port's capture register
+(``read_issued_q``, a read in the cycle before). The patch changes these
+gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enable in release 4.1
+     - Enable in release 5.0
+   * - ``u_ring0_port.u_read_data_clock_gate``
+     - ``u_ring0_port.read_issued_q``, an F1 read of carrier 0
+     - removed
+   * - ``u_ring1_port.u_read_data_clock_gate``
+     - ``u_ring1_port.read_issued_q``, an F1 read of carrier 1
+     - removed
+   * - ``u_ring_port.u_read_data_clock_gate``
+     - new
+     - ``u_ring_port.read_issued_q``, an F1 read of either carrier
+   * - ``u_weight_row0_port.u_read_data_clock_gate``
+     - ``u_weight_row0_port.read_issued_q``, a W read, every second cycle
+       of W
+     - removed
+   * - ``u_weight_row1_port.u_read_data_clock_gate``
+     - ``u_weight_row1_port.read_issued_q``, the same
+     - removed
+   * - ``u_weight_port.u_read_data_clock_gate``
+     - new
+     - ``u_weight_port.read_issued_q``, a W read of row 0 or row 1, every
+       cycle of W
+
+Two gates keep their enables but change their registers.
+``u_input_writer.u_ring_write_clock_gate`` (``input_valid_q``) also clocks
+the carrier bit of the ring's write address (``ring_write_address[9]``),
+and ``u_weight_clock_gate`` no longer clocks the 64 flip-flops of
+``b_row1_hold``. Every other gate keeps its enable and its registers.
+
+Registers
+~~~~~~~~~
+
+Every register keeps its release 4.1 name except these, from the two
+synthesized netlists (3,626 registers in release 4.1, 3,449 in release
+5.0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Change
+   * - ``u_ring_port.read_data_q`` (48 bits kept), ``read_issued_q``
+     - new, stage R of u_ring, in place of the two rings' ports
+   * - ``u_weight_port.read_data_q[63:0]``, ``read_issued_q``
+     - new, stage R of u_weight, in place of the two weight rows' ports
+   * - ``u_weight_unit.held_row_q``
+     - new, the next word of the held weight (0 for row 0). Free eq_clk,
+       no reset, like the held address and data, and set to 0 by every
+       transfer
+   * - ``u_input_writer.ring_write_address[9]``
+     - new, the carrier bit of the write address
+   * - ``u_input_writer.ring_write_enable``
+     - one bit instead of two
+   * - ``u_weight_unit.b_row1_hold[63:0]``
+     - removed, since row 1 reaches the capture register in the cycle in
+       which stream 1 needs it
+
+No stage register is added. Stage R of the two 1024x64 macros ends at
+``u_ring_port.read_data_q`` and ``u_weight_port.read_data_q``, and the
+stage table must take it from there. A first synthesis of the patched RTL
+gives 33,462 standard cells against release 4.1's 33,996, and 454,496 um2
+of standard cells against 466,548 um2, before scan insertion.
+
+Timing at the memories
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 1024x64 macro gives its read data 7.27 to 7.44 ns after its clock at
+the slow corner in the kit Liberty, against 6.42 to 6.59 ns for the
+512x64. Its setup times are those of the 512x64. The range holds for a
+clock slew at A_CLK of at most about 0.19 ns and a load on A_DOUT of at
+most about 0.034 pF. At 0.35 ns and 0.064 pF the table gives 7.51 ns. In
+release 4.0 stage R took 7.280 ns for the rings and 7.201 ns for the weight
+rows, 83.7% and 82.8% of the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of stage R, slow corner
+     - 512x64, release 4.0
+     - 1024x64, release 5.0
+   * - clock to A_DOUT, with the 5% derate
+     - 6.74 to 6.92 ns
+     - 7.63 to 7.81 ns
+   * - wire from A_DOUT to the capture register, and the arrival of its
+       clock gate
+     - about 0.19 ns
+     - about 0.19 ns
+   * - setup of the capture register
+     - 0.33 ns
+     - 0.33 ns
+   * - stage R with no skew
+     - 7.26 to 7.44 ns
+     - 8.15 to 8.33 ns
+
+The SDC derates clock paths as well as data, and the stage table takes
+stage R as the period less the slack, so the part of the clock path that
+the macro and its capture registers do not share costs another 5% on each
+side. An estimate from release 4.0's measured stage R plus the derated
+change in clock to A_DOUT, 7.280 + 1.05 x 0.85 = 8.17 ns for u_ring and
+7.201 + 0.89 = 8.09 ns for u_weight, takes all of this in.
+
+Either way stage R lies above the stage bar of 92% (8.000 ns), though the
+timer's slack stays positive. The derivative closes stage R by design, not
+by repair. Each capture register and its fanout copies stand at the
+macro's output pins (``FDE_PIN_CAPTURE``), so stage R keeps no wire and
+the loads' wires fall in stage B. Each 1024x64 clock pin is driven from a
+leaf buffer of its own (sg13g2_buf_8) beside the pin, which gives it a
+sharp slew, and arrives earlier than its capture registers by a lead. The
+clock report counts the lead in the skew bar of 0.6 ns, so the rest of the
+tree must keep its own skew within 0.6 ns less the lead. Stage A, the
+address logic to the macro's pins, pays the lead, and so do the ring's and
+the holding register's write paths into the two macros. Hold into the
+macros gains it.
+
+The lead is built after the clock tree by ``six/clock_lead.tcl``. For each
+1024x64 macro it moves the clock pin from its leaf to the leaf buffer and
+tries that buffer on each ancestor of the leaf, nearest first, directly
+and behind each chain of small buffers in ``FDE_CLOCK_LEAD_DELAYS``. A
+chain takes back part of an ancestor's lead, so the steps between
+ancestors can be filled. The way whose lead lies nearest 0.25 ns within
+0.22 to 0.28 ns is kept, and the flow stops if no way lands in that
+window. On the routed layout the project's check holds the lead to 0.20
+to 0.35 ns (``SIX_CLOCK_LEAD``). The tree aims at the narrower window
+because repair and routing moved the leads of the first layouts by -0.03
+to +0.08 ns from the tree's figure. The lead is kept near 0.25 ns rather
+than at the 0.13 ns that the routed layout needs, so that the rest of the
+tree can move by a few tens of picoseconds in a later layout without stage
+R reaching the bar.
+
+A timing study at placement came first (``runs/36-six-timing-study.rst``).
+It takes stage R of both 1024x64 macros and stage A from the stage table,
+with the 5% derate and ideal clocks. The final layout's figures are in
+``runs/38-six-layout.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+     - Placement (runs/36)
+     - Final layout (runs/38)
+   * - stage R, u_ring
+     - 8.15 to 8.33 ns with no lead
+     - 8.033 ns (92.4%) with no lead
+     - 7.833 ns (90.1%)
+   * - stage R, u_weight
+     - 8.15 to 8.33 ns with no lead
+     - 8.007 ns (92.1%) with no lead
+     - 7.806 ns (89.8%)
+   * - lead of the 1024x64 clock pins
+     - about 0.2 to 0.35 ns
+     - 0.034 and 0.008 ns needed
+     - 0.297 and 0.291 ns
+   * - skew of the rest of the tree
+     - at most 0.6 ns less the lead
+     - 0.25 ns left at a lead of 0.35 ns
+     - 0.268 ns (registers alone)
+   * - stage A
+     - about 5.2 ns plus the lead
+     - 3.942 ns, 4.292 ns (49.4%) with a lead of 0.35 ns
+     - 4.854 ns before the lead (runs/36)
+
+Stage R at placement came out below both estimates because the capture
+registers and their copies stand at the output pins. In the first
+placement 36 copies of the weight capture registers stood among their
+loads in channel A, fed through a buffer, and stage R of u_weight read
+8.770 ns. Stage A stays short because the sequencer sits at the spine's
+foot, between the two macros' address pins. The study did not report the
+clock slew at A_CLK or the load on A_DOUT, so the bounds above are met in
+the measured stage R rather than checked on their own. The worst setup
+and hold slacks in the flow are +0.613 and +0.131 ns (runs/38). The
+sign-off slacks are in ``runs/39-release-5.0.rst``.
+
+Power
+~~~~~
+
+At the typical corner the 1024x64 macro takes about 92 pJ a read and 111 pJ
+a write, against 69 and 80 pJ for the 512x64 (kit Liberty), 33% and 39%
+more. The memories make as many accesses as before: a write for each chip,
+256 F1 reads a block, two words read for each bin in W, and two words
+written for each weight. The rings and weight rows drew about 2.6 mW in
+release 3.0 (0.982 and 1.576 mW in the power table), so the plan expected
+the derivative to add about 0.36 x 0.98 + 0.33 x 1.58 = 0.87 mW. The
+rings' factor weighs 192 writes against 256 reads a block, and the weight
+rows are almost only read. Release 4.1's 34.607 mW would become about
+35.5 mW, against the goal of 35.9 mW.
+
+The power table was estimated at placement, before the outline was frozen,
+with release 4.0's placement beside the derivative's
+(``runs/36-six-timing-study.rst``). Only the difference between the two is
+read from it, because the placed estimate leaves out the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+     - Estimate at placement
+   * - u_ring and u_weight
+     - about 2.6 + 0.9 = 3.5 mW
+     - 3.063 mW, 0.516 mW more than release 4.0's memories (2.547 mW)
+   * - registers dropped
+     -
+     - 0.13 mW less
+   * - workload power
+     - about 35.5 mW (goal 35.9 mW)
+     - about 34.7 mW (34.601 + 0.076)
+
+No measure was needed. The sign-off power of the final layout is in
+``runs/39-release-5.0.rst``.
+
+Outline
+~~~~~~~
+
+The outline stays a 1.6:1 rectangle with the long side east-west, at 70%
+starting utilization counted as for release 4.0 (the scan netlist's
+standard cells plus the macros over the core). It is computed from the
+derivative's own scan netlist, not from release 4.0's 542,700 um2, and
+the project's outline and floorplan checks hold the build to 70 +-1%. The
+outline was frozen after the trial routes (``six/frozen_outline.mk``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sum
+     - Plan, from release 4.0's scan cells
+     - Frozen outline (runs/37)
+   * - scan cells
+     - 542,700 um2
+     - 526,746 um2
+   * - macros
+     - 900,614 um2
+     - 900,614 um2
+   * - core at 70%
+     - (542,700 + 900,614) / 0.70 = 2,061,900 um2, about 1,816 by
+       1,134 um
+     - 1,806.72 by 1,130.22 um (2,041,991 um2)
+   * - die, with release 4.0's margins (9.60 um east and west, 7.56 um
+       north and south)
+     - about 1,835 by 1,149 um, about 2,110,000 um2 (limit 2,150,000)
+     - 1,825.92 by 1,145.34 um, 2,091,299 um2
+   * - starting utilization
+     - 70%
+     - 69.90%
+
+The die is 5.7% below release 4.0's 2,217,952 um2.
+
+Floorplan
+~~~~~~~~~
+
+The two macro columns take 2 x 784.48 = 1,568.96 um of the core's width,
+which leaves 237.76 um for the side columns and the spine. Rows beside a
+macro row reach the TopMetal1 grid only inside their column, so every
+side column that holds rows must hold a VSS and a VDD strap with their
+vias, or else hold no rows and no pin buffers (design review D1). A 200 um
+spine, as in release 4.0, would leave columns of about 19 um, which hold
+one strap each.
+
+The floorplan as built differs from the plan's first arrangement beside
+the lane banks:
+
+* Beside the 1024x64 row the west and east columns are 46.08 and 46.40 um
+  wide, each with a VSS and a VDD strap, with the straps offset 10.0 um
+  from the core's west edge. The spine at its foot, between the two
+  1024x64 macros, is 1,806.72 - 1,568.96 - 46.08 - 46.40 = 145.28 um.
+* The west lane banks stand 4.8 um in from the core's west edge, the
+  macro halo's width. The row cut leaves that strip without rows.
+* The east lane banks stand over u_weight, so the east column of 46.40 um
+  and its strap pair run beside them as well.
+* The spine between the lane banks is therefore 186.56 um wide.
+* The weight holding register and its word select stand at the spine's
+  foot, over the weight input pins, with the sequencer above them.
+* The capture registers of both 1024x64 macros and their fanout copies
+  stand at the macros' output pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region, south to north
+     - Height
+     - Contents
+   * - South strip
+     - 15.98 um
+     - pins and their buffers, eq_clk trunk
+   * - Row of the 1024x64 macros
+     - 336.46 um
+     - u_ring (west) and u_weight (east), MX, with their pins up into
+       channel B. Between them, at the spine's foot, the weight holding
+       register with its word select and the sequencer
+   * - Channel B
+     - 97.22 um
+     - ring and weight ports with their capture registers at the pins,
+       input writer (west), AHB slave (east)
+   * - Row 2
+     - 118.78 um
+     - u_lane0_bank_b (west), u_lane1_bank_b (east), MX
+   * - Channel A
+     - 439.20 um
+     - lane 0, weight unit, lane 1, output stage (east end), bank ports
+   * - Row 1
+     - 118.78 um
+     - u_lane0_bank_a (west), u_lane1_bank_a (east), R0, at the north
+       edge
+
+The back gap of release 4.0 goes away. The plan's first arrangement kept
+both side columns of about 46 um beside every macro row, the spine at the
+same width from the 1024x64 row to the north edge, and the capture copies
+among their loads. Trial placements and global routes of the derivative's
+netlist moved it to the floorplan above (``runs/37-six-trial-routes.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Trial
+     - Floorplan
+     - Result
+   * - 1
+     - the plan's arrangement, spine 145.28 um
+     - stage R of u_weight 8.770 ns at placement, with the capture copies
+       among their loads in channel A
+   * - 2
+     - capture registers and their copies at the output pins
+     - overflow of 10 tracks in the spine between the lane banks, which
+       all crossing nets climb
+   * - 3
+     - lane banks flush with both core edges, spine 237.44 um between them
+     - overflow of 87 tracks in the die margin beside lane 1's bank b,
+       from the nets between the AHB slave and channel A
+   * - 4
+     - east lane banks back over u_weight with the east column, west lane
+       banks flush with the core's edge, spine 191.36 um
+     - overflow of 19 tracks in the die margin beside lane 0's bank b
+   * - 5
+     - west lane banks 4.8 um in, spine 186.56 um
+     - overflow of 4 tracks at lane 1's bank b corner, on the holding
+       register's bits, since its word select was guided into channel A
+   * - 6
+     - the word select guided with the holding register at the spine's
+       foot
+     - no overflow, setup +0.524 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure of the trial route
+     - Plan
+     - Trial 6 (runs/37)
+   * - spine
+     - about 155 um
+     - 145.28 um at its foot, 186.56 um between the lane banks
+   * - side columns beside the 1024x64 row
+     - about 46 um each, with a VSS and a VDD strap
+     - 46.08 and 46.40 um, each with a VSS and a VDD strap
+   * - overflow at the spine's mouths and along the south strip
+     - none
+     - none anywhere, at most 28.2% use on any layer
+   * - density of channels A and B and the spine's foot at placement
+     - at most 70%
+     - 63.1%, 28.6% and 65.6%
+   * - placed utilization
+     -
+     - 70.99% (the outline check's cap is 76%)
+
+The nets that cross between the channels fall from about 350 to about
+290 by the plan's count, since the weight read data is 64 bits instead of
+128. The trial routes did not count them. The spine at its foot is
+narrower than the 180 um under which the plan feared the weight input
+pins would no longer fit under it, and trial 6 shows no overflow along the
+south strip. The buffers of the south-edge pins stand in powered rows
+within reach of their pins.
+
+Pins, clock tree and grid
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pins keep release 4.1's edges and their order along each edge, at new
+positions that follow the outline, and the sign-off compares each edge's
+order with release 4.1's final DEF ([frozen] pin_order). eq_clk still
+enters at the southwest corner, and its trunk runs along the south strip
+to the spine and up it, as in release 4.0. The grid is release 4.0's
+(TopMetal1 straps at a 50.4 um pitch, VSS and VDD 25.2 um apart, and
+Metal5 straps across the SRAM supply pins), with the offset of 10.0 um
+that gives both side columns their strap pairs. On the final layout the
+eq_clk insertion is 2.156 ns and its skew 0.416 ns with the two 1024x64
+clock pins counted, 0.268 ns for the registers alone (runs/38). The views'
+clock arcs and the static IR drop are in ``runs/39-release-5.0.rst``.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare-cell islands are placed as in release 4.0. The islands within 150 um
+of the AHB slave's hclk registers also hold two hclk spare scan flip-flops
+each, clocked from free hclk leaves and stitched into the hclk chain, so
+that a later metal-only change can add a write-1-to-clear bit. The spare
+list and its checks admit them. The final layout has 470 spares in 29
+islands, 6 of them hclk flip-flops in 3 islands. Scan chains 0 to 6 hold
+526 to 527 flip-flops on eq_clk, and chain 7 holds 62 on hclk (runs/38).
+
 RTL freeze
 ----------
 
@@ -2208,6 +2818,11 @@ records), so rtl/ has that content again. The outline frozen
 with it is the one given under Floorplan: a core of 2,149.44 by 1,345.68 um
 in a die of 2,168.64 by 1,360.80 um, 2,951,085 um2, from 556,700 um2 of
 scan cells and 973,132 um2 of macros at 53% and 1.6:1. The limits
-hold die_area_um2 to it as a goal. The compact build alone has its own
-outline, frozen with release 3.1's RTL (see The compact build). After the freeze an RTL change
-needs a reason from a report, a review or a failing test.
+hold die_area_um2 to it as a goal. Two builds have outlines of their own.
+The compact build's was frozen with release 3.1's RTL (see The compact
+build). Release 5.0's was frozen with the derivative's patched RTL in
+``six/frozen_outline.mk``: a core of 1,806.72 by 1,130.22 um in a die of
+1,825.92 by 1,145.34 um, 2,091,299 um2, from 526,746 um2 of scan cells and
+900,614 um2 of macros at 70% and 1.6:1 (see The six-macro derivative).
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test.

@@ -1,6 +1,117 @@
 Andkhoy-FDE release notes
 =========================
 
+Release 5.0
+-----------
+
+Release 5.0, the six-macro derivative, is release 4.1's function in a
+smaller block with six SRAM macros instead of eight, for modem tops that
+pay for every macro and every square millimetre. The two overlap rings
+share one 1024x64 memory, u_ring, and the two weight rows another,
+u_weight, beside the four 256x64 lane banks. It is a new layout at 115 MHz
+with release 4.1's constraints, ports, pin order, registers and STATUS
+flags. Its RTL is release 4.1's with a fifth patch, ``six/six_macro.patch``,
+which also carries the model, testbench and case changes. It builds by
+``make six`` into ``build/six``, and its sign-off configuration is
+``signoff/fde_six.toml``, which includes release 4.0's limits with the die
+held to at most 2,150,000 um2 and the workload power to at most 35.9 mW.
+The specification gives the memories, the timing at the memories, the
+outline and the floorplan (The six-macro derivative), and the interface
+the changed rules (Weight input, Latency and throughput, Output stalls
+and overrun).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 5.0
+   * - Commit
+     - see ``runs/39-release-5.0.rst``
+   * - RTL
+     - release 4.1's with ``six/six_macro.patch``; the equivalence proof
+       of the final netlist is in ``runs/39-release-5.0.rst``
+   * - Outline
+     - core 1,806.72 by 1,130.22 um at 69.90% starting utilization; die
+       1,825.92 by 1,145.34 um (2,091,299 um2), 5.7% below release 4.1's
+   * - Pins
+     - release 4.1's edges and order (sign-off frozen pin_order), at new
+       positions
+   * - Layout
+     - stage R 7.833 ns (90.1%) for u_ring and 7.806 ns (89.8%) for
+       u_weight, clock leads of 0.297 and 0.291 ns, eq_clk insertion
+       2.156 ns with a skew of 0.416 ns, setup +0.613 ns and hold
+       +0.131 ns in the flow (``runs/38-six-layout.rst``)
+   * - Sign-off
+     - see ``runs/39-release-5.0.rst``
+   * - Record
+     - ``runs/36-six-timing-study.rst`` to ``runs/39-release-5.0.rst``;
+       figures in ``runs/signoff.csv`` under fde_six
+
+What changed
+~~~~~~~~~~~~
+
+- Six SRAM macros: two RM_IHPSG13_1P_1024x64_c2_bm_bist (u_ring and
+  u_weight) and four RM_IHPSG13_1P_256x64_c2_bm_bist. The macro area falls
+  from 973,132 to 900,614 um2.
+- The outline and the die, 1,825.92 by 1,145.34 um against 1,880.64 by
+  1,179.36 um, and a new floorplan, clock tree, grid offset and layout.
+  The pins keep their edges and order at new positions, so the modem top
+  moves only its wires.
+- The weight port writes a held weight as two words into u_weight, only
+  while no weighting pass of either carrier runs. It takes at most one
+  weight in three cycles (a table of 512 in at least 1,536 cycles), and a
+  weight taken during a weighting pass of either carrier waits for the
+  pass's end, 517 cycles from its first read. As before, a weight of a
+  carrier taken in the cycle before that carrier's pass starts is used
+  from its next block.
+- The first forward pass yields to the chips of both carriers, so a block
+  takes about 2,833 cycles and the latency is about 2,844 cycles, or about
+  5,680 behind the other carrier's block (against 2,823, 2,834 and 5,661).
+  After a long output stall the block catches up by 84 cycles a block
+  pair instead of 104.
+- The ID register reads 32'h4644_4550.
+- The scan chains hold 526 or 527 eq_clk flip-flops each (chains 0 to 6)
+  and 62 hclk flip-flops (chain 7).
+- 470 spare cells in 29 islands, among them 6 hclk spare flip-flops in the
+  three islands beside the AHB slave, for a later write-1-to-clear bit.
+
+What did not change
+~~~~~~~~~~~~~~~~~~~
+
+The function, every register and STATUS bit with its rules and firmware
+routine, the ports and their budgets, the clock and reset rules and the
+longest single output stall (about 6,800 cycles) are release 4.1's.
+Releases 1.0 to 4.1 rebuild with byte-equal final DEFs (see
+``runs/39-release-5.0.rst``).
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Where it stands
+   * - the patched model's tests
+     - 84 passed
+   * - testbench, twelve runs in Verilator and the simulator
+     - 12 of 12 pass before the phases added after review; the full bench
+       in ``runs/39-release-5.0.rst``
+   * - outline check at 70 +-1% and its probe on release 4.0's outline
+     - 69.90% (``runs/37-six-trial-routes.rst``)
+   * - timing study at placement
+     - pass, stage R 8.033 and 8.007 ns with no lead
+       (``runs/36-six-timing-study.rst``)
+   * - clock lead on the routed layout, 0.20 to 0.35 ns
+     - 0.297 and 0.291 ns (``runs/38-six-layout.rst``)
+   * - spare list with its probes, the hclk probe included
+     - 470 spares in 29 islands (``runs/38-six-layout.rst``)
+   * - sign-off, equivalence proof, power, IR drop and the views' clock
+       arcs
+     - see ``runs/39-release-5.0.rst``
+
 Release 4.1
 -----------
 
