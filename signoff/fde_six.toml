@@ -43,6 +43,12 @@ registers = ["u_input_writer.queue_first[0]", "u_input_writer.queue_first[2]", "
     "u_input_writer.first_pending", "u_sequencer.block_first"]
 reason = "the RTL comparison reads the input writer's two-dimensional flag array queue_first under flat-index names (queue_first[0], queue_first[2]) and the nets head_first0 and head_first1, which the netlist does not use (it keeps queue_first[0][0] to queue_first[1][1]), so it cannot pair the flags; with the flags alone listed it still read the next states of first_pending[0], first_pending[1] and u_sequencer.block_first as different. The equivalence checker proves the final netlist equal to the RTL (make equivalence), and a copy of the netlist with the data input of any one of these seven registers inverted is found different (make equivalence-probe)"
 
+# The weight memory's capture registers, whose fanout copies stand at the
+# macro's output pins
+[[retimed]]
+registers = ["u_weight_port.read_data_q*"]
+reason = "the placement copies 36 of the 64 capture registers of u_weight for the fanout limit of 24, and the RTL comparison's random runs start those copies apart from their originals: it then read 386 next states of the weight trees' stage B registers as different in cycle 0, with every register's next state proved equal; with the registers listed it passes, and so did a trial layout whose capture registers had no copies, unlisted. The equivalence checker proves the final netlist equal to the RTL with every copy folded into its original after a check that the copy has its original's cell, data, clock and reset (make six-equivalence), and a copy of the netlist with the data input of u_weight_port.read_data_q[0] or [63], both copied, inverted is found different (make equivalence-probe)"
+
 # Resets
 [[crossing]]
 scheme = "reset"
