@@ -1266,7 +1266,9 @@ A test or run stays open until it has been run and has passed.
      - bench: own-carrier weights of a new value offered so that one is
        taken in the cycle before the first read, the output checked
        against the stated rule (run weight_race)
-     - open until the bench phase runs
+     - closed (bench phase in run weight_race: own-carrier weights
+       taken at 1,235 to 1,237 cycles, checked in the output of the block
+       and the next; runs/39)
    * - N2
      - The pass length that the ready rule depends on was given as "512
        cycles and a few more", and the 790 weights a block period used
@@ -1278,7 +1280,8 @@ A test or run stays open until it has been run and has passed.
        behind a weight of its own carrier, and 786 weights a block period.
      - bench: the pass length held to exactly 517 cycles and each release
        to its exact cycle, for both carriers (run weight_race)
-     - open until the bench phase runs
+     - closed (bench: every pass exactly 517 cycles, releases at their
+       exact cycles on both carriers; runs/39)
    * - N3
      - The stage R estimate did not reproduce release 4.0's measured
        7.201 ns, named an enable path that the capture register does not
@@ -1318,13 +1321,16 @@ A test or run stays open until it has been run and has passed.
        bench's burst case reached 20. The 480 cycles for 16 chips was a
        line-rate figure.
      - minor
-     - The interface and the plan give 22 as the bound (11 chips of each
-       carrier in an F1 of 278 cycles) and the bench's 20 as measured, and
-       about 420 cycles for 16 chips at the burst bound.
+     - The interface and the plan give 21 as the bound (11 chips of each
+       carrier in an F1 of 278 cycles, one of the block's own before F1
+       starts) and the bench's 20 as measured, and about 420 cycles for 16
+       chips at the burst bound.
      - bench: a burst phase with BLOCK_CYCLES checked against 2,815 plus
        the yields and the latency against BLOCK_CYCLES + 11 (run
        full_scale)
-     - open until the bench phase runs
+     - closed (the bound is 21 yields, 2,836 cycles: the chip that makes
+       the block ready falls 2 to 5 cycles before F1; the bench reaches 20,
+       exactly 2,835 and 2,846; no 21-yield case is built; runs/39)
    * - N7
      - The weight-pass trials could not see which matrix a pass used: the
        trial bin carried no signal, and a probe with an inverted weight in
@@ -1334,7 +1340,9 @@ A test or run stays open until it has been run and has passed.
        loaded ones.
      - bench: the trials checked in data; the probe copy must then
        mismatch (run weight_race)
-     - open until the bench phase runs
+     - open in part: the own-carrier trials check data (a copy of the
+       bench that writes one transfer early fails); the other-carrier
+       trials still check timing only (runs/39, README weaknesses)
    * - N8
      - With a despreader at the lowest allowed rate a block takes 2,901
        cycles against 2,894 in release 4.1, so blocks fall behind by 52
@@ -1352,4 +1360,6 @@ A test or run stays open until it has been run and has passed.
      - bench: eq_rst_n at the transfer cycle, at the row 1 write and while
        row 1 waits through the other carrier's pass, each followed by a
        reload and one block of each carrier (run eq_reset)
-     - open until the bench phase runs
+     - closed (bench: eq_rst_n at the transfer, before the row 0 write, in
+       runs both_resets, and while row 1 waits through a pass in run
+       eq_reset; runs/39)

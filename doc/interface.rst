@@ -509,12 +509,16 @@ yields, and a block about 2,833 cycles. A weighting pass held back by a
 weight of its own carrier (see Weight input) adds up to 2 cycles.
 
 At the burst bound of Chip input each carrier may send at most
-278 / 29.95 + 1, rounded up, that is 11 chips in a first pass of 278
-cycles, so the first pass yields at most 22 times and a block takes at
-most about 2,837 cycles. The testbench's burst case (run full_scale) sends
-one chip of each carrier early into a first pass that meets 18 at line
-rate, and measures 20 yields, a block of 2,835 cycles and a latency of
-2,846.
+278 / 29.95 + 1, rounded up, that is 11 chips in a window of a first
+pass's length. The block's own carrier sends one of its 11, the chip that
+makes the block ready, 2 to 5 cycles before the pass starts, so the first
+pass yields at most 10 + 11 = 21 times and a block takes at most about
+2,836 cycles. The testbench's burst case (run full_scale) sends one chip
+of each carrier early into a first pass that meets 18 at line rate, and
+measures 20 yields, a block of 2,835 cycles and a latency of 2,846. The
+first block after an eq_clk reset reads zeros, not the ring, in the first
+64 steps of its first pass, and a chip write in those steps costs no
+cycle.
 
 The latency of a block is its BLOCK_CYCLES plus 11 cycles for the input
 writer and the output stage, in every release. A block that finds the
@@ -993,7 +997,7 @@ Where requests meet
        cycles a block, which the budget includes. In release 5.0 both
        carriers' rings are one memory, so a chip write of either carrier
        wins, which costs about 18 cycles a block at line rate and at most
-       22 at the burst bound.
+       21 at the burst bound.
    * - output read and pass read or write on one lane memory
      - The pass wins and the output read waits for an idle cycle. During
        the inverse passes the sequencer makes room with a bubble of two

@@ -2286,8 +2286,10 @@ With both carriers at line rate, a write comes in 2 of every 29.95 cycles,
 so F1's 256 reads take 256 / (1 - 2/29.95) = 274 cycles, about 18 stalls a
 block instead of 256 / (1 - 1/29.95) - 256 = 9. At the interface's burst
 bound a carrier may send 278 / 29.95 + 1 chips, rounded up, in F1's 278
-cycles, which is 11 for each carrier, so F1 stalls at most 22 times and a
-block takes at most 2,815 + 22 = 2,837 cycles. The testbench's burst case
+cycles, which is 11 for each carrier. One of the block's own 11 is the
+chip that makes it ready, 2 to 5 cycles before F1 starts, so F1 stalls at
+most 10 + 11 = 21 times and a block takes at most 2,815 + 21 = 2,836
+cycles. The testbench's burst case
 (run full_scale) moves one chip of each carrier into an F1 that meets 18
 at line rate, and measures 20 stalls and a block of 2,835 cycles. F1 stays
 far shorter than the time in which 16 chips of one carrier can arrive,
@@ -2306,7 +2308,7 @@ never overwritten.
      - 2,815
    * - F1 stalls with both carriers at line rate
      - about 9 for the carrier's own chips, 8 in the sign-off's workload
-     - about 18 for the chips of both carriers, at most 22 at the burst
+     - about 18 for the chips of both carriers, at most 21 at the burst
        bound
    * - block (BLOCK_CYCLES)
      - 2,823

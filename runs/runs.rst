@@ -392,6 +392,62 @@ table give the paths and the figures behind each change.
      - 0
      - 0
      - 1,574,945
+   * - 35-mask-probe (release 4.1's Metal1 comparison on a changed copy)
+     - GDS comparison, the added rectangle found
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 36-six-timing-study (release 5.0 at placement)
+     - placement; stage R 92.4% and 92.1% without the lead
+     - +0.143
+     - 0
+     -
+     -
+     -
+     -
+   * - 37-six-trial-routes (trial 2, the plan's columns)
+     - global route, stopped
+     -
+     -
+     -
+     - 10
+     -
+     -
+   * - 37-six-trial-routes (trials 3 to 5, lane banks moved)
+     - global route, stopped
+     -
+     -
+     -
+     - 87, 19, 4
+     -
+     -
+   * - 37-six-trial-routes (trial 6, outline frozen)
+     - global route
+     - +0.524
+     - 0
+     - +0.100
+     - 0
+     -
+     -
+   * - 38-six-layout (clock lead at 0.297 and 0.291 ns)
+     - final layout, flow timing after the ECO step
+     - +0.613
+     - 0
+     - +0.131
+     - 0
+     - 0
+     - 1,476,795
+   * - 39-release-5.0 (record run, sign-off)
+     - whole run PASS, power 34.37 mW
+     - +0.612
+     - 0
+     - +0.127
+     - 0
+     - 0
+     - 1,477,524
 
 Record 21 holds the power analysis of release 1.1, which built no layout,
 and record 26 the testbench's survivors, which built none either.

@@ -125,3 +125,21 @@ fde_lp_eco,setup_slack_ns,0.511483
 fde_lp_eco,synth_cells,34138
 fde_lp_eco,timed_endpoints,16669
 fde_lp_eco,wire_length_um,2.72841e+06
+fde_six,bench_block_cycles,2833
+fde_six,bench_contended_latency_cycles,5680
+fde_six,bench_latency_cycles,2844
+fde_six,bench_line_rate_block_cycles,2901
+fde_six,bench_line_rate_dropped_blocks,0
+fde_six,cell_area_um2,576907
+fde_six,core_area_um2,2.04199e+06
+fde_six,die_area_um2,2.0913e+06
+fde_six,excepted_endpoints,312
+fde_six,exceptions,16
+fde_six,hold_slack_ns,0.126622
+fde_six,max_delays_ns,48.695
+fde_six,period_ns,8.695
+fde_six,power_mw,34.3685
+fde_six,setup_slack_ns,0.611787
+fde_six,synth_cells,33462
+fde_six,timed_endpoints,16091
+fde_six,wire_length_um,2.11347e+06
