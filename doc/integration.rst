@@ -40,8 +40,11 @@ both carriers, and the ID is new.
 * Pins. Every pin keeps its edge and its place in the order along that
   edge, and eq_clk and eq_rst_n still enter at the southwest corner. The
   positions move with the outline, so only the wires to the block move.
-  The LEF gives each pin's place, and the span of each pin group is in
-  ``runs/39-release-5.0.rst``.
+  The LEF gives each pin's place. The spans: chip input on the west edge
+  at y 360.36 to 401.52 um, chip output on the east edge at y 576.24 to
+  631.68 um, and on the south edge the weight input at x 823.68 to
+  956.16 um, the AHB slave at x 1,696.32 to 1,779.84 um, test and scan at
+  x 236.16 to 252.48 um, eq_clk and eq_rst_n at x 19.92 and 24.72 um.
 * Macros. The block holds six SRAM macros: two
   RM_IHPSG13_1P_1024x64_c2_bm_bist (the rings and the weight rows) and
   four RM_IHPSG13_1P_256x64_c2_bm_bist (the lane banks). Their pins are
@@ -78,15 +81,17 @@ both carriers, and the ID is new.
   routine of release 4.1.
 * Power. The workload's goal stays at 35.9 mW. The estimate at placement
   is about 34.7 mW, 0.076 mW above release 4.0's placement
-  (``runs/36-six-timing-study.rst``). The workload power at the typical
-  corner and the block's own static drop are in
-  ``runs/39-release-5.0.rst``.
+  (``runs/36-six-timing-study.rst``); the sign-off measures 34.369 mW at
+  the typical corner, and a static drop of 0.102% on VDD and 0.109% on
+  VSS with the block fed over its TopMetal1 pins
+  (``runs/39-release-5.0.rst``).
 * Clock arcs and scan. The tree is new, and the two 1024x64 clock pins
   lead their capture registers by about 0.3 ns, so balance the top's tree
   against this release's Liberty views. The eq_clk insertion is 2.156 ns
   with a skew of 0.416 ns in the layout (``runs/38-six-layout.rst``).
-  The eq_clk arcs of the views at the slow and fast corners are in
-  ``runs/39-release-5.0.rst``. Chains 0 to 6 hold 526 or 527 eq_clk
+  The sign-off's mean eq_clk arrival at the port registers is 1.882 ns at
+  the slow corner and 0.837 ns at the fast one, against release 4.1's
+  2.081 and 0.892 ns (``runs/39-release-5.0.rst``). Chains 0 to 6 hold 526 or 527 eq_clk
   flip-flops each and chain 7 holds 62 hclk flip-flops.
 * Spares. 470 spare cells, tie cells included, stand in 29 islands.
   Among them are 6 hclk spare flip-flops, two in each of the three

@@ -2583,8 +2583,8 @@ loads in channel A, fed through a buffer, and stage R of u_weight read
 foot, between the two macros' address pins. The study did not report the
 clock slew at A_CLK or the load on A_DOUT, so the bounds above are met in
 the measured stage R rather than checked on their own. The worst setup
-and hold slacks in the flow are +0.613 and +0.131 ns (runs/38). The
-sign-off slacks are in ``runs/39-release-5.0.rst``.
+and hold slacks in the flow are +0.613 and +0.131 ns (runs/38), and the
+sign-off's +0.612 and +0.127 ns (runs/39).
 
 Power
 ~~~~~
@@ -2621,8 +2621,8 @@ read from it, because the placed estimate leaves out the clock tree.
      - about 35.5 mW (goal 35.9 mW)
      - about 34.7 mW (34.601 + 0.076)
 
-No measure was needed. The sign-off power of the final layout is in
-``runs/39-release-5.0.rst``.
+No measure was needed. The sign-off power of the final layout is
+34.369 mW (runs/39).
 
 Outline
 ~~~~~~~
@@ -2797,8 +2797,10 @@ to the spine and up it, as in release 4.0. The grid is release 4.0's
 Metal5 straps across the SRAM supply pins), with the offset of 10.0 um
 that gives both side columns their strap pairs. On the final layout the
 eq_clk insertion is 2.156 ns and its skew 0.416 ns with the two 1024x64
-clock pins counted, 0.268 ns for the registers alone (runs/38). The views'
-clock arcs and the static IR drop are in ``runs/39-release-5.0.rst``.
+clock pins counted, 0.268 ns for the registers alone (runs/38). The
+sign-off's mean eq_clk arrival at the port registers is 1.882 ns at the
+slow corner, and the static drop 0.102% on VDD and 0.109% on VSS
+(runs/39).
 
 Spare cells
 ~~~~~~~~~~~

@@ -27,10 +27,12 @@ and overrun).
    * - Item
      - Release 5.0
    * - Commit
-     - see ``runs/39-release-5.0.rst``
+     - 8c4b32d (the layout); the record row in ``runs/signoff.csv`` at
+       82abd9d
    * - RTL
-     - release 4.1's with ``six/six_macro.patch``; the equivalence proof
-       of the final netlist is in ``runs/39-release-5.0.rst``
+     - release 4.1's with ``six/six_macro.patch``; the final netlist is
+       proved equal to it, and 27 probes are found different
+       (``runs/39-release-5.0.rst``)
    * - Outline
      - core 1,806.72 by 1,130.22 um at 69.90% starting utilization; die
        1,825.92 by 1,145.34 um (2,091,299 um2), 5.7% below release 4.1's
@@ -43,7 +45,9 @@ and overrun).
        2.156 ns with a skew of 0.416 ns, setup +0.613 ns and hold
        +0.131 ns in the flow (``runs/38-six-layout.rst``)
    * - Sign-off
-     - see ``runs/39-release-5.0.rst``
+     - record run SIGNOFF PASS (30 checks), power 34.369 mW, setup
+       +0.612 ns, hold +0.127 ns; release run in
+       ``runs/39-release-5.0.rst``
    * - Record
      - ``runs/36-six-timing-study.rst`` to ``runs/39-release-5.0.rst``;
        figures in ``runs/signoff.csv`` under fde_six
@@ -97,8 +101,9 @@ Checks
    * - the patched model's tests
      - 84 passed
    * - testbench, twelve runs in Verilator and the simulator
-     - 12 of 12 pass before the phases added after review; the full bench
-       in ``runs/39-release-5.0.rst``
+     - 12 of 12 in both (19.9 s of Verilator); sign-off bench 16 of 16,
+       coverage 99.54% and 99.27%, mutants 29 of 30 and 19 of 20, gate
+       level 24 of 24 (``runs/39-release-5.0.rst``)
    * - outline check at 70 +-1% and its probe on release 4.0's outline
      - 69.90% (``runs/37-six-trial-routes.rst``)
    * - timing study at placement
@@ -108,9 +113,9 @@ Checks
      - 0.297 and 0.291 ns (``runs/38-six-layout.rst``)
    * - spare list with its probes, the hclk probe included
      - 470 spares in 29 islands (``runs/38-six-layout.rst``)
-   * - sign-off, equivalence proof, power, IR drop and the views' clock
-       arcs
-     - see ``runs/39-release-5.0.rst``
+   * - sign-off, equivalence proof, power and IR drop
+     - SIGNOFF PASS; equivalent with 27 probes found different; 34.369 mW;
+       0.102% and 0.109% (``runs/39-release-5.0.rst``)
 
 Release 4.1
 -----------
