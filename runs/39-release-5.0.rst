@@ -50,7 +50,21 @@ release's 18 figures to ``runs/signoff.csv`` and ended:
 Release run
 -----------
 
-The release run (``--release``) on the same layout had not ended when this record was first committed; its result follows.
+The release run (``--release``) on the same layout compared the figures
+with the recorded ones and ended:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS fde_six: 31 passed; not applicable: rebuilt, levels, faults
+
+Its DRC notes that the kit's extra rules and density are not run on a
+release of over 10,000 cells, as for the earlier releases. Its first
+attempt, started beside the first clean rebuild below, stopped
+when the disk filled (``OSError: [Errno 28] No space left on device``)
+after 13 checks had passed and 10 could not run; the build folders of
+release 4.1's earlier clean rebuild and of the trials were removed, and
+the run was started again on the same layout.
 
 Two settings the derivative needed
 ----------------------------------
@@ -262,5 +276,6 @@ and fast corners, with a longer trunk). The port registers' skew is at most
 Clean rebuild and CI
 --------------------
 
-``make signoff`` in a clean clone at 82abd9d had not ended when this record
-was first committed; its result follows.
+``make signoff`` in a clean clone at 82abd9d stopped when the disk filled,
+with the release run beside it. It was started again in a new clean clone
+at 3bc2b98 with an empty build folder; its result follows.
