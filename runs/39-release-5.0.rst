@@ -278,4 +278,41 @@ Clean rebuild and CI
 
 ``make signoff`` in a clean clone at 82abd9d stopped when the disk filled,
 with the release run beside it. It was started again in a new clean clone
-at 3bc2b98 with an empty build folder; its result follows.
+at 3bc2b98 with an empty build folder, and exited 0 in 92 minutes. Every
+level ended SIGNOFF PASS (fde 29 checks, the others 30; lock is N/A in a
+clone), every project check, probe, equivalence proof and probe passed
+(release 5.0: 27 of 27, its outline, floorplan, clock lead and spare list
+checks with their probes), and the eight final DEFs are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Final DEF (md5)
+   * - fde
+     - b5511279d9120b7c639c64d71867bf0e
+   * - fde_eco
+     - 7e48cce670a721edd436d06b0556bec6
+   * - fde_fast
+     - dfe5c6c01219068a0dc1ec8ea8a2dca1
+   * - fde_lp
+     - 6618888d0a3e24b14d5902bc484fd1ff
+   * - fde_lp_eco
+     - 232ea4cd992f792201855f0e6ea820e3
+   * - fde_compact
+     - 6f2298dd2b6c64a41d0869d1692cafda
+   * - fde_compact_eco
+     - 00e245bdbc2d95a4e6b01b0fef27ff8f
+   * - fde_six
+     - 67b5679a2b35eccf61a4508b1b6519b5
+
+The first seven are byte-equal to the signed-off layouts of releases 1.0 to
+4.1, and the last to release 5.0's record run. Four whole runs went at once
+at most; release 5.0 follows release 1.0 in its chain.
+
+CI (``.ci/run``) passed in a clean clone with an empty HOME at d7d960d in
+13 minutes 22 seconds, with the derivative's bench, flow to placement,
+equivalence, early run and outline and floorplan probes. The later commits
+change the derivative's bench, the documents and the sign-off
+configuration's [[retimed]] entry; the record, release and clean runs above
+ran them.
