@@ -12,3 +12,6 @@ SCAN_SIMULATOR = poppy sim --top fde_scan_tb --threads $(CHECK_THREADS) --seed 1
 # design under the testbench written as SAIF
 POWER_SIMULATOR = poppy sim --top fde_tb --threads $(CHECK_THREADS) --seed 1
 POWER_ACTIVITY_OPTIONS = --activity $(1) --activity-scope fde_tb.dut
+
+# Fault-injection bench of the memory self-test
+MBIST_SIMULATOR = poppy sim --top fde_mbist_tb --threads $(CHECK_THREADS) --seed 1
