@@ -11,13 +11,18 @@ POWER_OUT ?= $(dir $(BUILD))power
 POWER_PERIOD_NS ?= 8.695
 POWER_TIME_LIMIT ?= 1800
 
+# The bench's run whose activity gives the power: the workload unless a
+# build names another, such as a memory self-test
+POWER_TEST ?= workload
+POWER_PLUSARGS ?=
+
 POWER_MODELS := $(POWER_OUT)/models
 POWER_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 POWER_OPENROAD := openroad -exit -no_init -threads $(or $(THREADS),4)
 POWER_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
     $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
     $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
-POWER_INPUTS := $(POWER_DEF) $(POWER_SPEF) $(POWER_GUIDE) $(POWER_SOURCES) $(POWER_PERIOD_NS)
+POWER_INPUTS := $(POWER_DEF) $(POWER_SPEF) $(POWER_GUIDE) $(POWER_SOURCES) $(POWER_PERIOD_NS)$(if $(filter-out workload,$(POWER_TEST)), $(POWER_TEST) $(POWER_PLUSARGS))
 
 .PHONY: power-estimate power-inputs
 power-estimate: $(POWER_OUT)/figures.json scripts/power_table.py
@@ -61,9 +66,9 @@ $(POWER_OUT)/activity.saif: $(POWER_OUT)/fde.v $(POWER_MODELS)/cells.v scripts/p
 	    $(POWER_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(POWER_MODELS)/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
 	    $(POWER_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(POWER_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(POWER_OUT)/fde.v $(POWER_SOURCES)/tb/fde_tb.sv \
 	    > $(POWER_OUT)/sources.f
-	@echo "power: workload on $(POWER_OUT)/fde.v with $(POWER_SOURCES)/tb/fde_tb.sv"
+	@echo "power: $(POWER_TEST) $(POWER_PLUSARGS) on $(POWER_OUT)/fde.v with $(POWER_SOURCES)/tb/fde_tb.sv"
 	@rm -f $@ $@.part; start=$$(date +%s); \
-	timeout $(POWER_TIME_LIMIT) $(POWER_SIMULATOR) -f $(POWER_OUT)/sources.f +test=workload +period_ns=$(POWER_PERIOD_NS) \
+	timeout $(POWER_TIME_LIMIT) $(POWER_SIMULATOR) -f $(POWER_OUT)/sources.f +test=$(POWER_TEST) $(POWER_PLUSARGS) +period_ns=$(POWER_PERIOD_NS) \
 	    $(call POWER_ACTIVITY_OPTIONS,$@.part) > $(POWER_OUT)/sim.log 2>&1; status=$$?; \
 	grep -E '^(FIGURE|BENCH)' $(POWER_OUT)/sim.log; \
 	echo "power: workload ran in $$(( $$(date +%s) - start )) s"; \

@@ -113,6 +113,18 @@ foreach {unit instance} {lane0 u_lane0 lane1 u_lane1 weight u_weight_unit} {
     }
 }
 
+# Memory self-test stages, where the layout has them, both reported only:
+# from the collars' registers through their muxes to the macros' pins (A),
+# and from each capture register through the compare to its collar's fail
+# registers (K)
+set collar_ports [lmap unit [dict keys $macros] { string cat $unit _port }]
+if {[llength [cells_of $collar_ports bist_fail*]]} {
+    measure A collars 0 [cells_of $collar_ports bist_*] [macro_pins $all_macros A_*]
+    foreach unit [lsort [dict keys $macros]] {
+        measure K [string map {u_ "" _bank ""} $unit] 0 [cells_of ${unit}_port read_data_q*] [cells_of ${unit}_port bist_fail*]
+    }
+}
+
 # Release 3.1's inverse saturation report, where the layout has it: from the
 # lanes to the pulse registers, a stage of the lanes' pipeline, and on to the
 # sticky bits, which is reported only

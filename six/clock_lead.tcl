@@ -39,7 +39,14 @@ proc net_driver {net} {
     return ""
 }
 
-foreach unit {u_ring u_weight} {
+# The macros in the order that the build gives, release 5.0's by default
+# A later macro's chain loads the tree on which an earlier macro's lead was
+# measured.
+set lead_units {u_ring u_weight}
+if {[info exists ::env(FDE_CLOCK_LEAD_ORDER)]} {
+    set lead_units $::env(FDE_CLOCK_LEAD_ORDER)
+}
+foreach unit $lead_units {
     set macro ""
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock] && [string match "$unit.*" [$inst getName]]} {
@@ -146,4 +153,18 @@ foreach unit {u_ring u_weight} {
     $buffer setDoNotTouch 1
     puts [format "Clock lead: %s.A_CLK leads its capture registers by %.3f ns (%.3f ns on its leaf)" \
         [$macro getName] $lead $before]
+}
+
+# Measure each lead again with every chain in place, where the build orders
+# the macros, and stop on a lead outside the window
+if {[info exists ::env(FDE_CLOCK_LEAD_ORDER)]} {
+    estimate_parasitics -placement
+    foreach unit $lead_units {
+        set lead [expr {[capture_arrival $unit] - [pin_arrival $unit.u_macro A_CLK]}]
+        puts [format "Clock lead: %s leads its capture registers by %.3f ns with every chain in place" $unit $lead]
+        if {$lead < $lead_low || $lead > $lead_high} {
+            utl::error FLW 944 [format "Clock lead of %s: %.3f ns with every chain in place, outside %.2f to %.2f ns" \
+                $unit $lead $lead_low $lead_high]
+        }
+    }
 }
