@@ -149,14 +149,47 @@ for {set round 1} {$round <= 4} {incr round} {
         }
 
         # Parts by location, the one nearest the register kept by it
+        # Loads that the build names stay with a capture register at its
+        # SRAM's pins, so that they never read a copy.
         set items [lmap item $found { concat $item [centre [lindex $item 0]] }]
-        set parts [split_loads $items [expr {([llength $items] + $share - 1) / $share}]]
+        set kept {}
+        set capture 0
+        if {[info exists ::env(FDE_PIN_CAPTURE)]} {
+            foreach pattern $::env(FDE_PIN_CAPTURE) {
+                if {[string match $pattern [string map {\\ {}} $name]]} {
+                    set capture 1
+                }
+            }
+        }
+        if {$capture && [info exists ::env(FDE_COPY_KEEP_LOADS)]} {
+            set rest {}
+            foreach item $items {
+                set pin [lindex $item 0]
+                set load_name [expr {[string match *dbBTerm* $pin] ? "" : [string map {\\ {}} [[$pin getInst] getName]]}]
+                set keep 0
+                foreach pattern $::env(FDE_COPY_KEEP_LOADS) {
+                    if {$load_name ne "" && [string match $pattern $load_name]} {
+                        set keep 1
+                    }
+                }
+                if {$keep} {
+                    lappend kept $item
+                } else {
+                    lappend rest $item
+                }
+            }
+            set items $rest
+        }
+        set parts [split_loads $items [expr {([llength $items] + [llength $kept] + $share - 1) / $share}]]
         lassign [centre $q] register_x register_y
         set parts [lsort -integer -index 0 [lmap part $parts {
             set x [expr {[tcl::mathop::+ 0.0 {*}[lmap item $part { lindex $item 2 }]] / [llength $part]}]
             set y [expr {[tcl::mathop::+ 0.0 {*}[lmap item $part { lindex $item 3 }]] / [llength $part]}]
             list [expr {round(abs($x - $register_x) + abs($y - $register_y))}] $part
         }]]
+        if {[llength $kept]} {
+            lset parts 0 1 [concat [lindex $parts 0 1] $kept]
+        }
 
         # A capture register that the build names stays at its SRAM's output
         # pins with every copy, so that the read stage keeps no wire
