@@ -281,6 +281,11 @@ PROBE_REGISTERS := u_input_writer.queue_first[0][0] u_input_writer.queue_first[0
     u_input_writer.queue_first[1][0] u_input_writer.queue_first[1][1] \
     u_input_writer.first_pending[0] u_input_writer.first_pending[1] u_sequencer.block_first
 PROBE_DIR := $(EQ_DIR)_probe
+
+# A build may try a probe once more with some inputs held, where the search
+# gave no answer with them free; a difference found so is one that the free
+# proof covers
+PROBE_RETRY_CONSTANTS ?=
 equivalence-probe:
 	@test -s $(EQ_DIR)/in/fde.v -a -s $(EQ_DIR)/job.yaml || { echo "equivalence probe: FAIL, no equivalence run in $(EQ_DIR)"; exit 1; }
 	@set -f; status=0; n=0; rm -rf $(PROBE_DIR); \
@@ -291,6 +296,13 @@ equivalence-probe:
 	    python3 scripts/invert_register.py $(EQ_DIR)/in/fde.v $$dir/in/fde.v "$$register" > $$dir/invert.log 2>&1 \
 	        || { cat $$dir/invert.log; status=1; continue; }; \
 	    ( $(call EQ_RUN_IN,$$dir) ) > $$dir/run.log 2>&1; rc=$$?; \
+	    if [ $$rc -eq 2 -a -n "$(PROBE_RETRY_CONSTANTS)" ]; then \
+	        echo "equivalence probe: $$register inverted, no answer (exit 2), again with $(PROBE_RETRY_CONSTANTS) held"; \
+	        sed -i 's/^constants: {\(.*\)}$$/constants: {\1, $(PROBE_RETRY_CONSTANTS)}/' $$dir/job.yaml; \
+	        grep -q '^constants: {.*$(PROBE_RETRY_CONSTANTS)}$$' $$dir/job.yaml \
+	            || { echo "equivalence probe: FAIL, no constants line to extend in $$dir/job.yaml"; status=1; continue; }; \
+	        ( $(call EQ_RUN_IN,$$dir) ) > $$dir/retry.log 2>&1; rc=$$?; \
+	    fi; \
 	    if [ $$rc -eq 1 ]; then echo "equivalence probe: $$register inverted, found different"; \
 	    else echo "equivalence probe: FAIL, $$register inverted, exit $$rc (1 expected)"; status=1; fi; \
 	done; \
@@ -316,6 +328,7 @@ include lp_eco/rtl_equivalence.mk
 include compact/compact.mk
 include compact_eco/compact_eco.mk
 include six/six.mk
+include mbist/mbist.mk
 include scripts/power.mk
 
 # Reference model tests
@@ -356,13 +369,16 @@ bench-probe: eco-sources
 # build's outline checks, and the patched model tests and bench of releases
 # 3.1 and 4.1, then the six-macro derivative's model tests and bench, its
 # flow to placement with its outline and floorplan checks, its early sign-off
-# run and the equivalence of its placed netlist
-ci: model-test bench eco-bench fast-design lp-design lp-eco-bench compact-design compact-eco-bench six-bench
+# run and the equivalence of its placed netlist, and the same for the memory
+# self-test build, with its fault-injection bench
+ci: model-test bench eco-bench fast-design lp-design lp-eco-bench compact-design compact-eco-bench six-bench \
+    mbist-bench mbist-fault-bench
 	$(MAKE) place equivalence early check-floorplan
 	$(MAKE) fast-early
 	$(MAKE) lp-early
 	$(MAKE) compact-early
 	$(MAKE) six-early
+	$(MAKE) mbist-early
 
 # Every level from a clean build to GDS, the whole sign-off run and the
 # project's own checks, with the equivalence of the final netlist, which
@@ -373,23 +389,27 @@ ci: model-test bench eco-bench fast-design lp-design lp-eco-bench compact-design
 # Release 3.1, the ECO on release 3.0, follows release 1.1, and release 4.0,
 # the compact build, follows the 122.88 MHz grade, and release 4.1, the ECO
 # on release 4.0, follows release 3.0, and release 5.0, the six-macro
-# derivative, follows release 1.0, so that four whole runs go at once.
-# Their logs are build/eco-signoff.log, build/fast-signoff.log,
-# build/lp-signoff.log, build/lp-eco-signoff.log, build/compact-signoff.log,
-# build/compact-eco-signoff.log and build/six-signoff.log. Five whole runs at
-# once need more than the machine's 47 GB, and one was killed for memory.
-# Release 4.1's layout, whose pin order release 5.0 keeps, is built before
-# the runs start.
+# derivative, follows release 1.0, and release 6.0, the memory self-test,
+# follows release 3.1, so that four whole runs go at once. Their logs are
+# build/eco-signoff.log, build/fast-signoff.log, build/lp-signoff.log,
+# build/lp-eco-signoff.log, build/compact-signoff.log,
+# build/compact-eco-signoff.log, build/six-signoff.log and
+# build/mbist-signoff.log. Five whole runs at once need more than the
+# machine's 47 GB, and one was killed for memory. Release 4.1's layout, whose
+# pin order release 5.0 keeps, and release 5.0's, whose outline and pins
+# release 6.0 keeps, are built before the runs start.
 .PHONY: signoff-release
 signoff:
 	$(MAKE) place gds views eco-sources lp-sources lp-eco-sources
 	$(MAKE) lp-views
 	$(MAKE) lp-eco compact-views
 	$(MAKE) compact-eco six-views
+	$(MAKE) mbist-views
 	status=0; \
 	{ eco_status=0; \
 	  $(MAKE) eco-signoff > $(dir $(BUILD))eco-signoff.log 2>&1 || eco_status=1; \
 	  $(MAKE) lp-eco-signoff > $(dir $(BUILD))lp-eco-signoff.log 2>&1 || eco_status=1; \
+	  $(MAKE) mbist-signoff > $(dir $(BUILD))mbist-signoff.log 2>&1 || eco_status=1; \
 	  exit $$eco_status; } & eco=$$!; \
 	{ fast_status=0; \
 	  $(MAKE) fast-signoff > $(dir $(BUILD))fast-signoff.log 2>&1 || fast_status=1; \
@@ -404,7 +424,8 @@ signoff:
 	wait $$eco || status=1; \
 	wait $$fast || status=1; \
 	wait $$lp || status=1; \
-	for log in eco-signoff fast-signoff lp-signoff lp-eco-signoff compact-signoff compact-eco-signoff six-signoff; do \
+	for log in eco-signoff fast-signoff lp-signoff lp-eco-signoff compact-signoff compact-eco-signoff six-signoff \
+	    mbist-signoff; do \
 	    echo "$$log:"; \
 	    grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF) |check: |probe: |Verdict' $(dir $(BUILD))$$log.log || true; \
 	done; \
