@@ -32,11 +32,33 @@ mbist-bench: $(MBIST_SRC)/applied
 
 # The fault-injection bench of the self-test on the RTL, in Verilator and in
 # the simulator
-MBIST_FAULT_BENCH_RUN = env ROOT=$(CURDIR) SOURCES=$(MBIST_SRC) WORK=$(abspath $(MBIST_BUILD))/fault_bench \
-    THREADS=$(or $(THREADS),4) PLATFORM_DIR=$(PLATFORM_DIR) SIMULATOR="$(MBIST_SIMULATOR)" bash $(MBIST_SRC)/tb/run_mbist_tb.sh
+MBIST_FAULT_BENCH_IN = env ROOT=$(CURDIR) SOURCES=$(1) WORK=$(2) THREADS=$(or $(THREADS),4) PLATFORM_DIR=$(PLATFORM_DIR) \
+    SIMULATOR="$(MBIST_SIMULATOR)" bash $(MBIST_SRC)/tb/run_mbist_tb.sh
+MBIST_FAULT_BENCH_RUN = $(call MBIST_FAULT_BENCH_IN,$(MBIST_SRC),$(abspath $(MBIST_BUILD))/fault_bench)
 mbist-fault-bench: $(MBIST_SRC)/applied
 	$(MBIST_FAULT_BENCH_RUN) verilator
 	$(MBIST_FAULT_BENCH_RUN) simulator
+
+# Hand-made copies of the RTL, each with one designer's fault, which the
+# fault-injection bench must fail
+MBIST_COPIES := $(sort $(wildcard tests/cases/mbist_copies/*.patch))
+.PHONY: mbist-copies
+mbist-copies: $(MBIST_SRC)/applied
+	@test -n "$(MBIST_COPIES)" || { echo "copies: FAIL, no copy in tests/cases/mbist_copies"; exit 1; }
+	@status=0; caught=0; \
+	for copy in $(MBIST_COPIES); do \
+	    name=$$(basename $$copy .patch); dir=$(MBIST_BUILD)/copies/$$name; \
+	    rm -rf $$dir && mkdir -p $$dir && cp -r $(MBIST_SRC)/rtl $(MBIST_SRC)/tb $$dir/; \
+	    patch -p1 -s -d $$dir --no-backup-if-mismatch < $$copy || { echo "copies: FAIL, $$name does not apply"; status=1; continue; }; \
+	    if $(call MBIST_FAULT_BENCH_IN,$$dir,$(abspath $(MBIST_BUILD))/copies/$$name/bench) verilator > $$dir.log 2>&1; then \
+	        echo "copies: FAIL, the fault bench passed on $$name"; status=1; \
+	    elif grep -q '^mbist bench (verilator): FAIL: see ' $$dir.log; then \
+	        echo "copies: $$name caught, $$(grep -c 'FAILED' $$dir/bench/verilator/run.log) tests failed"; caught=$$((caught + 1)); \
+	    else \
+	        echo "copies: FAIL, $$name stopped the bench without a verdict, see $$dir.log"; status=1; \
+	    fi; \
+	done; \
+	echo "copies: $$caught of $(words $(MBIST_COPIES)) caught"; exit $$status
 
 # The main makefile's rules, run on the build's folder with the build's
 # sources, memories, outline, settings and limits
@@ -140,7 +162,7 @@ mbist-signoff: mbist-views
 	$(MAKE) six
 	status=0; \
 	signoff run signoff/fde_mbist.toml -j $(THREADS) --out $(MBIST_SIGNOFF_DIR) || status=1; \
-	$(MAKE) -k mbist-checks mbist-fault-bench || status=1; \
+	$(MAKE) -k mbist-checks mbist-fault-bench mbist-copies || status=1; \
 	$(MAKE) mbist-equivalence || status=1; \
 	exit $$status
 endif
