@@ -746,6 +746,104 @@ routine only, which ORs bits 9:8 into a software copy, and let every other
 part of the firmware read that copy. A debugger read of STATUS, a memory
 view included, clears the bits as well, and the firmware then misses them.
 
+Memory self-test
+----------------
+
+From release 6.0 the block can test its six SRAMs itself, so that your
+production test and your power-on self-test reach memories that the scan
+chains do not. The test is March C- through each macro's functional port
+at full speed, one operation an eq_clk cycle, run once with a solid
+background and once with a checkerboard, 20 operations at each address.
+The macros that you select in MBIST_CTRL run it side by side. The order of
+the operations and their numbers n = 0 to 20,479 are given in the
+specification (The memory self-test, March test). A lane bank takes part
+only at the addresses below 256. No port is added, and while no test runs
+every port, register, cycle and flag is release 5.0's.
+
+To run a test, write MBIST_CTRL (0x010) with the macros to test in SELECT
+(bits 5:0) and a 1 in START (bit 8), poll MBIST_STATUS (0x014) until DONE
+(bit 1) reads 1, and read the result. FAIL (MBIST_STATUS bits 13:8) has a
+bit for each macro in which any read failed, and MBIST_FAIL (0x018) holds
+the first failing read of the test. Macro m is the one that SELECT bit m
+selects, in both registers.
+
+Let S be the eq_clk edge at which the crossing acts on the write that
+starts the test. The test takes exactly 20,485 cycles from S to the edge
+that sets DONE, about 178.1 us at 115 MHz, whatever SELECT holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Event
+   * - S
+     - BUSY is set, and DONE, FAIL and MBIST_FAIL are cleared. The datapath
+       is held in reset from this edge on.
+   * - S + 3 + n
+     - each selected macro performs operation n. A lane bank performs only
+       the operations at addresses below 256 and is idle at the others.
+   * - S + 6 + n
+     - the result of read n reaches FAIL and MBIST_FAIL
+   * - S + 20,485
+     - the result of the last read (n = 20,479) is taken. DONE is set,
+       BUSY is cleared, and the datapath's hold is released.
+
+A test with an empty SELECT runs the same sequence with the same timing,
+accesses no macro, and ends with DONE 1, FAIL 0 and VALID 0. An unselected
+macro is never accessed.
+
+MBIST_FAIL records the failing read with the smallest n. If several macros
+fail on that read, it records the lowest macro index. The failing bit is
+the lowest bit index whose value differs from the expected one. Element 0
+only writes, so a recorded element is 1 to 5, and a lane bank's address is
+below 256. Once VALID is set the record does not change until the next
+START or eq_rst_n.
+
+During the test the datapath is held in reset exactly as by eq_rst_n,
+while the MBIST registers, the crossing and the ID go on answering:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Port or register
+     - From S to the DONE edge
+     - After the DONE edge
+   * - chip_in_valid
+     - ignored. Blocks queued, running or being sent at S are lost.
+     - taken from the next edge on, as after eq_rst_n. The next block of
+       each carrier is a first block with zero history.
+   * - weight_in_ready
+     - low from S on. Whether a weight taken before S reaches the memory
+       does not matter, because every weight is loaded again.
+     - rises at the next edge, as after eq_rst_n
+   * - chip_out_valid
+     - low, and the rest of a burst is lost
+     - as after eq_rst_n
+   * - STATUS, BLOCKS, BLOCK_CYCLES
+     - read 0, and a write to STATUS changes nothing. The flags that STATUS
+       held before S are cleared at S.
+     - 0 until the datapath sets or counts them again
+   * - MBIST_CTRL
+     - reads SELECT, and a write changes nothing
+     - as before the test
+   * - MBIST_STATUS
+     - BUSY 1, DONE 0, and FAIL with the fails found so far
+     - BUSY 0, DONE 1, and FAIL final, until the next START or eq_rst_n
+   * - MBIST_FAIL
+     - the first failing read found so far
+     - final, until the next START or eq_rst_n
+   * - ID
+     - answers
+     - answers
+
+After a test the contents of all six memories are undefined, because the
+selected ones hold test patterns and the hold resets the datapath as
+eq_rst_n does. You must load the weights of both carriers again before you
+rely on the output, as after eq_rst_n. If you need STATUS's flags, read
+STATUS before you start a test.
+
 Release identity
 ----------------
 
@@ -775,6 +873,10 @@ release number.
    * - 5.0 (level fde_six, release 4.1's function with six memories)
      - 32'h4644_4550
      - 9:0
+   * - 6.0 (level fde_mbist, release 5.0's function with a memory
+       self-test)
+     - 32'h4644_4560
+     - 9:0
 
 Releases 1.0 to 3.0 carry the same ID, so firmware that reads 32'h4644_4501
 must not trust STATUS bits 3:2, and must take bits 7:6 as unused. Releases
@@ -783,6 +885,10 @@ must not trust STATUS bits 3:2, and must take bits 7:6 as unused. Releases
 part that reads 32'h4644_4550 takes at most one weight in three cycles and
 holds a weight taken during a weighting pass of either carrier until the
 pass ends (see Weight input).
+
+A part that reads 32'h4644_4560 has the memory self-test. On earlier
+releases offsets 0x010 to 0x018 are unmapped and read zero, so DONE never
+reads 1 there. Check the ID before you start a test.
 
 Registers
 ---------
@@ -808,7 +914,7 @@ read zero and ignore writes, and writes to read-only fields are ignored.
      - hclk
      - 31:0
      - RO
-     - release identity, 32'h4644_4550 in release 5.0 (see Release
+     - release identity, 32'h4644_4560 in release 6.0 (see Release
        identity)
    * - 0x004
      - STATUS
@@ -908,11 +1014,131 @@ read zero and ignore writes, and writes to read-only fields are ignored.
      - 31:16
      - RO
      - the most recent block, counted in the same way
+   * - 0x010
+     - MBIST_CTRL
+     - eq_clk
+     - 5:0
+     - RW
+     - SELECT, the macros that the next test covers: bit 0 u_ring, 1
+       u_weight, 2 u_lane0_bank_a, 3 u_lane0_bank_b, 4 u_lane1_bank_a, 5
+       u_lane1_bank_b (release 6.0, reads 0 before)
+   * -
+     -
+     -
+     - 8
+     - WO
+     - START, a write of 1 starts a test. Reads 0
+   * -
+     -
+     -
+     - 7:6, 31:9
+     - RO
+     - 0
+   * - 0x014
+     - MBIST_STATUS
+     - eq_clk
+     - 0
+     - RO
+     - BUSY, 1 from the edge that takes START to the edge that sets DONE
+       (release 6.0, reads 0 before)
+   * -
+     -
+     -
+     - 1
+     - RO
+     - DONE, set at the end of a test, cleared by START
+   * -
+     -
+     -
+     - 13:8
+     - RO
+     - FAIL, bit m set when any read of macro m failed in this test,
+       cleared by START
+   * -
+     -
+     -
+     - 7:2, 31:14
+     - RO
+     - 0
+   * - 0x018
+     - MBIST_FAIL
+     - eq_clk
+     - 9:0
+     - RO
+     - address of the first failing read since START (release 6.0, reads
+       0 before)
+   * -
+     -
+     -
+     - 15:10
+     - RO
+     - lowest failing bit of the word read
+   * -
+     -
+     -
+     - 18:16
+     - RO
+     - macro index, numbered as SELECT
+   * -
+     -
+     -
+     - 22:20
+     - RO
+     - march element, 0 to 5
+   * -
+     -
+     -
+     - 24
+     - RO
+     - background, 0 solid, 1 checkerboard
+   * -
+     -
+     -
+     - 31
+     - RO
+     - VALID, a failing read is recorded. Bits 31:0 are cleared by START
+   * -
+     -
+     -
+     - 19, 23, 30:25
+     - RO
+     - 0
 
 Every eq_clk register is zero after an eq_clk reset. An access to an eq_clk
 register holds hreadyout low while a four-phase request and acknowledge
 handshake crosses into eq_clk and back, which takes a few cycles of each
 clock. The ID register and unmapped addresses answer without the crossing.
+
+In release 6.0 the MBIST registers cross as the other eq_clk registers do,
+and offset 0x01C is unmapped, reads zero and answers without the crossing.
+A read returns the register as it stood before the eq_clk edge at which
+the crossing acts on it. A write to MBIST_CTRL acts at that edge. While
+BUSY is 1 it changes nothing, neither SELECT nor START, and it completes
+on the bus as usual. Otherwise SELECT takes hwdata[5:0] if the write covers
+byte lane 0, and if the write covers byte lane 1 with hwdata[8] at 1, the
+test starts at that same edge with the SELECT that the write leaves. A
+byte write covers the lane that haddr[1:0] names, a halfword write covers
+lanes 0 and 1 when haddr[1] is 0 and lanes 2 and 3 otherwise, and a word
+write covers all four, as for STATUS. Writes to MBIST_STATUS and MBIST_FAIL,
+of any data and size, change nothing and start nothing. They cross and
+complete as usual.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Write to MBIST_CTRL while BUSY is 0
+     - Outcome
+   * - word at 0x010, 32'h0000_013F
+     - SELECT 6'h3F, and a test of all six starts
+   * - halfword at 0x010, 16'h0102
+     - SELECT 6'h02, and a test of u_weight starts
+   * - byte at 0x010, 8'h3F
+     - SELECT 6'h3F, and no test starts
+   * - byte at 0x011, 8'h01 (hwdata[15:8])
+     - a test starts with SELECT as it was
+   * - halfword at 0x012, any data
+     - nothing changes
 
 Resets
 ------
@@ -940,7 +1166,7 @@ pins.
      - the eq_clk domain: rings, block queues, lanes, weight unit, output
        stage, STATUS, BLOCKS and BLOCK_CYCLES. The contents of all
        memories become undefined, eight in releases 1.0 to 4.1 and six in
-       release 5.0.
+       releases 5.0 and 6.0.
      - chip_in_valid is ignored, and weight_in_ready and chip_out_valid are
        low. An access to an eq_clk register completes at once with OKAY,
        reads zero and writes nothing. The ID register still answers.
@@ -950,6 +1176,27 @@ pins.
      - the AHB slave takes no transfer. Equalization and the chip and
        weight ports go on, and the eq_clk registers keep their values,
        except that a STATUS read cut short may clear STATUS bits 9:8.
+   * - eq_rst_n, release 6.0
+     - as above
+     - also every MBIST register (SELECT, BUSY, DONE, FAIL and MBIST_FAIL),
+       the self-test controller and the collars. A running test is aborted,
+       and every MBIST register reads 0 after the reset.
+     - as above
+   * - hresetn, release 6.0
+     - as above
+     - nothing of the self-test. A running test runs on, and its result
+       can be read once the AHB slave leaves reset.
+     - as above
+   * - self-test hold, release 6.0
+     - exactly 20,485 cycles of eq_clk, from the edge that takes START to
+       the edge that sets DONE
+     - the eq_clk datapath, as eq_rst_n does: rings, block queues, lanes,
+       weight unit, output stage, STATUS, BLOCKS and BLOCK_CYCLES. Not the
+       MBIST registers, the crossing or the ID. The contents of all six
+       memories are undefined after the test.
+     - chip_in_valid is ignored, and weight_in_ready and chip_out_valid are
+       low. The eq_clk registers answer through the crossing, and STATUS,
+       BLOCKS and BLOCK_CYCLES read zero.
 
 Both clocks must keep running during either reset. The eq_rst_n length
 lets the AHB side see the eq_clk reset through its two-stage synchronizer
@@ -982,6 +1229,13 @@ history, and you must load the weights of both carriers again before you
 send chips, because a reset near a clock edge can disturb a weight being
 written. Blocks that were queued, running or being sent are lost, so a burst
 can end early.
+
+The self-test's hold is released synchronously at the edge that sets DONE,
+and the datapath leaves reset at that edge as the domain does at the end of
+eq_rst_n. Its ports take transfers from the next edge on and the weight
+port one edge later, and you must load the weights of both carriers again
+(Memory self-test). test_mode keeps control of the resets from the pins,
+so scan test is unaffected by the hold.
 
 Where requests meet
 -------------------
@@ -1075,3 +1329,42 @@ Where requests meet
    * - register read and an update of that register
      - Whether the read returns the value before or after the update is
        free.
+   * - START and chip or weight traffic
+     - The datapath is reset at S, as by eq_rst_n. Blocks queued, running
+       or being sent and chips offered are lost, and weight_in_ready and
+       chip_out_valid fall. The test runs as it would without traffic.
+   * - START while BUSY is 1
+     - Ignored, and SELECT is unchanged. The write completes on the bus as
+       usual, and the running test goes on.
+   * - START on which the crossing acts at the DONE edge
+     - Ignored, as while BUSY, and DONE stays set from the test that has
+       just ended. A START that the crossing takes from the next edge on
+       starts a test. Nothing else tells you that a START was dropped, so
+       read MBIST_STATUS once after the write: BUSY 1 and DONE 0 show that
+       the test started.
+   * - a test with test_mode or scan_en at 1
+     - The self-test is a functional-mode feature and is timed in the
+       functional mode only. With test_mode at 1 the hold is bypassed, so
+       the datapath runs, weight_in_ready can rise and a weight taken is
+       lost. With scan_en at 1 the macros' A_MEN is held low and the scan
+       chains shift. Keep both low from START to DONE.
+   * - START with SELECT 0
+     - The whole sequence runs with its timing and accesses no macro. DONE
+       is set at S + 20,485 with FAIL 0 and VALID 0, and the datapath is
+       held as in any test.
+   * - a write to MBIST_STATUS or MBIST_FAIL, in or out of a test
+     - Nothing changes and no test starts, whatever the data and size.
+   * - eq_rst_n during a test
+     - The test is aborted, the controller and the collars are idle, and
+       every MBIST register reads 0. The datapath is in reset as usual, and
+       you must start the test again once eq_rst_n is released.
+   * - hresetn during a test
+     - The test runs on. Its result can be read once the AHB slave leaves
+       reset. A START write that hresetn cuts short starts a test once or
+       not at all, and which is free.
+   * - STATUS read during a test
+     - Returns 0 and clears nothing, because STATUS is held in reset. Flags
+       set before S were cleared at S.
+   * - MBIST_STATUS read as the test ends
+     - A read on which the crossing acts at the DONE edge or before
+       returns BUSY 1 and DONE 0, and a later one BUSY 0 and DONE 1.
