@@ -70,7 +70,7 @@ MBIST_MAKE = $(MAKE) --no-print-directory BUILD=$(MBIST_BUILD) RTL_FILES="$(MBIS
 
 .PHONY: mbist-synth mbist-floorplan mbist-place mbist-timing mbist-congestion mbist-cts mbist-grt mbist-route mbist \
     mbist-congestion-map mbist-views mbist-design mbist-early mbist-checks mbist-equivalence mbist-signoff \
-    mbist-power-place mbist-power mbist-timing-study
+    mbist-power-place mbist-power mbist-test-power mbist-timing-study
 
 ifneq ($(BUILD),$(MBIST_BUILD))
 # Flow stages of the build, on the patched sources
@@ -110,6 +110,17 @@ mbist-power-place: mbist-sources
 mbist-power: mbist-sources
 	$(MBIST_MAKE) power-estimate POWER_DEF=$(MBIST_BUILD)/results/final.def POWER_SPEF=$(MBIST_BUILD)/results/final.spef \
 	    POWER_SOURCES=$(MBIST_SRC) POWER_OUT=$(MBIST_BUILD)/power
+
+# Power of the self-test on the final layout with its parasitics, from the
+# bench's test of each SELECT grouping: all six, u_ring alone, u_weight
+# alone and the four lane banks
+MBIST_TEST_SELECTS := 3f 01 02 3c
+mbist-test-power: mbist-sources
+	for select in $(MBIST_TEST_SELECTS); do \
+	    $(MBIST_MAKE) power-estimate POWER_DEF=$(MBIST_BUILD)/results/final.def POWER_SPEF=$(MBIST_BUILD)/results/final.spef \
+	        POWER_SOURCES=$(MBIST_SRC) POWER_OUT=$(MBIST_BUILD)/power-test-$$select POWER_TEST=mbist_power \
+	        POWER_PLUSARGS=+select=$$select || exit 1; \
+	done
 
 # Views, with the spare list, and a picture with the spare islands
 mbist-views: mbist
