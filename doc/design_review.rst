@@ -71,6 +71,29 @@ RTL by hand, ran the model's tests and the testbench's twelve runs with a
 probe copy of the bench, and redid every figure. It found no place where
 the text was right and the RTL wrong.
 
+Rows B1 to B3 are the three findings of the review of the memory self-test
+(release 6.0) under "Design review of the memory self-test" in the
+architecture review, and B4 and B5 its two notes. That review worked cases
+in operation, at resets and mode changes and against the budgets, against
+release 5.0's RTL, interface, crossing, floorplan records and power table
+and the kit's SRAM Liberty. It found the ID, the test's length against its
+goals, stage R and the clock lead, stage A with the muxes, stage C with
+the write-data mux, the workload's power and cycles, the placed
+utilization, channel A's density with four collars, and the eq_rst_n and
+hresetn rules against the crossing as built sound.
+
+Rows Q1 to Q7 come from the review of the specification's section The
+memory self-test, of the interface and integration changes and of the RTL
+patch, by a reviewer who had no part in them. They are that review's
+findings S1 to S7, renamed because S1 to S3 are already taken. That review
+applied the patch to release 5.0's sources, ran probes of its own in
+Verilator (gated clock edges and macro enables during a test, a START
+while BUSY, a test with test_mode high and a START swept across the DONE
+edge), and worked the crossing, the March sequence, the first-failing-read
+record, the hold, the collars and the resets against the RTL. It found no
+case in which the RTL departs from the text, and three moderate findings
+in the documents and the patch.
+
 A test or run stays open until it has been run and has passed.
 
 .. list-table::
@@ -1330,7 +1353,8 @@ A test or run stays open until it has been run and has passed.
        full_scale)
      - closed (the bound is 21 yields, 2,836 cycles: the chip that makes
        the block ready falls 2 to 5 cycles before F1; the bench reaches 20,
-       exactly 2,835 and 2,846; no 21-yield case is built; runs/39)
+       exactly 2,835 and 2,846, runs/39; in release 6.0 it reaches 21,
+       2,836 and 2,847, with carrier 1 delayed by 5 cycles, runs/43)
    * - N7
      - The weight-pass trials could not see which matrix a pass used: the
        trial bin carried no signal, and a probe with an inverted weight in
@@ -1340,9 +1364,12 @@ A test or run stays open until it has been run and has passed.
        loaded ones.
      - bench: the trials checked in data; the probe copy must then
        mismatch (run weight_race)
-     - open in part: the own-carrier trials check data (a copy of the
-       bench that writes one transfer early fails); the other-carrier
-       trials still check timing only (runs/39, README weaknesses)
+     - closed in release 6.0 but for two trials: the own-carrier trials
+       check data (runs/39); the other carrier's weights of blocks 2 and 3,
+       aimed at the cycles W-2 to W, carry case writes whose output the
+       next block checks, and a probe copy that inverts their data fails
+       (runs/43). Carrier 0's block 1 trial and block 7 are not
+       data-checked, since the stored case has no suitable write for them
    * - N8
      - With a despreader at the lowest allowed rate a block takes 2,901
        cycles against 2,894 in release 4.1, so blocks fall behind by 52
@@ -1363,3 +1390,158 @@ A test or run stays open until it has been run and has passed.
      - closed (bench: eq_rst_n at the transfer, before the row 0 write, in
        runs both_resets, and while row 1 waits through a pass in run
        eq_reset; runs/39)
+   * - B1
+     - The collars sit in ``fde_bank_port``, whose capture clock gate is
+       enabled by ``read_issued_q`` under the bank port's reset. With the
+       bank port held in reset for the whole test the gate never opens,
+       so the first read of element 1 at address 0 compares the last
+       functional word with 0 and a fault-free macro fails. With the
+       collars' own registers held as well no macro is accessed, and a
+       stuck-at-0 cell ends with DONE and no fail.
+     - serious
+     - The collars and each bank port's capture register, read flag and
+       capture clock gate are reset by eq_rst_n alone, outside the test's
+       hold, so a test read opens the gate and loads the capture register
+       as a functional read does.
+     - bench: each macro tested alone after functional traffic, with the
+       capture register's word checked on the first read of the test; a
+       stuck-at fault in each macro found (``tb/fde_mbist_tb.sv``)
+     - closed (sign-off bench: each macro alone after traffic in runs
+       eq_reset, ahb_reset, both_resets, in_phase and overrun, no fail;
+       fault bench: a stuck-at-0 and a stuck-at-1 in each macro found with
+       the exact MBIST_FAIL; runs/43)
+   * - B2
+     - The plan put the test at about 2 mW above the workload. A 1024x64
+       macro takes about 101 pJ an operation in the test, 11.7 mW at
+       115 MHz against about 1.5 mW in the workload, and the lane banks
+       work at one address in four, so a test of all six draws about 40 to
+       48 mW, above the workload's 34.37 mW and its goal of 35.9 mW.
+     - serious
+     - The power table gives the test's power from the activity of the
+       bench's test run, with the static IR drop and the worst current
+       density scaled from the workload's and marked as estimates. The
+       integration notes give the power of each SELECT grouping, so that
+       a power-on self-test can test u_ring and u_weight in separate runs.
+     - the power table's test row from the test run's activity; the
+       integration notes' table by SELECT
+     - closed (the test of all six, u_ring, u_weight and the lane banks on
+       the final layout from the bench's test runs, runs/42; the premise
+       that the test adds the macros' power to the workload's did not
+       hold, see Q1)
+   * - B3
+     - About 260 scan flip-flops, 400 muxes and 400 XOR gates come to
+       about 40,000 um2, so release 5.0's frozen outline starts at about
+       71.9%, which release 5.0's outline check (70 +-1%) stops. The
+       spine's foot stands at 65.6% of its 70% cap with about 2,150 um2
+       free, and the controller needs about 4,800 um2.
+     - serious
+     - The controller is guided into channel B (28.6% in release 5.0),
+       between the weight port's band and the AHB slave. For this build
+       the outline check holds the start to the first scan netlist's
+       figure, 72 +-1%, and keeps the placed cap of 76%.
+     - the outline check and its probe on release 5.0's placement; the
+       channel density report of the trial placement
+     - closed (71.98% from the first scan netlist, 72.0 +-1% held, the
+       probe fails on release 5.0's 69.90%; channel B at 46.0%; runs/40)
+   * - B4
+     - Release 4.1's crossing sends every write with select bit 0 low, so
+       with a 3-bit code a write to MBIST_STATUS (0x014) crosses as one to
+       MBIST_CTRL (0x010). Firmware that writes 0x3F00 to clear FAIL, as
+       the block's other status bits are cleared, starts a test and holds
+       the datapath in reset for 178 us.
+     - note
+     - The hclk side decodes an MBIST_CTRL write from haddr[4:2] == 4 and
+       sends SELECT and START across only with that decode. Writes to
+       MBIST_STATUS and MBIST_FAIL change nothing.
+     - bench: all ones written to 0x014 and 0x018, in and out of a test,
+       with no test started and no register changed
+     - closed (sign-off bench run registers; fault bench tests
+       read_only_writes and writes_during_test; the hand-made copy that
+       decodes 0x014 as MBIST_CTRL fails both; runs/43)
+   * - B5
+     - A broadcast of 16 nets and seven return nets from each of the four
+       lane collars make 44 nets up the spine, over release 5.0's about
+       290, whose tightest area was already at 99% of what detailed
+       routing can fill, in an outline that cannot widen.
+     - note
+     - Each collar returns its fail flag, and the four lane collars share
+       one 6-bit failing-bit bus formed in channel A by priority to the
+       lowest macro index. The lane collars take 12 of the broadcast's 15
+       nets (valid below address 256, write, address 7:0 and the pattern's
+       two bits), so with the four select bits 26 nets climb the spine.
+     - the trial global route with its congestion map before the layout
+       goes on
+     - closed (no overflow at the trial global route and in the layout's
+       global route, runs/41; the broadcast leaves the controller's
+       registers with the lane range and the pattern formed there, so no
+       collar holds logic that synthesis can share, and 26 nets climb the
+       spine)
+   * - Q1
+     - The documents put a test of all six at 40 to 48 mW and u_ring or
+       u_weight alone at about 30 mW, from design review B2, which adds
+       the macros' test power to the whole workload. The hold stops the
+       datapath's gated clocks (no edge of the lanes', weight unit's and
+       output stage's clocks in a test), which clock 2,460 of the 3,724
+       flip-flops, so a test draws less than the workload.
+     - moderate
+     - The figures come from the bench's test runs on the final layout,
+       and the integration notes' advice follows them.
+     - the power table of the test of all six, u_ring, u_weight and the
+       lane banks, with the gated clocks' edge counts
+     - closed (runs/42)
+   * - Q2
+     - A START on which the crossing acts while BUSY is 1, also at the
+       DONE edge, is ignored, DONE stays set from the earlier test, and
+       nothing tells firmware. A routine that starts u_weight's test just
+       as u_ring's ends reads u_ring's result as u_weight's.
+     - moderate
+     - The interface gives the DONE-edge case and tells you to read
+       MBIST_STATUS after a START (BUSY 1, DONE 0). The routine waits for
+       BUSY 0 before START and checks the read after it.
+     - bench: START while BUSY (run registers); a START swept across the
+       DONE edge
+     - open in part (START while BUSY in run registers; no bench sweep
+       across the DONE edge, only the review's probe)
+   * - Q3
+     - The RTL patch of that moment carried rtl/ alone: the patched tree
+       kept release 5.0's bench, which read the ID as wrong and printed
+       no FIGURE mbist_cycles.
+     - moderate
+     - The patch carries the RTL, the model, the sign-off bench, the
+       fault-injection bench and the reset bench.
+     - the record run's bench and goals, with bench_mbist_cycles
+     - closed (runs/43)
+   * - Q4
+     - Nothing said that a test needs test_mode and scan_en low. With
+       test_mode high the hold is bypassed and a weight taken during the
+       test is lost without a sign.
+     - minor
+     - The interface states the rule under Where requests meet.
+     - the review's probe with test_mode high; no bench test
+     - closed (documents)
+   * - Q5
+     - The plan's workload figure of about 34.5 to 34.6 mW was below the
+       placement estimate (+0.44 mW on release 5.0's footing).
+     - minor
+     - The specification takes the measured figures.
+     - the power table at placement and on the final layout
+     - closed (runs/40, runs/43)
+   * - Q6
+     - A sign-off attempt's RTL comparison read 3 differences on
+       u_weight_port.bist_fail_bit_q in its random runs.
+     - minor
+     - The failing bit loads only with a failing compare, and the capture
+       registers keep the loads inside their bank ports on the original
+       when placement copies them.
+     - the record run's RTL comparison
+     - closed (runs/42)
+   * - Q7
+     - The broadcast was 16 nets in the plan and 14 in the RTL, the spine
+       nets 26 and 28, the collars' select registers run on the free
+       clock, and the controller's guide held 8,043 um2 against the plan's
+       4,800 um2.
+     - minor
+     - The specification gives the nets and areas as built: 15 broadcast
+       nets, 26 up the spine, the select register on the free clock.
+     - the documents against the RTL and the placement
+     - closed (documents)

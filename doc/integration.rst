@@ -2,7 +2,7 @@ Andkhoy-FDE integration notes
 =============================
 
 Andkhoy-FDE is delivered as one hardened block, fde, for IHP SG13G2. It
-holds its SRAM macros (eight, or six in release 5.0), so you place it as a
+holds its SRAM macros (eight, or six in releases 5.0 and 6.0), so you place it as a
 single macro. Its outline is a 1.6:1 rectangle with the long side
 east-west, and the LEF of each release gives the exact size. The
 ports, the protocols, the registers and the reset rules are specified in
@@ -21,6 +21,202 @@ which release 1.0 left unread, now load the block, so the LEF gives them
 antenna data. The figures below that the ECO moved are given for release
 1.1: the clock insertion in the views, the scan chain lengths, the IR drop
 and the power.
+
+Release 6.0
+-----------
+
+Release 6.0 is release 5.0 with a memory built-in self-test of its six
+SRAMs, which your production test and your power-on self-test can run
+through three registers. Its layout is new, so take its views from
+``build/mbist/views``. The function, the STATUS flags and their firmware
+routine, the weight port, the cycles, the clock and reset rules and the
+port budgets are release 5.0's while no test runs.
+
+* Outline and pins. The die is release 5.0's, 1,825.92 by 1,145.34 um
+  (2,091,299 um2), and every pin keeps release 5.0's edge, place and
+  order. The sign-off checks the outline, the pins and their order against
+  release 5.0's final layout, so a modem top that took release 5.0 takes
+  release 6.0 without moving a wire.
+* Registers. MBIST_CTRL (0x010), MBIST_STATUS (0x014) and MBIST_FAIL
+  (0x018) are new. They read zero on every earlier release. The interface
+  gives their fields, the write rules and the test's timing (Registers,
+  Memory self-test).
+* ID. 32'h4644_4560 is release 6.0 (major 6, minor 0). Check it before
+  you start a test, because on an earlier release DONE never reads 1.
+* SRAMs. The test uses each macro's functional port. The bit mask, the
+  BIST port and A_DLY stay tied as described under SRAMs, so the macros'
+  own BIST port is still never selected.
+
+Running the test
+~~~~~~~~~~~~~~~~
+
+A test holds the equalizer's datapath in reset from START to DONE, as
+eq_rst_n does. Blocks in flight are lost, STATUS, BLOCKS and BLOCK_CYCLES
+read zero afterwards, and the contents of all six memories are undefined.
+Run it before you load weights and send chips, or stop the traffic first.
+If you need STATUS's flags, read STATUS with release 4.1's routine before
+you start.
+
+The production test runs all six macros at once:
+
+#. Read ID (0x000) and check 32'h4644_4560.
+#. Write MBIST_CTRL (0x010) with 32'h0000_013F as a word, which sets
+   SELECT to all six macros and starts the test.
+#. Poll MBIST_STATUS (0x014) until DONE (bit 1) reads 1. BUSY (bit 0)
+   reads 1 until then.
+#. Read FAIL (MBIST_STATUS bits 13:8). A part passes when it is 0. Bit m
+   names a failing macro: 0 u_ring, 1 u_weight, 2 u_lane0_bank_a, 3
+   u_lane0_bank_b, 4 u_lane1_bank_a, 5 u_lane1_bank_b.
+#. Read MBIST_FAIL (0x018) for the first failing read: address (bits
+   9:0), lowest failing bit (15:10), macro (18:16), march element (22:20),
+   background (24) and VALID (31).
+#. Load the weights of both carriers again before you rely on the output,
+   as after eq_rst_n.
+
+MBIST_FAIL keeps one failing read for all the macros that a test selects.
+To log the first failing read of each failing macro, run a test on each of
+them alone.
+
+The power-on self-test takes the same steps. A test of all six draws a
+little more than the workload (see Test power below), so where your
+supply at power-on is sized for less, test u_ring and u_weight in separate
+runs, for example SELECT 6'h01, 6'h02 and 6'h3C in turn, three runs of
+about 178 us, each at less than half the workload's power. Load the
+weights of both carriers after the last run.
+
+.. code-block:: c
+
+   #define FDE_ID            0x000u
+   #define FDE_MBIST_CTRL    0x010u
+   #define FDE_MBIST_STATUS  0x014u
+   #define FDE_MBIST_FAIL    0x018u
+
+   /* Returns the FAIL bits (0 when every selected macro passed), or -1 */
+   int fde_mbist_run(uint32_t select, uint32_t *first_fail)
+   {
+       uint32_t status;
+       unsigned polls = 0;
+
+       if (fde_reg32(FDE_ID) != 0x46444560u)
+           return -1;
+
+       /* A START is taken only while no test runs */
+       while (fde_reg32(FDE_MBIST_STATUS) & 0x1u)         /* BUSY */
+           if (++polls > FDE_MBIST_POLL_LIMIT)
+               return -1;
+
+       fde_reg32_write(FDE_MBIST_CTRL, 0x100u | select);  /* START */
+       if ((fde_reg32(FDE_MBIST_STATUS) & 0x3u) != 0x1u)  /* BUSY, not DONE */
+           return -1;
+
+       polls = 0;
+       do {
+           status = fde_reg32(FDE_MBIST_STATUS);
+           if (++polls > FDE_MBIST_POLL_LIMIT)
+               return -1;
+       } while (!(status & 0x2u));                        /* DONE */
+
+       *first_fail = fde_reg32(FDE_MBIST_FAIL);
+       return (status >> 8) & 0x3fu;
+   }
+
+Set FDE_MBIST_POLL_LIMIT so that the loop runs well past 178 us at your
+bus rate. A test that does not end in that time was aborted by eq_rst_n,
+which reads every MBIST register as 0, or eq_clk has stopped. Every access
+to an MBIST register crosses into eq_clk and takes a few cycles of each
+clock. A write to MBIST_CTRL while BUSY is 1 is ignored, also at the edge
+that sets DONE, and nothing else tells you, so the routine waits for BUSY
+to read 0 and then checks that its START set BUSY. A call that returns -1
+may leave a test running. Writes to MBIST_STATUS and MBIST_FAIL never
+start or clear anything. Keep test_mode and scan_en low from START to
+DONE: with test_mode high the datapath is not held. hresetn alone
+leaves a running test and its result as they are.
+
+Test time
+~~~~~~~~~
+
+A test takes exactly 20,485 eq_clk cycles from the edge that takes START
+to the edge that sets DONE, about 178 us at 115 MHz, whatever SELECT
+holds: 20 operations on each of 1,024 addresses and 5 cycles of pipeline.
+A lane bank is tested at its 256 addresses within the same sequence, so
+adding the lane banks to a run costs no time. Each run of a power-on
+self-test in groups adds another 178 us.
+
+Test power
+~~~~~~~~~~
+
+Every selected 1024x64 macro is read or written in every cycle of the
+test, while the hold stops the datapath's gated clocks, which clock most
+of the flip-flops. A test of all six therefore draws a little more than
+the workload, and a test of one 1024x64 macro less than half of it. The
+goal of 35.9 mW holds the workload, not the test. The figures below are at the typical corner, from
+the activity of the testbench's test runs
+(``make mbist-test-power`` on the final layout with its parasitics, runs/42). The IR drop is scaled from the
+workload's and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 18 38
+
+   * - SELECT
+     - Macros
+     - Plan
+     - Power at the typical corner
+   * - 6'h3F
+     - all six
+     - 40 to 48 mW (design review B2)
+     - 36.80 mW
+   * - 6'h01
+     - u_ring alone
+     - about 30 mW
+     - 15.87 mW
+   * - 6'h02
+     - u_weight alone
+     - about 30 mW
+     - 16.51 mW
+   * - 6'h3C
+     - the four lane banks
+     -
+     - 13.69 mW
+   * - none
+     - the workload, for comparison
+     - 34.369 mW in release 5.0
+     - 34.91 mW
+
+With all six selected the block's own static drop is about
+0.107% on each rail (the workload's 0.101% scaled by the power, an estimate), so
+check your grid's share of the 3% at the test's current. If your supply
+or your grid is sized for the workload alone, test u_ring and u_weight in
+separate runs.
+
+What the test covers
+~~~~~~~~~~~~~~~~~~~~
+
+March C- with a solid and a checkerboard background finds, in every
+selected macro, stuck-at cells, transition faults, address faults (two
+addresses on one word) and coupling faults between two words, in which a
+write to one word flips a bit of another. It runs through the wrapper's
+functional paths: the address, write data and enable at the macro's pins
+and the capture register at its output. It does not cover:
+
+* a coupling fault between two bits of one word, because every write of
+  March C- inverts the whole word
+* the bit-mask pins, the BIST pins and A_DLY, which stay tied
+* a macro that SELECT leaves out
+* the equalizer's logic, which the scan chains test
+
+Clock arcs and scan
+~~~~~~~~~~~~~~~~~~~
+
+The clock tree is built anew, so balance the top's tree against this
+release's Liberty views. The eq_clk insertion is
+2.192 ns with a skew of 0.463 ns, the macro pins counted, and the
+two 1024x64 clock pins keep a lead of
+0.301 and 0.278 ns over their
+capture registers. Chains 0 to 6 hold
+564 or 565 eq_clk flip-flops and
+chain 7 holds 72 hclk flip-flops, the
+test's new flip-flops included.
 
 Release 5.0
 -----------
@@ -716,8 +912,10 @@ model ignores the pin, and the sign-off does not judge it); the bit mask
 A_BM to all ones; and the BIST port (A_BIST_EN, A_BIST_CLK, A_BIST_MEN,
 A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN, A_BIST_BM) to 0, so the
 BIST port is never selected. The memory enable A_MEN is held low while
-scan_en is high, so scan shift writes nothing into the arrays. The block
-has no memory BIST of its own.
+scan_en is high, so scan shift writes nothing into the arrays. Releases
+1.0 to 5.0 have no memory self-test of their own. Release 6.0 tests its
+macros through their functional ports and leaves these pins tied (see
+Release 6.0).
 
 Hand-off views
 --------------

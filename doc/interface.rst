@@ -515,7 +515,13 @@ makes the block ready, 2 to 5 cycles before the pass starts, so the first
 pass yields at most 10 + 11 = 21 times and a block takes at most about
 2,836 cycles. The testbench's burst case (run full_scale) sends one chip
 of each carrier early into a first pass that meets 18 at line rate, and
-measures 20 yields, a block of 2,835 cycles and a latency of 2,846. The
+measures 20 yields, a block of 2,835 cycles and a latency of 2,846. From
+release 6.0 it also delays carrier 1 by 5 cycles, so that one of its
+chips lands on the latest start of carrier 0's first pass, and measures
+21 yields, a block of 2,836 cycles and a latency of 2,847. Taken at
+exactly 29.95 cycles a chip, line rate with one chip sent early exceeds
+the bound in windows of more than about 500 chips, so the bench checks
+its chips against n x 3.84 / 115 + 1, rounded up. The
 first block after an eq_clk reset reads zeros, not the ring, in the first
 64 steps of its first pass, and a chip write in those steps costs no
 cycle.

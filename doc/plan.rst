@@ -2813,6 +2813,467 @@ list and its checks admit them. The final layout has 470 spares in 29
 islands, 6 of them hclk flip-flops in 3 islands. Scan chains 0 to 6 hold
 526 to 527 flip-flops on eq_clk, and chain 7 holds 62 on hclk (runs/38).
 
+The memory self-test
+--------------------
+
+Release 6.0 adds a memory built-in self-test to the six-macro derivative,
+so that a modem's production test and its power-on self-test can test the
+six SRAMs. They take 43% of the die and the scan chains do not reach them.
+Release 6.0 is release 5.0's function with the test, laid out anew in
+release 5.0's outline and with its pins, so a modem top that took release
+5.0 takes it unchanged. Its RTL is release 5.0's (the five release patches
+applied to a copy) with one more patch, ``mbist/memory_bist.patch``, which
+also carries the model and testbench changes. The sign-off level is
+``fde_mbist``, configured by ``signoff/fde_mbist.toml``, which includes
+``signoff/fde_mbist.limits.toml``. Those limits are release 5.0's, with the
+die held to release 5.0's outline (at most 2,092,000 um2) and the test's
+length held to 20,480 to 25,000 cycles. It builds from ``mbist/`` into
+``build/mbist``. Every earlier release keeps its layout and rebuilds as it
+is.
+
+A user of the block sees three new registers at 0x010 to 0x018 and the ID
+32'h4644_4560 (major 6, minor 0). The interface gives the registers, the
+test's timing and every case where requests meet (Memory self-test). While
+no test runs, every port, register, cycle and flag is release 5.0's.
+
+March test
+~~~~~~~~~~
+
+The test is March C-, run once with a solid background and once with a
+checkerboard. For background bg (0 solid, then 1 checkerboard) it runs six
+elements over the addresses a = 0 to 1023:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Order
+     - Operations at each address
+   * - 0
+     - up (0 to 1023)
+     - write D0
+   * - 1
+     - up
+     - read D0, write D1
+   * - 2
+     - up
+     - read D1, write D0
+   * - 3
+     - down (1023 to 0)
+     - read D0, write D1
+   * - 4
+     - down
+     - read D1, write D0
+   * - 5
+     - up
+     - read D0
+
+D0 is all zeros for the solid background. For the checkerboard, bit i of
+D0 at address a is (i + a) mod 2, which is 64'hAAAA_AAAA_AAAA_AAAA at an
+even address and 64'h5555_5555_5555_5555 at an odd one. D1 is the inverse
+of D0.
+
+That makes 10 operations an address for each background and 20 in all, so
+a test is 20,480 operations, one an eq_clk cycle at 115 MHz. The operations
+are numbered n = 0 to 20,479 in the order they are issued:
+n = 10,240 bg + offset + position. The element offsets are 0, 1,024, 3,072,
+5,120, 7,168 and 9,216. The sweep index k is a in an up element and
+1023 - a in a down one. The position is k in elements 0 and 5, and 2k for
+the read and 2k + 1 for the write in elements 1 to 4.
+
+All selected macros run the sequence side by side from one controller.
+u_ring and u_weight take every operation. A lane bank takes the operations
+at a < 256, at address a[7:0], and is idle at a >= 256. An unselected
+macro is never accessed. A test takes as long whatever SELECT holds, even
+when it is empty.
+
+Controller and collars
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Place
+     - Function
+     - Cells, plan
+     - Cells, synthesis
+   * - ``fde_mbist_controller`` (``u_mbist``)
+     - channel B, between the weight port's band and the AHB slave
+     - SELECT, BUSY, DONE and FAIL, the element, background and address
+       sequence, the first failing read (MBIST_FAIL), and the pipeline
+       that tells which operation a returning fail flag belongs to
+     - 450
+     - 363 (88 flip-flops)
+   * - six collars in ``fde_bank_port``
+     - in each bank port's band, beside its macro's pins
+     - registered copy of the broadcast, the address, write-data and
+       enable muxes ahead of the wrapper, the expected data, the compare
+       at the capture register, the fail flag and the lowest failing bit
+     - 260 each, 1,560 in all
+     - 1,762 more in the six bank ports (2,970 against 1,208)
+   * - register and crossing changes
+     - AHB slave and its crossing
+     - three registers, a 3-bit select code, the MBIST_CTRL write decode
+       and its data across the crossing
+     - 150
+     - 111 (673 against 562)
+
+The controller broadcasts one registered operation a cycle on 15 nets
+(valid, a valid for the addresses below 256 that the lane banks take,
+write, address[9:0] and the two pattern bits, the values of the word's
+even and odd bits) and drives one select bit to each collar. Each collar
+registers the broadcast with no logic ahead of its registers, so no net
+runs from channel B to the north edge within one stage. Logic there, the
+same function of the same nets in every collar, was shared among the six
+collars by synthesis and stretched across the die (runs/41). The collar
+forms the word to write and the word to expect from the pattern bits. Its
+muxes select the test's address, write
+data and enable ahead of the wrapper, so the test runs through the
+macro's functional port and the wrapper's own paths. The wrapper still
+holds A_MEN low while scan_en is 1, after the collar's enable. The BIST
+port stays tied, each macro keeps one clock pin, and release 5.0's clock
+lead on u_ring and u_weight stays as it is. In the workload the muxes
+select the functional requests exactly as in release 5.0.
+
+Each collar compares the capture register with the expected word on a
+test read and returns a registered fail flag and the lowest failing bit
+(the lowest bit index that differs, 6 bits). The four lane collars share
+one 6-bit failing-bit bus, formed in channel A by priority to the lowest
+macro index (design review B5). The controller keeps the first failing
+read of a test, the one with the smallest n, and among macros failing on
+the same read the lowest macro index.
+
+Register names in the collars begin with ``bist_`` (``bist_valid_q``,
+``bist_write_q``, ``bist_address_q``, ``bist_fail_q``, ``bist_fail_bit_q``
+and so on), so that the stage table can find stage K. Every register of
+release 5.0 keeps its name.
+
+Pipeline and schedule
+~~~~~~~~~~~~~~~~~~~~~
+
+A test read follows the functional read. The address is at the macro's
+pins in the cycle before the edge at which the macro reads, the word
+reaches the capture register ``read_data_q`` at the next edge (stage R,
+unchanged), and a new stage K compares it with the expected word and loads
+the fail registers at the edge after that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Path in the test
+   * - A
+     - the collar's copy (``bist_address_q``, ``bist_write_q``) through
+       the mux to the macro's address, data and enable pins. The
+       functional stage A also passes the mux
+   * - R
+     - SRAM clock to output, to ``read_data_q`` at the pins, as in
+       release 5.0
+   * - K
+     - ``read_data_q`` and the expected word, the 64-bit compare and the
+       lowest failing bit, to ``bist_fail_q`` and ``bist_fail_bit_q``
+
+The stage table reports stage K as it reports stage A, without the 55 to
+92% bar, which applies to the butterfly, twiddle and weight pipelines.
+
+Let S be the eq_clk edge at which the crossing acts on the MBIST_CTRL
+write that starts the test. For operation n:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - S
+     - BUSY 1, DONE 0, FAIL and MBIST_FAIL 0, the datapath's hold starts
+   * - S + 1 + n
+     - operation n in the controller's broadcast register
+   * - S + 2 + n
+     - operation n in each collar's copy
+   * - S + 3 + n
+     - the macro performs operation n
+   * - S + 4 + n
+     - a read's word in ``read_data_q`` (stage R)
+   * - S + 5 + n
+     - the collar's fail flag and lowest failing bit (stage K)
+   * - S + 6 + n
+     - FAIL and MBIST_FAIL take the result
+   * - S + 20,485
+     - the result of the last read (n = 20,479) is taken, DONE 1, BUSY 0,
+       and the hold is released
+
+The test therefore takes exactly 20,485 cycles from the edge that takes
+START to the edge that sets DONE, the 20,480 operations and five of
+pipeline, about 178 us at 115 MHz. The sustained bench's test run prints
+it as ``FIGURE mbist_cycles``, and the limits hold it to 20,480 to 25,000.
+
+The hold of the datapath
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+From S to the DONE edge the eq_clk datapath is held in reset exactly as by
+eq_rst_n. The held reset is
+``datapath_reset_n = eq_reset_n & (test_mode | ~hold)``, where hold is the
+controller's BUSY register. It asserts right after S and releases
+synchronously with eq_clk at the DONE edge, and the sign-off times that
+release as a synchronous one. Under test_mode the pins control the resets
+as before, so scan is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inside the hold (datapath_reset_n)
+     - Outside the hold (eq_reset_n alone)
+   * - input writer, sequencer, lanes, weight unit, output stage, the
+       pulse registers in ``fde.sv``, the bank ports' pass-control copies,
+       STATUS, BLOCKS and BLOCK_CYCLES with the forward saturation flags
+     - the MBIST registers and the controller, the six collars, each bank
+       port's capture register with its read flag ``read_issued_q`` and its
+       capture clock gate, the crossing's eq_clk half (request
+       synchronizer, acknowledge, eq_alive, read data) and the eq_reset_n
+       synchronizer
+
+The capture register, its read flag and its gate stay outside the hold, so
+a test read opens the gate and loads the register as a functional read
+does (design review B1). eq_alive stays 1, so the MBIST registers can be
+read during a test, while STATUS, BLOCKS and BLOCK_CYCLES read 0. The
+existing gate enables in ``fde.sv`` that OR in ~eq_reset_n keep eq_reset_n
+and not the held reset, so the datapath's gated clocks stop during a test.
+When the hold is released the datapath starts as after eq_rst_n. The
+contents of every memory are then undefined (the selected ones hold test
+patterns), so firmware loads the weights of both carriers again before it
+relies on the output.
+
+Registers and crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The hclk side decodes haddr[11:5] == 0 and takes haddr[4:2] as a 3-bit
+select code. Offsets 0x004 to 0x018 cross as release 5.0's eq_clk
+registers do, and 0x01C answers with zero and no wait state. Release 4.1's
+crossing sends every write with select bit 0 low, which would turn a write
+to MBIST_STATUS (0x014) into one to MBIST_CTRL (0x010). The hclk side
+therefore decodes an MBIST_CTRL write from haddr[4:2] == 4 and sends
+SELECT and START across only with that decode, as qualified data held with
+the request (design review B4). The write's byte lanes follow STATUS's
+clear rule. The fields and rules are in the interface (Registers, Memory
+self-test).
+
+Nets and places
+~~~~~~~~~~~~~~~
+
+The outline, pins, macro places and side columns are release 5.0's, and
+the sign-off's [frozen] keeps outline, pins and pin_order against release
+5.0's final DEF. The spine's foot stands at 65.6% of its 70% cap with
+about 2,150 um2 free, against about 4,800 um2 for the controller, so the
+controller is guided into channel B (28.6% in release 5.0). It stands at
+the channel's east end between the weight port's band and the AHB slave,
+above the band and clear of the halo of the lane banks b. Each collar
+stands in its bank port's band beside its macro's pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets up the spine to channel A
+     - Count
+   * - broadcast (valid below address 256, write, address 7:0, pattern)
+     - 12
+   * - select bits of the four lane collars
+     - 4
+   * - fail flags of the four lane collars
+     - 4
+   * - shared failing-bit bus of the lane collars
+     - 6
+   * - in all
+     - 26
+
+If every lane collar returned its own flag and failing bit, 44 nets would
+climb the spine (design review B5). The spine between the lane banks
+carried release 5.0's about 290 crossing nets with its tightest area at 99%
+of what detailed routing can fill, in an outline that cannot widen, so a
+trial placement and global route of the new netlist must end with no
+overflow before the layout goes on. It ended with none (Metal2 at
+48.97%, Metal3 at 47.44%, ``runs/fde_mbist_trial_congestion.png``), and
+the trial placement put channel A at 66.1%, channel B at 46.0% and the
+spine's foot at 60.9% of the cells' room (runs/40, runs/41).
+
+Cells and area
+~~~~~~~~~~~~~~
+
+The plan counts about 2,150 cells, about 260 of them scan flip-flops, so
+about 40,000 um2 with the muxes and XOR gates. In release 5.0's core
+(2,041,991 um2) the start goes from 69.90% to about
+(526,746 + 40,000 + 900,614) / 2,041,991 = 71.9%. For this build the
+project's outline check holds the start to the first scan netlist's
+figure, about 72%, +-1%, and keeps the placed cap of 76%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 5.0
+     - Plan
+     - Release 6.0
+   * - standard cells after synthesis
+     - 33,462
+     - about 35,600
+     - 36,095
+   * - scan cell area
+     - 526,746 um2
+     - about 567,000 um2
+     - 569,283 um2 (569,003 um2 in the netlist laid out)
+   * - starting utilization
+     - 69.90%
+     - about 71.9%
+     - 71.98% (71.97%)
+   * - placed utilization (cap 76%)
+     - 70.99%
+     - about 73%
+     - 73.22%
+
+Timing
+~~~~~~
+
+The test runs in the func mode at 115 MHz and is timed there, and no
+timing mode is added. The muxes add about 0.3 ns to stage A and to stage C
+of the lanes and the weight unit at the lane banks' data pins. Stage R and
+the clock lead are unchanged, because the compare follows the capture
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, slow corner
+     - Release 5.0 (runs/38)
+     - Plan
+     - Placement
+     - Final layout
+   * - A, sequencer to the macros' pins
+     - 4.785 ns (55.0%)
+     - about 5.1 ns, reported
+     - 4.067 ns (46.8%)
+     - 5.293 ns (60.9%)
+   * - A of the collars, from their copies to the macros' pins
+     - none
+     - new, reported
+     - 3.395 ns (39.0%)
+     - 4.368 ns (50.2%)
+   * - K, u_ring
+     - none
+     - new, reported
+     - 5.908 ns (68.0%)
+     - 6.491 ns (74.7%)
+   * - K, u_weight
+     - none
+     - new, reported
+     - 7.451 ns (85.7%)
+     - 8.357 ns (96.1%), setup met
+   * - K, lane banks
+     - none
+     - new, reported
+     - 71.2 to 77.7%
+     - 71.7 to 76.0%
+   * - C of the lanes and the weight unit
+     - 85.4 to 86.0%
+     - about 89.5%, within 92%
+     - 77.7, 84.1 and 83.0%
+     - 82.6, 85.5 and 85.5%
+   * - R, u_ring and u_weight
+     - 90.1% and 89.8%
+     - unchanged
+     - 91.9% and 92.3%, no lead
+     - 89.7% and 90.1%
+   * - lead of the 1024x64 clock pins
+     - 0.297 and 0.291 ns
+     - 0.20 to 0.35 ns, as in release 5.0
+     -
+     - 0.301 and 0.278 ns
+
+Clock gates and power
+~~~~~~~~~~~~~~~~~~~~~
+
+Every new clock gate is an ``fde_clock_gate`` with scan_en as its test
+enable, and the patch lists each one. In the workload the controller and
+the collars are idle and gated, and only the compare's XOR gates see the
+capture registers toggle. The plan put that at 0.1 to 0.2 mW, and the
+placement estimate at about 0.37 mW (runs/40), which leaves the goal's
+margin, so the compare's inputs are not isolated.
+
+At the typical corner a 1024x64 macro takes about 101 pJ an operation in
+the test (half reads, half writes), so about 11.7 mW at 115 MHz against
+about 1.5 mW in the workload, and the lane banks work at one address in
+four. Design review B2 added that to the whole workload and put a test of
+all six at 40 to 48 mW. The hold stops the datapath's gated clocks,
+though, which clock most of the flip-flops (design review Q1), so the test
+of all six draws a little more than the workload and a test of one
+1024x64 macro about half of it. The goal of 35.9 mW holds the workload
+only. The power table gives the
+test's figure from the activity of the bench's test run, and the static IR
+drop and worst current density scaled from the workload's (0.102% on VDD,
+0.109% on VSS and 10.0% of the Metal1 limit in release 5.0), marked as
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, typical corner
+     - Release 5.0 (runs/39)
+     - Plan
+     - Release 6.0
+   * - workload power (goal 35.9 mW)
+     - 34.369 mW
+     - about 34.5 to 34.6 mW (31.431 mW at placement, runs/40)
+     - 34.909 mW (record run, runs/43)
+   * - test of all six
+     - none
+     - about 40 to 48 mW
+     - 36.80 mW; u_ring alone 15.87 mW, u_weight alone 16.51 mW, the lane banks 13.69 mW (runs/42)
+   * - static IR drop in the test of all six, estimate
+     - none
+     - scaled from the workload's
+     - about 0.107% on each rail (the workload's 0.101% times 36.80 / 34.91), estimate
+   * - worst current density in the test of all six, estimate
+     - none
+     - scaled from the workload's
+     - about 14.3% of the Metal1 limit (the workload's 13.6% scaled the same way), estimate
+
+The integration notes give the power of each SELECT grouping, so that a
+power-on self-test can test u_ring and u_weight in separate runs.
+
+Verification
+~~~~~~~~~~~~
+
+The sign-off bench runs the test on fault-free memories with all six
+selected and with each macro alone, and checks BUSY, DONE, FAIL, the cycle
+count, the datapath's hold, the cases of the interface, and blocks with
+newly loaded weights after the test. A project testbench
+(``tb/fde_mbist_tb.sv``) injects faults into the kit's SRAM simulation
+models from outside, acting on a macro's array after each rising eq_clk
+edge without copying or editing the model, and checks MBIST_FAIL against
+the first failing read of the March sequence:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Injected as
+   * - stuck-at v at (address, bit)
+     - the cell set to v after every edge
+   * - transition at (address, bit), rising or falling
+     - a write that would move the cell 0 to 1 (rising) or 1 to 0
+       (falling) leaves it as it was
+   * - address fault (A, B)
+     - after each write to A the word is copied to B, and after each write
+       to B to A
+   * - coupling fault (aggressor A, victim V, bit b)
+     - every write to A inverts bit b of V
+
+The test covers stuck-at, transition, address and word-to-word coupling
+faults in every selected macro, through the wrapper's functional paths. It
+does not cover a coupling fault between two bits of one word, because
+every write of March C- inverts the whole word, nor the bit-mask pins, the
+BIST pins and A_DLY, which stay tied. The scan shift and four-state reset
+simulations include the new flip-flops.
+
 RTL freeze
 ----------
 
@@ -2828,5 +3289,7 @@ build). Release 5.0's was frozen with the derivative's patched RTL in
 ``six/frozen_outline.mk``: a core of 1,806.72 by 1,130.22 um in a die of
 1,825.92 by 1,145.34 um, 2,091,299 um2, from 526,746 um2 of scan cells and
 900,614 um2 of macros at 70% and 1.6:1 (see The six-macro derivative).
+Release 6.0 keeps release 5.0's outline and pins, at the 71.98% that its
+first scan netlist gives there (see The memory self-test).
 After the freeze an RTL change needs a reason from a report, a review or a
 failing test.

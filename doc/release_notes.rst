@@ -1,6 +1,113 @@
 Andkhoy-FDE release notes
 =========================
 
+Release 6.0
+-----------
+
+Release 6.0 is release 5.0 with a memory built-in self-test of its six
+SRAM macros, for a modem's production test and its power-on self-test,
+which the scan chains do not reach. A controller runs March C- with a
+solid and a checkerboard background on the macros that MBIST_CTRL selects,
+one operation an eq_clk cycle through each macro's functional port, and a
+collar in each bank port compares every test read at the capture
+register. It is a new layout in release 5.0's outline with its pins, so a
+modem top that took release 5.0 takes it unchanged. Its RTL is release
+5.0's with a sixth patch, ``mbist/memory_bist.patch``, which also carries
+the model, the sign-off bench, a fault-injection bench and the reset
+bench. It builds by ``make mbist`` into ``build/mbist``, and its sign-off
+configuration is ``signoff/fde_mbist.toml``, which includes release 5.0's
+limits with the die held to at most 2,092,000 um2 and the test's length to
+20,480 to 25,000 cycles. The specification gives the test, the collars,
+the hold, the timing and the power (The memory self-test), the interface
+the registers and their rules (Memory self-test), and the integration
+notes the production and power-on routines (Release 6.0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 6.0
+   * - Commit
+     - 28c4809 (the layout); the record row in ``runs/signoff.csv`` from
+       the record run's figures
+   * - RTL
+     - release 5.0's with ``mbist/memory_bist.patch``; the final netlist
+       is proved equal to it, and 33 probes are found different
+       (``runs/43-release-6.0.rst``)
+   * - Outline and pins
+     - release 5.0's: core 1,806.72 by 1,130.22 um at 71.98% starting
+       utilization, die 1,825.92 by 1,145.34 um (2,091,299 um2); pins,
+       pin order and outline frozen against release 5.0's final DEF
+   * - Layout
+     - stage R 89.7% (u_ring) and 90.1% (u_weight), clock leads of 0.301
+       and 0.278 ns, eq_clk insertion 2.192 ns with a skew of 0.463 ns
+       (``runs/42-mbist-layout.rst``)
+   * - Sign-off
+     - record run: every check passed, power 34.909 mW, setup +0.088 ns,
+       hold +0.143 ns; record and release runs in
+       ``runs/43-release-6.0.rst``
+   * - Record
+     - ``runs/40-mbist-placement-study.rst`` to
+       ``runs/43-release-6.0.rst``; figures in ``runs/signoff.csv`` under
+       fde_mbist
+
+What changed
+~~~~~~~~~~~~
+
+- Registers MBIST_CTRL (0x010, SELECT and START), MBIST_STATUS (0x014,
+  BUSY, DONE and FAIL) and MBIST_FAIL (0x018, the first failing read). A
+  write to 0x014 or 0x018 changes nothing: the AHB slave decodes an
+  MBIST_CTRL write on the hclk side.
+- A test takes exactly 20,485 cycles of eq_clk (about 178 us) whatever
+  SELECT holds, and holds the datapath in reset from START to DONE, as
+  eq_rst_n does. Afterwards every memory's contents are undefined, and the
+  weights of both carriers must be loaded again.
+- A test of all six draws 36.80 mW at the typical corner, a little above
+  the workload, and a test of u_ring or u_weight alone about 16 mW.
+- The ID register reads 32'h4644_4560.
+- The scan chains hold 564 or 565 eq_clk flip-flops each (chains 0 to 6)
+  and 72 hclk flip-flops (chain 7).
+- 500 spare cells in 31 islands, 4 of them hclk flip-flops in the two
+  islands within 150 um of the AHB slave (release 5.0: 470 in 29 islands,
+  6 hclk flip-flops in three).
+
+What did not change
+~~~~~~~~~~~~~~~~~~~
+
+While no test runs, the function, every port, register, STATUS bit and
+cycle, the clock and reset rules and the port budgets are release 5.0's.
+Releases 1.0 to 5.0 rebuild with byte-equal final DEFs (see
+``runs/43-release-6.0.rst``).
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Where it stands
+   * - the patched model's tests
+     - 103 passed
+   * - sign-off bench, twelve runs in Verilator and the simulator
+     - 12 of 12 in both; sign-off bench 16 of 16 (43 s), coverage 97.05%
+       and 97.32%, mutants 26 of 30 and 18 of 20, gate level 24 of 24
+       (``runs/43-release-6.0.rst``)
+   * - fault-injection bench, in Verilator and the simulator
+     - 427 tests, every fault kind in every macro, the failing bit of
+       every bit of every macro; 11 of 11 hand-made RTL copies caught
+   * - outline check at 72.0 +-1% and its probe on release 5.0's start
+     - 71.98% (``runs/40-mbist-placement-study.rst``)
+   * - trial global route
+     - no overflow (``runs/41-mbist-trial-routes.rst``)
+   * - clock lead on the routed layout, 0.20 to 0.35 ns
+     - 0.301 and 0.278 ns (``runs/42-mbist-layout.rst``)
+   * - sign-off, equivalence proof, power and IR drop
+     - every check passed; equivalent with 33 probes found different;
+       34.909 mW; 0.101% on each rail (``runs/43-release-6.0.rst``)
+
 Release 5.0
 -----------
 

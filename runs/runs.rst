@@ -448,6 +448,49 @@ table give the paths and the figures behind each change.
      - 0
      - 0
      - 1,477,524
+   * - 40-mbist-placement-study (release 6.0 at placement)
+     - placement; stage R 91.9% and 92.3% without the lead, stage B of the
+       weight unit 95.4%
+     - -0.036
+     - -0.036
+     -
+     -
+     -
+     -
+   * - 41-mbist-trial-routes (trials 1 to 7)
+     - placement stopped (bands full), clock tree stopped (no lead in the
+       aim twice), a lead of 0.361 ns, a global route with 2 edges over
+     -
+     -
+     -
+     - 2 (trial 7)
+     -
+     -
+   * - 41-mbist-trial-routes (trial 8, the broadcast registered in the
+       controller)
+     - global route
+     - +0.568
+     - 0
+     - +0.066
+     - 0
+     -
+     -
+   * - 42-mbist-layout (clock lead at 0.301 and 0.278 ns)
+     - final layout, flow timing after the ECO step
+     - -0.012
+     - -0.012
+     - +0.101
+     - 0
+     - 0
+     - 1,522,498
+   * - 43-release-6.0 (record run, sign-off)
+     - every check passed, power 34.91 mW
+     - +0.088
+     - 0
+     - +0.143
+     - 0
+     - 0
+     - 1,522,498
 
 Record 21 holds the power analysis of release 1.1, which built no layout,
 and record 26 the testbench's survivors, which built none either.
