@@ -125,6 +125,25 @@ fde_lp_eco,setup_slack_ns,0.511483
 fde_lp_eco,synth_cells,34138
 fde_lp_eco,timed_endpoints,16669
 fde_lp_eco,wire_length_um,2.72841e+06
+fde_mbist,bench_block_cycles,2833
+fde_mbist,bench_contended_latency_cycles,5680
+fde_mbist,bench_latency_cycles,2844
+fde_mbist,bench_line_rate_block_cycles,2901
+fde_mbist,bench_line_rate_dropped_blocks,0
+fde_mbist,bench_mbist_cycles,20485
+fde_mbist,cell_area_um2,621884
+fde_mbist,core_area_um2,2.04199e+06
+fde_mbist,die_area_um2,2.0913e+06
+fde_mbist,excepted_endpoints,472
+fde_mbist,exceptions,16
+fde_mbist,hold_slack_ns,0.143091
+fde_mbist,max_delays_ns,48.695
+fde_mbist,period_ns,8.695
+fde_mbist,power_mw,34.9086
+fde_mbist,setup_slack_ns,0.088467
+fde_mbist,synth_cells,36095
+fde_mbist,timed_endpoints,17303
+fde_mbist,wire_length_um,2.36724e+06
 fde_six,bench_block_cycles,2833
 fde_six,bench_contended_latency_cycles,5680
 fde_six,bench_latency_cycles,2844
