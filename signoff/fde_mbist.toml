@@ -42,7 +42,7 @@ reason = "the RTL comparison reads the input writer's two-dimensional flag array
 # macro's output pins
 [[retimed]]
 registers = ["u_weight_port.read_data_q*"]
-reason = "the placement copies 36 of the 64 capture registers of u_weight for the fanout limit of 24, and the RTL comparison's random runs start those copies apart from their originals: it then read 386 next states of the weight trees' stage B registers as different in cycle 0, with every register's next state proved equal; with the registers listed it passes, and so did a trial layout whose capture registers had no copies, unlisted. The equivalence checker proves the final netlist equal to the RTL with every copy folded into its original after a check that the copy has its original's cell, data, clock and reset (make six-equivalence), and a copy of the netlist with the data input of u_weight_port.read_data_q[0] or [63], both copied, inverted is found different (make equivalence-probe)"
+reason = "the placement copies capture registers of u_weight for the fanout limit of 24, and the RTL comparison's random runs start those copies apart from their originals, which made release 5.0's comparison read stage B registers of the weight trees as different in cycle 0 with every next state proved equal; listed, it passes. In this build the capture registers keep the loads inside their bank port, the collar's compare among them, on the original (FDE_COPY_KEEP_LOADS), and the failing bit loads only with a failing compare, so the collar reads no copy. The equivalence checker proves the final netlist equal to the RTL with every copy folded into its original after a check that the copy has its original's cell, data, clock and reset (make mbist-equivalence), and a copy of the netlist with the data input of u_weight_port.read_data_q[0] or [63], both copied, inverted is found different (make equivalence-probe)"
 
 # Resets
 [[crossing]]
