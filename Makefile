@@ -370,15 +370,21 @@ bench-probe: eco-sources
 # 3.1 and 4.1, then the six-macro derivative's model tests and bench, its
 # flow to placement with its outline and floorplan checks, its early sign-off
 # run and the equivalence of its placed netlist, and the same for the memory
-# self-test build, with its fault-injection bench
+# self-test build, with its fault-injection bench. The flows to placement go
+# in two chains side by side, each a chain because the later builds' probes
+# read the earlier builds' placements; each chain's log follows when both end.
 ci: model-test bench eco-bench fast-design lp-design lp-eco-bench compact-design compact-eco-bench six-bench \
     mbist-bench mbist-fault-bench
-	$(MAKE) place equivalence early check-floorplan
-	$(MAKE) fast-early
-	$(MAKE) lp-early
-	$(MAKE) compact-early
-	$(MAKE) six-early
-	$(MAKE) mbist-early
+	@status=0; \
+	{ $(MAKE) place equivalence early check-floorplan && $(MAKE) fast-early && $(MAKE) lp-early; } \
+	    > $(dir $(BUILD))ci-flows-a.log 2>&1 & first=$$!; \
+	{ $(MAKE) compact-early && $(MAKE) six-early && $(MAKE) mbist-early; } \
+	    > $(dir $(BUILD))ci-flows-b.log 2>&1 & second=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
+	cat $(dir $(BUILD))ci-flows-a.log $(dir $(BUILD))ci-flows-b.log; \
+	if [ $$status -ne 0 ]; then echo "ci: FAIL, a flow chain failed, see $(dir $(BUILD))ci-flows-a.log and ci-flows-b.log"; fi; \
+	exit $$status
 
 # Every level from a clean build to GDS, the whole sign-off run and the
 # project's own checks, with the equivalence of the final netlist, which
