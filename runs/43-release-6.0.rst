@@ -80,6 +80,97 @@ cross_clear_q[4] and [5] in an earlier run on an idle machine), and found
 each different when tried again with test_mode held at 1, which the rule
 ``equivalence-probe`` does for this build.
 
-RELEASE_RUN
+Release run
+-----------
 
-CLEAN_REBUILD
+``signoff run signoff/fde_mbist.toml --release`` on the same layout, at
+commit 28c4809 and with the row in place by its end, took 54 minutes on 2
+threads beside four other sign-off runs and ended:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  bench        16 of 16 items passed, 2344 s
+           note: the runs took 43 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 2496 s
+   PASS  rtl          7 of 7 items passed, 2557 s
+   PASS  gatesim      24 of 24 items passed, 2692 s
+   PASS  mutants      2 of 2 items passed, 3241 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS fde_mbist: 31 passed; not applicable: rebuilt, levels, faults
+
+with power 34.909 mW, setup +0.088 ns, hold +0.143 ns, IR drop 0.101%,
+bench_mbist_cycles 20,485, mutants 26 of 30 and 18 of 20 and coverage
+97.05% and 97.32%, the record run's figures.
+
+Clean rebuild
+-------------
+
+``make signoff`` ran in a clean clone (``/var/cache`` on this machine)
+with an empty build folder, started at commit 28c4809 on 4 threads, with
+whole sign-off runs at most four at a time (release 6.0 follows releases
+1.1 and 3.1 in their chain). Release 6.0's step had not begun when the
+clone was brought to commit 6453237, which adds the row of
+``runs/signoff.csv``, the fault bench's test of every bit and the
+[[retimed]] reason's text; without the row its run would have ended on
+the record check alone, as the record run did. The step then rebuilt
+release 6.0's layout from the new patch. No input of the other levels
+changed. It exited 0 after 169 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off
+     - Final DEF (md5)
+   * - fde
+     - SIGNOFF PASS, 29 checks
+     - b5511279d9120b7c639c64d71867bf0e
+   * - fde_eco
+     - SIGNOFF PASS, 30
+     - 7e48cce670a721edd436d06b0556bec6
+   * - fde_fast
+     - SIGNOFF PASS, 30
+     - dfe5c6c01219068a0dc1ec8ea8a2dca1
+   * - fde_lp
+     - SIGNOFF PASS, 30
+     - 6618888d0a3e24b14d5902bc484fd1ff
+   * - fde_lp_eco
+     - SIGNOFF PASS, 30
+     - 232ea4cd992f792201855f0e6ea820e3
+   * - fde_compact
+     - SIGNOFF PASS, 30
+     - 6f2298dd2b6c64a41d0869d1692cafda
+   * - fde_compact_eco
+     - SIGNOFF PASS, 30
+     - 00e245bdbc2d95a4e6b01b0fef27ff8f
+   * - fde_six
+     - SIGNOFF PASS, 30
+     - 67b5679a2b35eccf61a4508b1b6519b5
+   * - fde_mbist
+     - SIGNOFF PASS, 30 (record 21 of 21)
+     - 3ea122fed16e9aabae34a7238cd29118
+
+The eight earlier DEFs are byte-equal to those signed off, and release
+6.0's to the record run's. Lock is N/A in a clone, which has no lock to
+compare with. Every level's project checks, probes and equivalence proofs
+passed, release 6.0's with its reset, scan, stage table, fanout, clock,
+outline, floorplan, current and spare list checks, the fault bench (427
+tests in each simulator), the eleven copies (11 of 11 caught) and the
+equivalence proof with 33 of 33 probes found different.
+
+The clone took at most 34.6 GB of disk, and the machine's used space
+peaked at 101.8 GB of its 133 GB with the release run, the record run's
+probes and a CI run beside it.
+
+CI
+--
+
+``.ci/run`` passed in a clean clone with an empty HOME at commit 6453237
+in 1,127 s, and, with its flows to placement in two chains side by side,
+at commit a6e6c5d in 947 s, both beside the clean rebuild's runs. It adds
+the build's model tests, its lock, design and bench, the fault bench in
+Verilator and the simulator, and its flow to placement with the placement
+checks, the early sign-off run, the equivalence of the placed netlist and
+the outline and floorplan checks with their probes.
