@@ -430,8 +430,11 @@ A test or run stays open until it has been run and has passed.
        had no rule for when the flag shows only the new weights.
      - moderate
      - The interface gives the window of a block's weighting pass, leaves
-       the outcome of such a clear free, and tells you to trust the flag
-       once BLOCKS shows two more blocks of the carrier after the clear.
+       the outcome of such a clear free, and gives the routine: after a
+       rescale, wait until BLOCKS shows one more block of the carrier, then
+       write 1 to the flag, read BLOCKS once the write has completed, and
+       trust the flag once the carrier's count has grown by two from that
+       read.
      - the interface's Saturation flags and Where requests meet
      - closed (documented)
    * - E4
@@ -876,8 +879,10 @@ A test or run stays open until it has been run and has passed.
      - The rule for trusting a flag after a clear did not say from which
        BLOCKS read to count the two blocks.
      - minor
-     - Both flag sections say to read BLOCKS once the write of the clear has
-       completed and to count from that read.
+     - Both flag sections and the integration notes give one routine:
+       wait for one more block of the carrier after the rescale, write 1
+       to the flag, read BLOCKS once the write has completed, and count
+       the two blocks from that read.
      - reading
      - closed (documented)
    * - V12
@@ -1186,12 +1191,14 @@ A test or run stays open until it has been run and has passed.
      - the early run and ``make compact-eco-equivalence``
      - closed (runs/32-eco-attempts.rst)
    * - F9
-     - With eq_clk stopped, a STATUS read never completes; if hresetn frees
-       the bus and eq_clk restarts, the eq_clk side acts on the read and
-       bits 9:8 are lost.
+     - With eq_clk stopped, an access to an eq_clk register never
+       completes, and what the crossing does after hresetn then frees the
+       bus depends on the accesses made before eq_clk runs again.
      - note
      - The interface says that an access to an eq_clk register needs
-       eq_clk running, and what a stopped clock does to a STATUS read.
+       eq_clk running to complete and that eq_clk must run while hresetn
+       is asserted. The requirements ask for no recovery from a stopped
+       eq_clk.
      - reading (no simulation with eq_clk stopped)
      - closed (documented)
    * - D1
@@ -1371,9 +1378,9 @@ A test or run stays open until it has been run and has passed.
        (runs/43). Carrier 0's block 1 trial and block 7 are not
        data-checked, since the stored case has no suitable write for them
    * - N8
-     - With a despreader at the lowest allowed rate a block takes 2,901
-       cycles against 2,894 in release 4.1, so blocks fall behind by 52
-       cycles a pair instead of 38, which the text did not say.
+     - With a despreader taking one transfer in 15 cycles a block takes
+       2,901 cycles against 2,894 in release 4.1, so blocks fall behind by
+       52 cycles a pair instead of 38, which the text did not say.
      - note
      - The integration notes' Cycles item gives both figures.
      - the line_rate_despreader run's FIGURE lines

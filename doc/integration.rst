@@ -70,8 +70,9 @@ The production test runs all six macros at once:
 #. Read MBIST_FAIL (0x018) for the first failing read: address (bits
    9:0), lowest failing bit (15:10), macro (18:16), march element (22:20),
    background (24) and VALID (31).
-#. Load the weights of both carriers again before you rely on the output,
-   as after eq_rst_n.
+#. Load the weights of both carriers again before the 192nd chip of either
+   carrier, as after eq_rst_n. Chips may flow from the first edge that
+   takes transfers.
 
 MBIST_FAIL keeps one failing read for all the macros that a test selects.
 To log the first failing read of each failing macro, run a test on each of
@@ -120,17 +121,17 @@ weights of both carriers after the last run.
        return (status >> 8) & 0x3fu;
    }
 
-Set FDE_MBIST_POLL_LIMIT so that the loop runs well past 178 us at your
-bus rate. A test that does not end in that time was aborted by eq_rst_n,
-which reads every MBIST register as 0, or eq_clk has stopped. Every access
-to an MBIST register crosses into eq_clk and takes a few cycles of each
-clock. A write to MBIST_CTRL while BUSY is 1 is ignored, also at the edge
-that sets DONE, and nothing else tells you, so the routine waits for BUSY
-to read 0 and then checks that its START set BUSY. A call that returns -1
-may leave a test running. Writes to MBIST_STATUS and MBIST_FAIL never
-start or clear anything. Keep test_mode and scan_en low from START to
-DONE: with test_mode high the datapath is not held. hresetn alone
-leaves a running test and its result as they are.
+Set FDE_MBIST_POLL_LIMIT so that the loop runs well past 178 us at your bus
+rate. A test that does not end in that time was aborted by eq_rst_n, which
+reads every MBIST register as 0, or eq_clk has stopped. Every access to an
+MBIST register crosses into eq_clk and takes at most 7 wait states (see the
+interface, Registers). A write to MBIST_CTRL while BUSY is 1 is ignored,
+also at the edge that sets DONE, and nothing else tells you, so the routine
+waits for BUSY to read 0 and then checks that its START set BUSY. A call
+that returns -1 may leave a test running. Writes to MBIST_STATUS and
+MBIST_FAIL never start or clear anything. Keep test_mode and scan_en low
+from START to DONE: with test_mode high the datapath is not held. hresetn
+alone leaves a running test and its result as they are.
 
 Test time
 ~~~~~~~~~
@@ -264,11 +265,11 @@ both carriers, and the ID is new.
   about 2,844 cycles (limit 3,000), and about 5,680 behind the other
   carrier's block, as the testbench measures them in its workload and
   in_phase runs (see the interface, Latency and throughput). A
-  despreader that accepts at the lowest allowed rate, one transfer in two
-  cycles, makes a block take about 2,901 cycles against 2,894 in release
-  4.1 (the testbench's line_rate_despreader run), so blocks then fall
-  behind by about 52 cycles a pair instead of 38, and a long run at that
-  rate drops a block sooner. A long despreader stall is caught up more
+  despreader that takes one transfer in 15 cycles, just below the two
+  carriers' line rate, makes a block take about 2,901 cycles (2,894 in
+  release 4.1, the testbench's line_rate_despreader run), so blocks then
+  fall behind by about 52 cycles a pair instead of 38, and a long run at
+  that rate drops a block sooner. A long despreader stall is caught up more
   slowly, by 84 cycles a block pair instead of 104. The longest single
   stall is still about 6,800 cycles, and a second one soon after must be
   shorter (see the interface, Output stalls and overrun).
@@ -561,14 +562,16 @@ first:
        the block. Take bits 7:6 as unused, and trust bits 3:2 only where
        the modem is known to carry release 1.1 or later.
 
-When SATURATED or INV_SATURATED of a carrier is set, that carrier's
-weights have too much gain for its signal, and its chips are clipped. Scale
-the carrier's weights down (halving every weight halves the inverse
-transform's input), write 1 to the bit, read BLOCKS once the write has
-completed, and trust the bit again once that carrier's count has grown by
-two. Keep every chip's modulus within 2,046 LSB, because no flag reports a
-saturated forward pass. The interface gives the rules (Saturation flags,
-Inverse saturation flags, Release identity).
+When SATURATED or INV_SATURATED of a carrier is set, that carrier's weights
+have too much gain for its signal, and its chips are clipped. Scale the
+carrier's weights down (halving every weight halves the inverse transform's
+input), read BLOCKS and wait until that carrier's count has grown by one, so
+that the block that was running at the rescale has set its flags. Then write
+1 to the bit, read BLOCKS once the write has completed, and trust the bit
+once that carrier's count has grown by two from that read. Keep every chip's
+modulus within 2,046 LSB, because no flag reports a saturated forward pass.
+The interface gives the rules (Saturation flags, Inverse saturation flags,
+Release identity).
 
 For you, beside the register map, these change:
 

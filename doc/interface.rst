@@ -357,7 +357,12 @@ pass.
 
 How the held weight is written depends on the release. Releases 1.0 to 4.1
 keep the two matrix rows in two weight memories. Release 5.0 keeps both in
-one, which its weighting passes read in every cycle.
+one, which its weighting passes read in every cycle. A transfer in cycle T
+is taken at the rising edge that ends T. A weighting pass runs from its
+first weight read, in cycle F, through the drain of the weight unit's
+pipeline, and takes exactly 517 cycles (512 reads and 5 of drain), so its
+last cycle is L = F + 516. The drain waits only for the lanes and the
+weight unit to go idle, and neither holds data back during the pass.
 
 .. list-table::
    :header-rows: 1
@@ -377,19 +382,22 @@ one, which its weighting passes read in every cycle.
      - low in T+1, high from T+2
      - low in T+1 and T+2, high from T+3
    * - a weight for the other carrier, taken during a pass
-     - written in a free cycle of the pass
+     - written in T+1 or T+2, whichever has no weighting-pass read, so
+       weight_in_ready is high from T+2 or T+3
      - held until the pass ends
+   * - a weight of the pass's own carrier, taken in F-1 or during the pass
+     - written in L+1, weight_in_ready high from L+2 = F+518
+     - held until the pass ends (rule 5 below)
+   * - a weight of the pass's own carrier, held when the pass is due
+     - taken two cycles before, it starts the pass 1 cycle late, which
+       BLOCK_CYCLES counts
+     - the pass starts up to 2 cycles late (rule 4 below)
    * - weights taken, at most
      - one in two cycles, a table of 512 in at least 1,024 cycles
      - one in three cycles, a table of 512 in at least 1,536 cycles, about
        786 in each 2,875-cycle block period
 
-In release 5.0 the port follows these rules, cycle by cycle. A transfer in
-cycle T is taken at the rising edge that ends T. A weighting pass runs
-from its first weight read, in cycle F, through the drain of the weight
-unit's pipeline, and takes exactly 517 cycles (512 reads and 5 of drain),
-so its last cycle is L = F + 516. The drain waits only for the lanes and
-the weight unit to go idle, and neither holds data back during the pass.
+In release 5.0 the port follows these rules, cycle by cycle.
 
 1. Outside reset (see Resets), weight_in_ready is high in a cycle exactly
    when the holding register is empty in it. After a transfer in cycle T
@@ -419,11 +427,13 @@ to about 517 cycles longer than in release 4.1. The figure of about 786
 weights a block period is (2,875 - 517) / 3, since one pass of 517 cycles
 falls in every 2,875 cycles with both carriers at line rate.
 
-After every eq_rst_n you must load the weights of both carriers before you
-send chips, because the reset leaves the weight memories undefined. The
-block does not check this. In release 5.0 an eq_rst_n between the two
-writes of a weight also leaves that bin half written, row 0 new and row 1
-as it was, which the same reload covers.
+After every eq_rst_n you must load the weights of both carriers again before
+the 192nd chip of either carrier, because the reset leaves the weight
+memories undefined. Chips may flow from the first edge that takes transfers.
+The block does not check this. The same rule holds after a self-test (see
+Memory self-test). In release 5.0 an eq_rst_n between the two writes of a
+weight also leaves that bin half written, row 0 new and row 1 as it was,
+which the same reload covers.
 
 Chip output
 -----------
@@ -521,15 +531,17 @@ chips lands on the latest start of carrier 0's first pass, and measures
 21 yields, a block of 2,836 cycles and a latency of 2,847. Taken at
 exactly 29.95 cycles a chip, line rate with one chip sent early exceeds
 the bound in windows of more than about 500 chips, so the bench checks
-its chips against n x 3.84 / 115 + 1, rounded up. The
-first block after an eq_clk reset reads zeros, not the ring, in the first
-64 steps of its first pass, and a chip write in those steps costs no
-cycle.
+its chips against n x 3.84 / 115 + 1, rounded up. The first block after
+an eq_clk reset reads zeros, not the ring, at the 64 steps of its first
+pass that read positions 0 to 63, which are the even steps 0 to 126, and
+a chip write at those steps costs no cycle.
 
 The latency of a block is its BLOCK_CYCLES plus 11 cycles for the input
 writer and the output stage, in every release. A block that finds the
 other carrier's block running waits for all of it, which gives the second
-figure. Read bubbles for a slow despreader add to both.
+figure. A despreader that keeps to the rate of Chip output causes no read
+bubble, and the limit of 3,000 cycles holds for it. Read bubbles for a
+slower one add to both figures.
 
 Both carriers at line rate deliver one block each in 5,750 cycles, so the
 block must not take more than 2,875 cycles. BLOCK_CYCLES reports the
@@ -539,7 +551,8 @@ Ready blocks are served oldest first and one at a time. Two blocks can
 never become ready in the same cycle, because the port carries one chip a
 cycle. The sequencer starts a new block only when at most one finished
 block still has reads outstanding, because the new block's first pass
-writes the memory half that holds the older finished block.
+writes the memory half that holds the older finished block. The output
+stage reads a finished block at most 8 chips ahead of its transfers.
 
 Output stalls and overrun
 -------------------------
@@ -559,7 +572,7 @@ reads outstanding. When chip_out_ready rises, the 192 transfers of A take
 up to 384 cycles at the slowest allowed acceptance rate, and C starts after
 them. The stall must therefore end within about 7,190 - 384 = 6,806 cycles
 of its start. B has finished long before, so the figure does not depend on
-the block time, and it is the same in every release.
+the block time, and every release at 115 MHz has it.
 
 The sequencer then catches up, by the cycles that a pair of blocks leaves
 free in the 5,750 cycles in which both carriers deliver one. The figures
@@ -591,6 +604,12 @@ the full allowance back after 4,367 / 104 = 42 block pairs (about 2.1 ms).
 With the carriers offset by half a block period, C becomes ready 2,875
 cycles after B starts, and the stall may be that much longer.
 
+These cycle figures are for 115 MHz. At 122.88 MHz a chip takes 32 cycles,
+so the 240 chips are 7,680 cycles and a stall may last about 7,296 cycles
+(also 59 µs), a block pair leaves 6,144 - 2 x 2,823 = 498 spare cycles, and
+a second stall may last 2,439 + 498 = 2,937 cycles. Half a block period is
+3,072 cycles there.
+
 A longer stall drops the block. Its 192 chips never leave the block, its
 carrier's OVERRUN bit in STATUS is set, BLOCKS does not count it, and the
 next blocks of both carriers are equalized as usual. A block whose first
@@ -609,7 +628,7 @@ imaginary part of any bin of either stream, that is, when w_s0 X0 + w_s1 X1
 after rounding lies outside [-32768, 32767] (see the specification, Number
 formats). The equalized chips are exactly those of release 1.0, saturation
 included, and the flags only report it. When a flag is set, scale that
-carrier's weights down and write 1 to the bit.
+carrier's weights down and clear the bit as described below.
 
 Only the weighting pass sets these bits. With weights of a gain above one,
 the inverse transform can still saturate where the weighting pass did not
@@ -637,11 +656,11 @@ A block's weighting pass runs from about 1,210 to 1,730 cycles after the
 block starts, which is a few cycles after its 192nd new chip when the
 sequencer is idle, and later when a block of the other carrier runs first.
 Whether a write of 1 that meets a saturating weighting pass of that carrier
-leaves the bit set is free. After you rescale a carrier's weights and clear
-its flag, trust the flag once BLOCKS, read after the clear, shows two more
-blocks of that carrier, because the block that was running at the clear
-may still be weighted with the old weights. Read BLOCKS once the write of
-the clear has completed, and count the two blocks from that read.
+leaves the bit set is free. After you rescale a carrier's weights, read
+BLOCKS and wait until that carrier's count has grown by one, so that the
+block that was running at the rescale has set its flags. Then write 1 to
+the flag, read BLOCKS once the write has completed, and trust the flag once
+that carrier's count has grown by two from that read.
 
 A read returns STATUS as it stands in the eq_clk cycle in which the crossing
 acts on the read, which comes a few cycles of each clock after the address
@@ -684,21 +703,21 @@ counts the block, and a STATUS read that follows a read of BLOCKS counting
 the block always shows the block's flag.
 
 When a bit is set, scale that carrier's weights down (halving every weight
-halves the inverse transform's input) and write 1 to the bit. The clear, the
-crossing and the order of a pulse and a clear in one cycle follow the rules
-of SATURATED0 and SATURATED1: a write of 1 in byte lane 0 clears the bit in
-the eq_clk cycle in which the crossing acts on the write, together with any
-other write-1-to-clear bit written as 1, and a write of 0 leaves it. If a
-pulse reaches the bit in that same cycle, the saturation wins and the bit
-stays set. A pulse one cycle later sets the bit again.
+halves the inverse transform's input) and clear the bit as described below.
+The clear, the crossing and the order of a pulse and a clear in one cycle
+follow the rules of SATURATED0 and SATURATED1: a write of 1 in byte lane 0
+clears the bit in the eq_clk cycle in which the crossing acts on the write,
+together with any other write-1-to-clear bit written as 1, and a write of 0
+leaves it. If a pulse reaches the bit in that same cycle, the saturation
+wins and the bit stays set. A pulse one cycle later sets the bit again.
 
 A block's inverse passes run from about 1,730 cycles after the block starts
 to its end. Whether a write of 1 that meets a saturating inverse pass of
-that carrier leaves the bit set is free. The block that was running at the
-clear may still have been weighted with the old weights. After you rescale
-a carrier's weights and clear its flag, read BLOCKS once the write of the
-clear has completed, and trust the flag once that carrier's count has grown
-by two from that read.
+that carrier leaves the bit set is free. After you rescale a carrier's
+weights, read BLOCKS and wait until that carrier's count has grown by one,
+so that the block that was running at the rescale has set its flags. Then
+write 1 to the flag, read BLOCKS once the write has completed, and trust
+the flag once that carrier's count has grown by two from that read.
 
 A read returns the bits as they stand in the eq_clk cycle in which the
 crossing acts on the read. The flags are zero after an eq_clk reset, and
@@ -846,9 +865,10 @@ while the MBIST registers, the crossing and the ID go on answering:
 
 After a test the contents of all six memories are undefined, because the
 selected ones hold test patterns and the hold resets the datapath as
-eq_rst_n does. You must load the weights of both carriers again before you
-rely on the output, as after eq_rst_n. If you need STATUS's flags, read
-STATUS before you start a test.
+eq_rst_n does. You must load the weights of both carriers again before the
+192nd chip of either carrier, as after eq_rst_n, and chips may flow from the
+first edge that takes transfers. If you need STATUS's flags, read STATUS
+before you start a test.
 
 Release identity
 ----------------
@@ -953,7 +973,9 @@ read zero and ignore writes, and writes to read-only fields are ignored.
      -
      - 4
      - RO
-     - BUSY, a block is being processed
+     - BUSY, 1 from a block's start to the end of its last inverse pass.
+       A ready block that waits to start and chips still to be sent leave
+       it 0
    * -
      -
      -
@@ -1112,8 +1134,12 @@ read zero and ignore writes, and writes to read-only fields are ignored.
 
 Every eq_clk register is zero after an eq_clk reset. An access to an eq_clk
 register holds hreadyout low while a four-phase request and acknowledge
-handshake crosses into eq_clk and back, which takes a few cycles of each
-clock. The ID register and unmapped addresses answer without the crossing.
+handshake crosses into eq_clk and back. At the rated clocks (hclk at
+61.44 MHz, eq_clk at 115 MHz or, in release 2.0, 122.88 MHz) an access to
+an eq_clk register takes at most 5 wait states, at most 7 when it follows
+another such access at once, and one more for the first after hresetn. The
+ID register and unmapped addresses answer without the crossing, with no
+wait state.
 
 In release 6.0 the MBIST registers cross as the other eq_clk registers do,
 and offset 0x01C is unmapped, reads zero and answers without the crossing.
@@ -1174,8 +1200,11 @@ pins.
        memories become undefined, eight in releases 1.0 to 4.1 and six in
        releases 5.0 and 6.0.
      - chip_in_valid is ignored, and weight_in_ready and chip_out_valid are
-       low. An access to an eq_clk register completes at once with OKAY,
-       reads zero and writes nothing. The ID register still answers.
+       low. An access to an eq_clk register completes with OKAY and no
+       wait state once the AHB side sees the reset, two or three hclk edges
+       after eq_rst_n falls, reads zero and writes nothing, and an access
+       already waiting on the crossing ends then. The ID register still
+       answers.
    * - hresetn
      - at least 3 cycles of hclk and 6 of eq_clk
      - the AHB slave and its half of the crossing only
@@ -1204,44 +1233,44 @@ pins.
        low. The eq_clk registers answer through the crossing, and STATUS,
        BLOCKS and BLOCK_CYCLES read zero.
 
-Both clocks must keep running during either reset. The eq_rst_n length
-lets the AHB side see the eq_clk reset through its two-stage synchronizer
-and drop a pending crossing request before the eq_clk side leaves reset,
-which would otherwise act on the same request twice. The hresetn length
-lets the eq_clk side lower an acknowledge for a request that the reset cut
-short before the AHB side samples it again. While the AHB side still sees
-the eq_clk domain in reset, up to about 5 hclk cycles after eq_rst_n rises,
-an access to an eq_clk register reads zero and writes nothing. Because the
-AHB side learns of the eq_clk reset two or three hclk edges late, a read
-that completes within three hclk cycles after eq_rst_n falls returns
-either the value before the reset or zero, and which one is free. The
-eq_clk side's read data register has no reset, so the value is never a mix
-of the two. hreadyout is high while hresetn is asserted, from the second
-hclk edge of the reset on. The slave takes address phases from the
-edge after its domain leaves reset, as for every reset. The first access
-to an eq_clk register then gets about one wait state more than usual while
-the crossing's synchronizers settle. A write
-cut short by hresetn takes effect once or not at all. A STATUS read cut
-short by hresetn after the eq_clk side has taken its request is still acted
-on there, because that side cannot tell it from a completed read, so it
-clears bits 9:8 without returning them. Whether the eq_clk side takes the
-request before the reset is free. An access to an eq_clk register also
-needs eq_clk running to complete. If eq_clk stops during a STATUS read and
-hresetn then frees the bus, the eq_clk side acts on the read once eq_clk
-runs again, and bits 9:8 are cleared without being returned.
+Both clocks must keep running during either reset. The eq_rst_n length lets
+the AHB side see the eq_clk reset through its two-stage synchronizer and
+drop a pending crossing request before the eq_clk side leaves reset, which
+would otherwise act on the same request twice. The hresetn length lets the
+eq_clk side lower an acknowledge for a request that the reset cut short
+before the AHB side samples it again. While the AHB side still sees the
+eq_clk domain in reset, up to about 5 hclk cycles after eq_rst_n rises, an
+access to an eq_clk register reads zero and writes nothing. Because the AHB
+side learns of the eq_clk reset two or three hclk edges late, a read that
+completes within three hclk cycles after eq_rst_n falls returns either the
+value before the reset or zero, and which one is free. The eq_clk side's
+read data register has no reset, so the value is never a mix of the two.
+hreadyout is high while hresetn is asserted, from the second hclk edge of
+the reset on. The slave takes address phases from the edge after its domain
+leaves reset, as for every reset. The first access to an eq_clk register
+then takes one wait state more than the bound under Registers while the
+crossing's synchronizers settle. A write cut short by hresetn takes effect
+once or not at all. A STATUS read cut short by hresetn after the eq_clk side
+has taken its request is still acted on there, because that side cannot tell
+it from a completed read, so it clears bits 9:8 without returning them.
+Whether the eq_clk side takes the request before the reset is free. An
+access to an eq_clk register also needs eq_clk running to complete, and
+eq_clk must run while hresetn is asserted.
 
 After eq_rst_n, the next block of each carrier is a first block with zero
-history, and you must load the weights of both carriers again before you
-send chips, because a reset near a clock edge can disturb a weight being
-written. Blocks that were queued, running or being sent are lost, so a burst
-can end early.
+history. After every eq_rst_n you must load the weights of both carriers
+again before the 192nd chip of either carrier, because the reset leaves the
+weight memories undefined. Chips may flow from the first edge that takes
+transfers. Blocks that were queued, running or being sent are lost, so a
+burst can end early.
 
 The self-test's hold is released synchronously at the edge that sets DONE,
 and the datapath leaves reset at that edge as the domain does at the end of
-eq_rst_n. Its ports take transfers from the next edge on and the weight
-port one edge later, and you must load the weights of both carriers again
-(Memory self-test). test_mode keeps control of the resets from the pins,
-so scan test is unaffected by the hold.
+eq_rst_n. Its ports take transfers from the next edge on and the weight port
+one edge later. You must load the weights of both carriers again before the
+192nd chip of either carrier, and chips may flow from the first edge that
+takes transfers (Memory self-test). test_mode keeps control of the resets
+from the pins, so scan test is unaffected by the hold.
 
 Where requests meet
 -------------------
@@ -1298,8 +1327,9 @@ Where requests meet
        treated in this way.
    * - AHB access and hresetn
      - An access cut short by hresetn gets no response. Whether its write
-       takes effect is free. A new access after hresetn waits until the
-       eq_clk side has finished the old handshake.
+       takes effect is free. With eq_clk running through hresetn, as Resets
+       requires, a new access after hresetn waits until the eq_clk side has
+       finished the old handshake.
    * - STATUS read and hresetn
      - Whether the read clears bits 9:8 is free. If the eq_clk side has
        taken the request, it clears them, and their values are lost.
