@@ -1137,9 +1137,9 @@ register holds hreadyout low while a four-phase request and acknowledge
 handshake crosses into eq_clk and back. At the rated clocks (hclk at
 61.44 MHz, eq_clk at 115 MHz or, in release 2.0, 122.88 MHz) an access to
 an eq_clk register takes at most 5 wait states, at most 7 when it follows
-another such access at once, and one more for the first after hresetn. The
-ID register and unmapped addresses answer without the crossing, with no
-wait state.
+another such access at once and at most 6 when one cycle lies between them,
+and one more for the first after hresetn. The ID register and unmapped
+addresses answer without the crossing, with no wait state.
 
 In release 6.0 the MBIST registers cross as the other eq_clk registers do,
 and offset 0x01C is unmapped, reads zero and answers without the crossing.
@@ -1248,7 +1248,7 @@ read data register has no reset, so the value is never a mix of the two.
 hreadyout is high while hresetn is asserted, from the second hclk edge of
 the reset on. The slave takes address phases from the edge after its domain
 leaves reset, as for every reset. The first access to an eq_clk register
-then takes one wait state more than the bound under Registers while the
+then may take one wait state more than the bound under Registers while the
 crossing's synchronizers settle. A write cut short by hresetn takes effect
 once or not at all. A STATUS read cut short by hresetn after the eq_clk side
 has taken its request is still acted on there, because that side cannot tell
